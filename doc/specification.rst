@@ -1,0 +1,218 @@
+Arendal-OGC specification
+=========================
+
+Arendal-OGC bins one lidar revolution into a polar occupancy grid, labels the
+connected occupied cells in one pass, accumulates the moments of every label
+and sends one oriented box per object. It is one flat block, ``arendal_ogc``,
+in IHP SG13G2, with the core at 115 MHz and the point input on the front-end's
+100 MHz clock. What is seen at the ports is given in the interface document
+(Arendal-OGC interface); this document gives the implementation.
+
+Units
+-----
+
+================  =============  ===============================================
+unit              instance       function
+================  =============  ===============================================
+ingress           ``u_ingress``  AXI4-Stream slave, dual-clock FIFO of 16 beats
+                                 with Gray pointers, reset handshake, beat
+                                 decode, configuration registers
+binner            ``u_binner``   quantization, read-modify-write of the cell,
+                                 eight grid bank slices with forwarding, grid
+                                 clear, frame hand-off; serves the labeler's
+                                 grid reads and clears
+labeler           ``u_labeler``  ring scan at one cell every two cycles, line
+                                 buffer, label choice, seam, merges,
+                                 equivalence table
+moment            ``u_moments``  cell coordinates from the trig table, 256-bit
+accumulator                      read-modify-write with forwarding, merge fold
+box extractor     ``u_boxer``    divider, CORDIC, square root, box stream
+                                 master with a skid buffer, status record
+================  =============  ===============================================
+
+Every unit clocks its logic through one root clock gate (``u_root_gate``; the
+ingress has ``u_fe_gate`` and ``u_core_gate``), instantiated through
+``ogc_clock_gate``. Its enable holds the unit's activity or-ed with the
+registered reset of its domain, so that a synchronous reset reaches every
+flip-flop behind a closed gate. Its test enable is ``scan_mode``. Synthesis
+infers the finer gates below from register enables. The reset port registers
+and the synchronizers are the only flip-flops on an ungated clock, together
+with the 24-bit cycle stamp of the labeler.
+
+Unit connections
+----------------
+
+All connections are in the clk_core domain unless noted, and all are driven by
+registers. ``rst_n`` is the registered ``rst_core_n`` from the top.
+
+Ingress to binner:
+
+=====================  ===  =====  =============================================
+signal                 dir  width  meaning
+=====================  ===  =====  =============================================
+``beat_valid``         out  1      a decoded beat is offered
+``beat_ready``         in   1      the binner takes it in this cycle
+``beat_data``          out  64     the beat as received
+``beat_kind``          out  2      0 point, 1 immediate configuration, 2
+                                   deferred configuration, 3 end of frame
+``beat_end``           out  1      the beat ends the frame
+``fe_abandon``         out  1      one-cycle pulse: the clk_fe side was reset,
+                                   abandon the open frame
+=====================  ===  =====  =============================================
+
+Reserved beat types and configuration beats to unused addresses are discarded
+in the ingress and never offered. The configuration registers sit in the
+ingress and are written in the cycle in which the binner takes the beat. Their
+outputs are ``cfg_range_min``, ``cfg_ring_shift`` (binner), ``cfg_occ_min``
+(labeler), ``cfg_rho_base``, ``cfg_rho_step`` (moments) and ``cfg_box_min``
+(boxer). A trig entry beat gives the one-cycle strobe ``trig_write`` with
+``trig_index[7:0]`` and ``trig_data[31:0]`` to the moment accumulator.
+
+The binner takes a deferred configuration beat only when ``frame_ready``,
+``labeler_busy`` and ``boxer_busy`` are all 0 and its own pipeline is empty.
+
+Binner to labeler:
+
+==========================  ===  =====  ========================================
+signal                      dir  width  meaning
+==========================  ===  =====  ========================================
+``frame_ready``             out  1      a closed frame is in the grid, all its
+                                        writes done
+``scan_done``               in   1      one-cycle pulse: the grid has been read
+                                        and cleared; binning may resume
+``frame_bin_cycles``        out  20     held while ``frame_ready`` is 1
+``frame_dropped_points``    out  16     held while ``frame_ready`` is 1
+``frame_abandoned``         out  4      held while ``frame_ready`` is 1
+``grid_rd_en``              in   1      read request
+``grid_rd_bank``            in   3
+``grid_rd_word``            in   9
+``grid_rd_data``            out  64     valid ``GRID_RD_LATENCY`` (4) cycles
+                                        after the request cycle
+``grid_clr_en``             in   1      clearing write of a whole word
+``grid_clr_bank``           in   3
+``grid_clr_word``           in   9
+==========================  ===  =====  ========================================
+
+The labeler issues at most one read and one clear per two cycles, and never to
+the same bank in one cycle. The binner gives its own accesses no slot while
+``frame_ready`` is 1.
+
+Labeler to box extractor:
+
+========================  ===  =====  ==========================================
+signal                    dir  width  meaning
+========================  ===  =====  ==========================================
+``labeler_busy``          out  1      from the start of a scan to the cycle
+                                      after ``extract_start``
+``boxer_busy``            in   1      from the cycle after ``extract_start`` to
+                                      the last status beat's transfer
+``extract_start``         out  1      one-cycle pulse; the fields below are
+                                      held from it to the next one
+``label_count``           out  10     labels allocated, 0 to 512
+``stat_unlabeled``        out  14
+``stat_merges``           out  14
+``stat_label_cycles``     out  18
+``stat_label_start``      out  24
+``stat_bin_cycles``       out  20     copied from the binner at scan start
+``stat_dropped_points``   out  16     copied from the binner at scan start
+``stat_abandoned``        out  4      copied from the binner at scan start
+``eq_rd_en``              in   1      equivalence table read
+``eq_rd_addr``            in   9
+``eq_rd_data``            out  16     parent label in bits 8:0, valid
+                                      ``TABLE_RD_LATENCY`` (3) cycles after the
+                                      request cycle
+========================  ===  =====  ==========================================
+
+The labeler starts a scan when ``frame_ready`` is 1 and ``boxer_busy`` is 0.
+
+Moment accumulator to box extractor:
+
+=================  ===  =====  =================================================
+signal             dir  width  meaning
+=================  ===  =====  =================================================
+``mom_rd_en``      in   1      entry read
+``mom_rd_addr``    in   9
+``mom_rd_data``    out  256    the entry, valid ``TABLE_RD_LATENCY`` (3) cycles
+                               after the request cycle
+=================  ===  =====  =================================================
+
+The labeler and the moment accumulator are connected by a cell and merge
+stream of their own (see Labeling pipeline).
+
+Memories
+--------
+
+All are single-port IHP macros behind one wrapper each. A wrapper drives
+``A_MEN`` only together with ``A_REN`` or ``A_WEN``, holds all three low while
+``scan_mode`` is 1, ties ``A_DLY`` to 1, the bit mask high and the BIST port
+off, and captures the read data in a register against the macro's pins. Its
+inputs are driven by registers of the unit that owns it.
+
+==================  =================================  =====  ==============================
+memory              macro                              count  content
+==================  =================================  =====  ==============================
+grid bank           RM_IHPSG13_1P_512x64_c2_bm_bist    8      two 32-bit cells a word
+equivalence table   RM_IHPSG13_1P_512x16_c2_bm_bist    1      parent label of each label
+moment slice        RM_IHPSG13_1P_512x64_c2_bm_bist    4      one quarter of each entry
+trig table          RM_IHPSG13_1P_256x32_c2_bm_bist    1      cosine and sine of each column
+==================  =================================  =====  ==============================
+
+The cell of column ``c`` in ring ``r`` is in bank ``c mod 8``, word
+``r * AZ_COLS / 16 + c / 16``, half ``(c / 8) mod 2`` (half 0 in bits 31:0). A
+cell holds its count in bits 7:0, minimum height in bits 19:8 and maximum
+height in bits 31:20. A count of 0 marks an empty cell, whose heights are not
+read.
+
+The moment entry of a label is 256 bits at the label's address in all four
+slices, slice ``k`` holding bits ``64k+63`` to ``64k``.
+
+=========  ========  ============================================
+bits       field     meaning
+=========  ========  ============================================
+23:0       ``N``     point count
+63:24      ``Sx``    sum of n x, signed
+103:64     ``Sy``    sum of n y, signed
+143:104    ``Sxx``   sum of n x x, signed
+183:144    ``Syy``   sum of n y y, signed
+223:184    ``Sxy``   sum of n x y, signed
+235:224    hmin      minimum height
+247:236    hmax      maximum height
+255:248    0
+=========  ========  ============================================
+
+Labeling pipeline
+-----------------
+
+A first update of a label is a write alone, so entries left by an earlier frame
+or a reset are never read. The line buffer, the neighbor window and the saved
+first-column labels hold roots only. When root b is merged into root a, every
+valid copy of b among them is replaced by a in the same cycle, and the
+equivalence table records a as b's parent. A pending moment write keeps its
+own address. The box extractor therefore needs one lookup per label to find
+the roots.
+
+With the merge decision registered at edge D, the fold is written at D+5 when
+the previous cell's pending update belongs to one of the two roots, since that
+update is taken as its root's operand and only the other root is read. When
+neither root's entry is pending, both are read, the second in the write slot
+after the first, and the fold is written at D+6. An assertion in the RTL
+checks every merge against the six-cycle limit.
+
+Clocks, resets and modes
+------------------------
+
+============  ======================  ============================================
+clock         period                  sinks
+============  ======================  ============================================
+clk_core      8.695 ns (115 MHz)      everything but the FIFO write side
+clk_fe        10.0 ns (100 MHz)       FIFO write side and the point stream ports
+shift         40 ns on both ports     scan chains
+============  ======================  ============================================
+
+==========  ==============  ============  =================================
+mode        ``scan_mode``   ``scan_en``   clocks
+==========  ==============  ============  =================================
+func        0               0             8.695 ns and 10 ns
+capture     1               0             8.695 ns and 10 ns
+shift       1               1             40 ns on both
+==========  ==============  ============  =================================
