@@ -216,3 +216,50 @@ func        0               0             8.695 ns and 10 ns
 capture     1               0             8.695 ns and 10 ns
 shift       1               1             40 ns on both
 ==========  ==============  ============  =================================
+
+Only clk_core and clk_fe reach flip-flops. Each is registered at its port by
+an ungated flip-flop (``rst_n`` in the top, the clk_fe copy in the ingress).
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop. There are eight chains: chain 0 holds the
+clk_fe flip-flops and chains 1 to 7 the clk_core flip-flops, balanced and
+stitched by location after a first global placement. No chain ends on a
+synchronizer's first stage, and no lockup latch is needed because no chain
+mixes the clocks. ``scan_en`` has its own buffer tree. In shift and capture
+mode ``scan_mode`` opens every clock gate and switches every SRAM off.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle. Its area is set at RTL freeze so that macros and
+placed standard cells take 52% of the core. The twelve 784.48 x 191.34 um
+macros stand in four rows of three, with the rows paired back to back so that
+every pin edge faces a logic region. The macros' pins are on their lower edge
+in R0, and on the upper edge when mirrored (MX).
+
+==============  ===========================================  ===========
+row             macros, west to east                         orientation
+==============  ===========================================  ===========
+channel N       bank 0, 1, 2 slices; clock and reset entry
+row 1           bank 0, bank 1, bank 2                       MX
+row 2           bank 3, moment slice 0, moment slice 1       R0
+band B          ingress, binner, labeler, the equivalence
+                table, the trig table, moment control, box
+                extractor
+row 3           bank 4, moment slice 2, moment slice 3       MX
+row 4           bank 5, bank 6, bank 7                       R0
+channel S       bank 5, 6, 7 slices; scan ports
+==============  ===========================================  ===========
+
+Data flows west to east along band B, from the point pins on the west edge to
+the box pins on the east edge. The moment slices face each other across band
+B. The two small macros stand in band B beside their units.
+
+The power grid has TopMetal1 straps north to south over the whole block,
+Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The
+chip's TopMetal2 straps land on five tap positions per rail, evenly spaced
+along the north edge and along the south edge. Each is a TopMetal1 pin, and
+these are the block's only supply pins. Signals route on Metal1 to TopMetal1,
+and TopMetal2 is left to the chip.

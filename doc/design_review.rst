@@ -1,0 +1,80 @@
+Arendal-OGC design review
+=========================
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Every finding below was fixed in the plan,
+and the specification and the interface document carry the fix. The last
+column names the testbench run, assertion or flow check that shows the case.
+Runs are those of the top-level testbench (``+test=NAME``).
+
+First review
+------------
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+1   high      (0,10) has label 0 and (1,6) to (1,8) label    The pending moment write keeps its    ``review``: merges at every
+              1. At (1,9) W is 1 and NE is 0, so 1 merges    own address. Only the line buffer,    distance from the last occupied
+              into 0 while (1,8)'s write is pending. Moving  window and saved first-column         cell, W holding the larger and the
+              that write to entry 0 overwrote 0's sums, and  labels are relabeled.                 smaller root
+              the fold then added a stale entry 1.
+2   high      With W occupied, landing the pending write     The pending update is taken as its    merge latency assertion in the
+              before reading a and b put the fold at D+7.    root's operand and only the other     moment accumulator;
+                                                             root is read (fold at D+5).           ``label_cycles`` goal
+3   medium    Only (5,127) and (6,0) occupied: diagonal      At column 0, NW is line-buffer        ``review``: straight and diagonal
+              neighbors across the seam, but the seam was    entry ``AZ_COLS - 1``, indexed        seam pairs at column 0 and at the
+              examined only at the last column, giving two   explicitly.                           last column
+              boxes.
+4   medium    All 512 codes are labels, so an empty          Line buffer, window and saved labels  ``review``: labels 0 and 511 live
+              previous-ring cell aliased label 0 and joined  carry a valid bit, which qualifies    beside empty cells; ``limits``:
+              unrelated objects.                             the relabel compare.                  label exhaustion
+5   high      Frame 2's first cell of label 0 added to       A label's first update is a write     ``review``: two frames in a row;
+              frame 1's entry 0. After a core reset every    alone.                                ``reset_core``
+              entry is undefined.
+6   high      An fe reset alone at pointer 9 made the write  The FIFO is cleared by a handshake;   ``reset_fe``, ``reset_core``,
+              pointer jump from Gray 01101 to 00000 while    the side in reset holds its pointer   ``reset_both``: each reset alone
+              the core sampled it. A core reset alone let    until the other side answers.         and together, asserted at several
+              four beats be accepted after it.               Minimum reset lengths cover the       phases of a transfer; Gray pointer
+                                                             round trip.                           assertions in the ingress
+7   high      ``m_box_tready`` low for 60 ms: frame N+1's    After a frame end, binning stops      ``backpressure``: three frames
+              tlast was seen while N waited for extraction,  until the frame's labeling pass has   queued behind a stalled box stream
+              and N+2 was binned into N+1's cells.           cleared the grid.
+8   medium    From a random start a closed root gate kept    Every gate enable includes its        gate-level runs from random starts
+              the skid buffer's valid flop at 1 through      domain's registered reset. The reset  and all ones in sign-off; control
+              reset.                                         port registers are ungated.           outputs checked after reset by the
+                                                                                                   testbench
+9   high      25,700 cells of units left 5,300 for ties,     Ties shared up to eight loads; ties,  cell counts by class at first
+              SRAM hold cells, the scan-enable tree and      hold cells, scan-enable tree and      synthesis and placement in runs/
+              clock cells, which need about 8,000.           clock cells budgeted on their own
+                                                             lines.
+10  medium    A_DIN hold is 1.05 ns at slow and 0.41 ns at   About 1 ns of delay at slow on each   hold at the fast and slow corners
+              fast; from a slice register hold failed by     SRAM data and address input, from     in sign-off
+              0.75 ns on about 940 pins.                     delay cells in the slice.
+11  medium    Objects need empty cells between them, so the  Full-load power adds each moment      ``workload`` figure
+              moment macros are busy in at most 64% of the   macro's idle-cycle access energy.     ``moment_duty_pct`` and the ir
+              full-load window.                                                                    check
+==  ========  =============================================  ====================================  ==================================
+
+Second review
+-------------
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+12  high      Half of revolution N is binned when            An fe reset abandons the frame being  ``reset_fe``, ``reset_core``
+              ``rst_fe_n`` alone is asserted. N+1's points   binned and clears the grid. After a
+              were added to N's cells. After a core reset    core reset the fe side drops the
+              alone in mid-revolution, the rest of N was     rest of a revolution already begun.
+              boxed as a full frame.
+13  high      The neighbors' trees are built to 3.0 ns. A    The port registers' clock arrival is  not built yet (clock tree stage)
+              small clk_fe tree at 1.8 ns makes              built close to 3.0 ns, under the
+              ``s_pt_tready`` change at about 2.2 ns, which  cap, and port hold is checked
+              the front-end captures at 3.0 ns one cycle     against a neighbor clock at 3.0 ns.
+              early, a hold miss of about 0.8 ns.
+14  medium    A configuration packet ending with TLAST in    ``s_pt_tlast`` ends a frame only on   ``config``: TLAST on a
+              mid-revolution would have ended the frame.     a point beat; an end of frame beat    configuration beat in mid-frame,
+                                                             closes a revolution without points.   and an empty frame
+15  high      W and N empty, NW and NE with different roots  Both roots are read, the second in    merge latency assertion in the
+              and no pending update: two reads were needed   the write slot after the first, and   moment accumulator; ``review``:
+              but one was planned, putting the fold at D+7.  the fold is written at D+6.           the NW and NE merge
+==  ========  =============================================  ====================================  ==================================
