@@ -84,6 +84,8 @@ value).
 - ``column = (azimuth * AZ_COLS) >> 16``.
 - ``h = height >>> 4``, a signed 12-bit value (arithmetic shift).
 
+A dropped point beat with ``s_pt_tlast`` 1 still ends the frame.
+
 Every cell holds a count and the minimum and maximum ``h`` of its points. The
 count saturates at 255. Minimum and maximum are those of every point binned
 into the cell, including points beyond the saturation of the count. Points of
@@ -150,7 +152,8 @@ extraction              about 300 per box, 10 per non-root label
 Labeling
 --------
 
-A cell is occupied when its count is at least ``OCC_MIN``. Cells are scanned
+A cell is occupied when its count is at least ``OCC_MIN``. A cell with fewer
+points is treated as empty and is not counted as unlabeled. Cells are scanned
 ring 0 first and, within a ring, column 0 first. The neighbors of cell
 ``(r, c)`` that have already been scanned are W ``(r, c-1)``, NW ``(r-1, c-1)``,
 N ``(r-1, c)`` and NE ``(r-1, c+1)``. Column indices wrap, so at column 0 the NW
@@ -196,23 +199,27 @@ and truncates toward zero, ``>>`` on a signed value is an arithmetic shift,
 and ``isqrt`` is the floor of the square root.
 
 1. Center: ``cx = tdiv(16*Sx, N)`` and ``cy = tdiv(16*Sy, N)`` (1/16 unit).
-2. Second moments in 1/256 unit squared:
-   ``Pxx = max(0, tdiv(256*Sxx, N) - cx*cx)``,
-   ``Pyy = max(0, tdiv(256*Syy, N) - cy*cy)``,
-   ``Pxy = tdiv(256*Sxy, N) - cx*cy``.
-3. Heading: ``X = Pxx - Pyy`` and ``Y = 2*Pxy``. If both are 0 the heading is
-   0. Otherwise a CORDIC in vectoring mode runs on 32-bit signed values with a
-   16-bit angle ``z`` (2 pi / 65536 units, wrapping). If ``X < 0``, then
+2. Second moments in 1/256 unit squared, from exact integer sums:
+   ``Pxx = tdiv(256*(N*Sxx - Sx*Sx), N*N)``,
+   ``Pyy = tdiv(256*(N*Syy - Sy*Sy), N*N)`` and
+   ``Pxy = tdiv(256*(N*Sxy - Sx*Sy), N*N)``. The bracketed terms are N^2 times
+   the variances, so they are exact and never negative for ``Pxx`` and ``Pyy``.
+   ``Pxx`` and ``Pyy`` are below 256 x 511^2 < 2^26.
+3. Heading: ``X = Pxx - Pyy`` and ``Y = 2*Pxy``. If both are 0, the heading,
+   ``M`` and ``s`` are 0. Otherwise both are first shifted left by the smallest
+   ``s >= 0`` that makes ``max(|X|, |Y|) >= 2^28``, so that small objects keep
+   their angle. A CORDIC in vectoring mode then runs on 32-bit signed values
+   with a 16-bit angle ``z`` (2 pi / 65536 units, wrapping). If ``X < 0``, then
    ``X, Y = -X, -Y`` and ``z = 32768``, else ``z = 0``. Then for ``i`` from 0 to
    15: if ``Y >= 0``, ``X, Y, z = X + (Y >> i), Y - (X >> i), z + T[i]``, else
    ``X, Y, z = X - (Y >> i), Y + (X >> i), z - T[i]``, both sides computed from
    the old values. ``T = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
    5, 3, 1, 1, 0`` (``round(atan(2^-i) * 65536 / (2 pi))``). The heading is
    ``z`` read as a signed 16-bit value, shifted right arithmetically by one:
-   ``-16384`` to ``16383``, that is -pi/2 to pi/2.
-4. Axis spread: ``M`` is the final ``X`` (0 when the heading step was skipped),
-   ``D = (M * 39797) >> 16``, ``L1 = (Pxx + Pyy + D) >> 1`` and
-   ``L2 = max(0, Pxx + Pyy - D) >> 1``.
+   ``-16384`` to ``16383``, that is -pi/2 to pi/2. ``M`` is the final ``X``,
+   below 2^31.
+4. Axis spread: ``D = (M * 39797) >> (16 + s)``, ``L1 = (Pxx + Pyy + D) >> 1``
+   and ``L2 = max(0, Pxx + Pyy - D) >> 1``.
 5. Size: ``length = isqrt(12 * L1)`` and ``width = isqrt(12 * L2)`` (1/16 unit,
    the side of a uniform distribution of that variance).
 
