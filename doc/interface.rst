@@ -144,7 +144,7 @@ then hold ``s_pt_tready`` low, for as long as ``m_box_tready`` is held low.
 ======================  =======================================================
 phase                   duration in clk_core cycles
 ======================  =======================================================
-binning                 2 per point beat at the most; 1 per dropped point
+binning                 2 per point beat, dropped or not
 labeling                2 per cell, at most 16 of fill, at most 6 per merge
 extraction              about 300 per box, 10 per non-root label
 ======================  =======================================================
@@ -267,8 +267,9 @@ The stamp is a 24-bit count of clk_core cycles, 0 in the first cycle after
 Resets
 ------
 
-Both resets are synchronous, active low, and sampled by one register at the
-port. Each is asserted for at least 16 cycles of its own clock. A reset must
+The clk_fe frequency must lie between half that of clk_core and that of
+clk_core. Both resets are synchronous, active low, and sampled by one register
+at the port. Each is asserted for at least 16 cycles of its own clock. A reset must
 not be released in fewer than 16 cycles of the other clock after that clock
 starts.
 
