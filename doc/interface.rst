@@ -146,7 +146,7 @@ phase                   duration in clk_core cycles
 ======================  =======================================================
 binning                 2 per point beat, dropped or not
 labeling                2 per cell, at most 16 of fill, at most 6 per merge
-extraction              about 300 per box, 10 per non-root label
+extraction              at most about 460 per box, 5 per non-root label
 ======================  =======================================================
 
 Labeling
