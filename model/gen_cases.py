@@ -76,6 +76,7 @@ class Case:
         return self.rng.randrange(low, high)
 
     def cell_points(self, ring, column, count, height=0, spread=64):
+        assert 0 <= ring < RINGS and 0 <= column < AZ_COLS, (ring, column)
         return [(self.azimuth(column), self.distance(ring),
                  clip16(height + self.rng.randint(-spread, spread))) for _ in range(count)]
 
@@ -247,7 +248,7 @@ def binning():
     column_cells = [(ring, 90) for ring in range(50, 54)]
     points += case.sweep(case.object_points(column_cells, counts=(250, 250)))
 
-    blob = random_blob(case.rng, 58, 110, 10)
+    blob = random_blob(case.rng, 58, AZ_COLS - 18, 10)
     points += case.sweep(case.object_points(blob, counts=(20, 40)))
     assert len(points) >= 3000
     case.send_points(points)
@@ -271,7 +272,7 @@ def review():
     # merges at distance 1 to 6 from the last occupied cell
     points = []
     for index in range(12):
-        points += merge_site(case, 2 + 5 * index, 20 + 8 * index, index // 2 + 1, index % 2 == 0)
+        points += merge_site(case, 2 + 5 * index, 20 + 6 * index, index // 2 + 1, index % 2 == 0)
     case.send_points(case.sweep(points))
 
     # window merges with W and N empty, the last cell far away or of another object
@@ -317,15 +318,18 @@ def review():
     # labels 0 and 511 next to empty cells
     points = case.object_points([(0, 5), (1, 5), (1, 6)])
     label = 1
-    for comb_index in range(8):
-        teeth = min(64, 511 - label)
+    comb_index = 0
+    while label < 511:
+        teeth = min(AZ_COLS // 2, 511 - label)
         ring = 3 + 3 * comb_index
         cells = [(ring, 2 * tooth) for tooth in range(teeth)]
         cells += [(ring + 1, column) for column in range(AZ_COLS)]
         points += case.object_points(cells, counts=(1, 1))
         label += teeth
-    points += case.object_points([(28, 64), (29, 64), (29, 65), (30, 63)])
-    points += case.object_points([(32, 10), (33, 11)])
+        comb_index += 1
+    after = 3 + 3 * comb_index + 1
+    points += case.object_points([(after, 64), (after + 1, 64), (after + 1, 65), (after + 2, 63)])
+    points += case.object_points([(after + 4, 10), (after + 5, 11)])
     case.send_points(case.sweep(points))
     stats = case.model.frames[-1]
     assert stats.labels == 512 and stats.unlabeled == 2
@@ -336,7 +340,7 @@ def review():
         points = []
         for index, kind in enumerate(kinds):
             ring = 4 + 5 * (index % 3) + (len(kinds) // 6)
-            column = 8 + 10 * index
+            column = 8 + index * (AZ_COLS - 16) // len(kinds)
             points += case.object_points(place(shape_cells(kind, 4, 4), ring, column))
         case.send_points(case.sweep(points))
     return case
@@ -347,13 +351,13 @@ def limits():
 
     # label exhaustion, with a bridge merge after the last label
     case.config(ADDR_BOX_MIN, 2)
-    pattern = [(ring, column) for ring in range(0, RINGS, 2) for column in range(0, 121, 2)]
+    pattern = [(ring, column) for ring in range(0, RINGS, 2) for column in range(0, AZ_COLS - 7, 2)]
     points = []
     for ring, column in pattern:
         points += case.cell_points(ring, column, 2 if (ring + column) % 8 == 0 else 1)
-    lines = [(ring, column) for ring in range(RINGS) for column in (124, 126)]
-    lines.remove((RINGS - 2, 126))
-    lines += [(RINGS - 3, 125)]
+    lines = [(ring, column) for ring in range(RINGS) for column in (AZ_COLS - 4, AZ_COLS - 2)]
+    lines.remove((RINGS - 2, AZ_COLS - 2))
+    lines += [(RINGS - 3, AZ_COLS - 3)]
     points += case.object_points(lines, counts=(1, 2))
     points += case.object_points([(RINGS - 1, 1), (RINGS - 1, 3)])
     case.send_points(case.sweep(points))
@@ -371,8 +375,8 @@ def limits():
         count = 255 if index == 7 else 1 + index % 5
         singles += case.cell_points(2 + 3 * (index % 20), (7 + 6 * index) % AZ_COLS, count,
                                     height=case.rng.randint(-2000, 2000))
-    singles += case.cell_points(60, 100, 1, height=-32768, spread=0)
-    singles += case.cell_points(62, 104, 1, height=32767, spread=0)
+    singles += case.cell_points(60, AZ_COLS - 28, 1, height=-32768, spread=0)
+    singles += case.cell_points(62, AZ_COLS - 24, 1, height=32767, spread=0)
     dropped = case.dropped_points(60)
     points = case.sweep(singles + dropped)
     points = points[:200] + saturated + points[200:] + case.dropped_points(1)
@@ -426,12 +430,12 @@ def config():
         payload = point_beat(case.distance(50), case.azimuth(80), 100)
         case.send(kind << 60 | payload, tlast=kind % 3 == 0)
     after = case.object_points([(50, 80), (50, 81), (51, 80)], counts=(1, 2))
-    after += case.object_points([(55, 100)], counts=(3, 3))
-    after += case.object_points([(58, 110)], counts=(2, 2))
+    after += case.object_points([(55, AZ_COLS - 28)], counts=(3, 3))
+    after += case.object_points([(58, AZ_COLS - 18)], counts=(2, 2))
     for azimuth, distance, height in case.sweep(after):
         flags = rng.randrange(1 << 12)
         case.send(point_beat(distance, azimuth, height, flags))
-    case.send_points(case.object_points([(60, 120)], counts=(1, 1)))
+    case.send_points(case.object_points([(60, AZ_COLS - 8)], counts=(1, 1)))
 
     # empty frame
     case.end(tlast=1)

@@ -3,7 +3,7 @@ import math
 import sys
 from dataclasses import dataclass, field
 
-AZ_COLS = 128
+AZ_COLS = 96
 LABELS = 512
 
 BEAT_POINT = 0

@@ -25,8 +25,9 @@ def cells(points, tlast=True):
     return beats
 
 
+# the hand-worked cases are laid out on 128 columns, which the model takes as a parameter
 def run(beats):
-    model = OgcModel()
+    model = OgcModel(az_cols=128)
     out = model.run(beats)
     return model, out
 
