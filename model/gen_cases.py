@@ -186,6 +186,36 @@ def random_blob(rng, ring, column, size):
     return sorted(cells)
 
 
+def stale_root_rows(ring, residue, merge_column=AZ_COLS - 3):
+    # root b fills the ring above the merge and reaches the merge ring every third column.
+    # Each of those cells has a lone probe below it, so a stale copy of b shows in its box.
+    right = merge_column + 1
+    cells = [(ring - 2, right), (ring - 1, right)]
+    cells += [(ring - 1, column) for column in range(1, merge_column)]
+    cells.append((ring, merge_column))
+    for column in range(residue, merge_column, 3):
+        cells.append((ring, column))
+        cells.append((ring + 1, column - 1 if column > 0 else 0))
+    return cells
+
+
+def gap_root_site(ring, column, width):
+    # b is the NE group, with one or two cells in the ring above the merge
+    cells = [(ring - 2, column - 1), (ring - 1, column - 1), (ring - 2, column + 1),
+             (ring - 1, column + 1), (ring, column)]
+    if width == 2:
+        cells.append((ring - 1, column + 2))
+    cells.append((ring, column + width + 1))
+    return cells
+
+
+def seam_root_site(ring):
+    # b starts at column 0 of the ring above and is merged into a at column 3.
+    # The last column sees b only through the saved seam label.
+    return [(ring - 1, 0), (ring - 1, 1), (ring - 1, 2), (ring - 2, 4), (ring - 1, 4), (ring, 3),
+            (ring, AZ_COLS - 1)]
+
+
 # cases
 
 def workload():
@@ -343,6 +373,32 @@ def review():
             column = 8 + index * (AZ_COLS - 16) // len(kinds)
             points += case.object_points(place(shape_cells(kind, 4, 4), ring, column))
         case.send_points(case.sweep(points))
+
+    # merged roots left in the line buffer and in the saved seam label
+    points = []
+    for residue in range(3):
+        points += case.object_points(stale_root_rows(2 + 5 * residue, residue))
+    for index in range(14):
+        ring = 17 + 5 * index
+        cells = seam_root_site(ring)
+        cells += [(ring - 2, 8 + 2 * filler) for filler in range(24 + 5 * index % 13)]
+        points += case.object_points(cells, counts=(1, 1))
+    case.send_points(case.sweep(points))
+
+    # the same with the merge further in, and gapped roots merged from the NE
+    points = []
+    for residue in range(3):
+        merge_column = AZ_COLS - 11 - 8 * residue
+        points += case.object_points(stale_root_rows(2 + 5 * residue, residue, merge_column))
+    for index in range(11):
+        ring = 17 + 5 * index
+        fillers = 12 - index if index % 2 else index
+        cells = seam_root_site(ring)
+        cells += [(ring - 2, 68 + 2 * filler) for filler in range(fillers)]
+        for site, column in enumerate(range(10 + index % 3, 62, 10)):
+            cells += gap_root_site(ring, column, 1 + (site + index) % 2)
+        points += case.object_points(cells)
+    case.send_points(case.sweep(points))
     return case
 
 
