@@ -1,4 +1,4 @@
-# Planted faults for the flow's own checks: an open scan data pin, a macro pushed
+# planted faults for the flow's own checks: an open scan data pin, a macro pushed
 # onto its neighbour and a cell cut off its supply.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {

@@ -1,4 +1,4 @@
-# Planted faults for the floorplan check, applied to a loaded layout: a turned macro,
+# planted faults for the floorplan check, applied to a loaded layout: a turned macro,
 # a row in a keep-out, a point stream pin off its edge, a cut scan chain and a
 # supply wire on TopMetal2.
 foreach inst [[ord::get_db_block] getInsts] {

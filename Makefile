@@ -1,0 +1,88 @@
+DESIGN = arendal_ogc
+BUILD = build
+SYNTH_DIR = $(BUILD)/synth
+FLOW_DIR = $(BUILD)/flow
+NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+RTL = rtl/ogc_pkg.sv $(filter-out rtl/ogc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/checks.tcl
+
+include tools/tools.mk
+
+export FLOW_DIR NETLIST THREADS
+
+.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
+
+synth: $(NETLIST)
+floorplan: $(FLOW_DIR)/3_power_grid.odb
+place: $(FLOW_DIR)/6_place.odb
+	$(call lay_out,flow/report_place.tcl) > $(FLOW_DIR)/6_place_report.log 2>&1 || { tail -20 $(FLOW_DIR)/6_place_report.log; exit 1; }
+	grep -E "^(cells|tns|wns|worst|paths|path )" $(FLOW_DIR)/6_place_report.log
+
+$(NETLIST): $(RTL) $(CONSTRAINTS) tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04|synthesis:" $(SYNTH_DIR)/synth.log
+
+# layout stages, each from the database of the one before
+define stage
+$(FLOW_DIR)/$(1).odb: $(2) flow/$(3).tcl $(FLOW_COMMON) $(CONSTRAINTS)
+	mkdir -p $(FLOW_DIR)
+	$$(call lay_out,flow/$(3).tcl) > $(FLOW_DIR)/$(1).log 2>&1 || { tail -20 $(FLOW_DIR)/$(1).log; exit 1; }
+endef
+$(eval $(call stage,1_floorplan,$(NETLIST),floorplan))
+$(eval $(call stage,2_scan,$(FLOW_DIR)/1_floorplan.odb,scan_replace))
+$(eval $(call stage,3_power_grid,$(FLOW_DIR)/2_scan.odb,power_grid))
+$(eval $(call stage,4_global_place,$(FLOW_DIR)/3_power_grid.odb,global_place))
+$(eval $(call stage,5_scan_stitch,$(FLOW_DIR)/4_global_place.odb,scan_stitch))
+$(eval $(call stage,6_place,$(FLOW_DIR)/5_scan_stitch.odb,place))
+
+# CI: the flow through global placement and stitching, then its checks
+ci-flow: $(FLOW_DIR)/5_scan_stitch.odb
+	$(MAKE) check-floorplan CHECK_STAGE=5_scan_stitch
+	$(MAKE) check-floorplan-fails CHECK_STAGE=5_scan_stitch
+	$(MAKE) check-design-fails
+	$(MAKE) equivalence EQUIV_STAGE=5_scan_stitch
+	$(MAKE) early EARLY_DEF=$(FLOW_DIR)/5_scan_stitch.def
+
+CHECK_STAGE ?= 6_place
+check-floorplan:
+	CHECK_STAGE=$(CHECK_STAGE) $(call lay_out,flow/check_floorplan.tcl) > $(FLOW_DIR)/check_$(CHECK_STAGE).log 2>&1; status=$$?; \
+	grep "floorplan check" $(FLOW_DIR)/check_$(CHECK_STAGE).log; exit $$status
+
+# the damaged layout must fail, with every fault that the case plants
+check-floorplan-fails:
+	CHECK_STAGE=$(CHECK_STAGE) DAMAGE=tests/cases/damaged_floorplan.tcl $(call lay_out,flow/check_floorplan.tcl) > $(FLOW_DIR)/check_damaged.log 2>&1; \
+	status=$$?; grep "floorplan check" $(FLOW_DIR)/check_damaged.log; \
+	test $$status -ne 0 || { echo "the damaged layout passed the floorplan check"; exit 1; }; \
+	for expected in "is R180" "keep-out" "not at the centre of the left edge" "chain 3 branches or stops" "on TopMetal2"; do \
+	  grep -q "$$expected" $(FLOW_DIR)/check_damaged.log || { echo "missed: $$expected"; exit 1; }; \
+	done; echo "the floorplan check failed the damaged layout as it should"
+
+# the flow's own checks on a stitched layout with planted faults and a stale constraint
+check-design-fails: $(FLOW_DIR)/5_scan_stitch.odb
+	CHECK_STAGE=5_scan_stitch DAMAGE=tests/cases/damaged_design.tcl EXTRA_SDC=tests/cases/unmatched_constraint.sdc \
+	  $(call lay_out,flow/check_design.tcl) > $(FLOW_DIR)/check_design_damaged.log 2>&1; \
+	status=$$?; grep "^check" $(FLOW_DIR)/check_design_damaged.log; \
+	test $$status -ne 0 || { echo "the damaged layout passed the flow's checks"; exit 1; }; \
+	for expected in "matches nothing: get_ports s_box_tready" "unconstrained endpoint" "overlap" "is not on VDD"; do \
+	  grep -q "$$expected" $(FLOW_DIR)/check_design_damaged.log || { echo "missed: $$expected"; exit 1; }; \
+	done; echo "the flow's checks failed the damaged layout as they should"
+
+EQUIV_STAGE ?= 5_scan_stitch
+equivalence: $(FLOW_DIR)/$(EQUIV_STAGE).odb
+	$(call equivalence,$(EQUIV_STAGE))
+
+EARLY_DEF ?= $(FLOW_DIR)/5_scan_stitch.def
+early:
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+
+picture: $(FLOW_DIR)/6_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	convert $(FLOW_DIR)/placed_full.png -resize 720x runs/placed.png
+
+cells: $(NETLIST)
+	$(call lay_out,flow/count_cells.tcl) 2>&1 | grep "^cells"
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
