@@ -8,6 +8,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/checks.tcl
 
 include tools/tools.mk
+include scripts/checks.mk
 
 export FLOW_DIR NETLIST THREADS
 
@@ -86,3 +87,16 @@ cells: $(NETLIST)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# landing checks: model, cases, bench with mutants, the flow through stitching, own checks
+SIGNOFF_CI = $(BUILD)/signoff/ci
+.PHONY: ci ci-model ci-signoff
+ci: ci-model ci-signoff ci-flow checks checks-fail
+
+ci-model:
+	python3 -m unittest model/test_model.py
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases || { echo "tests/cases differ from what model/gen_cases.py writes"; exit 1; }
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)
