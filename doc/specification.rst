@@ -234,7 +234,24 @@ Floorplan
 ---------
 
 The die is a 3:2 rectangle. Its area is set at RTL freeze so that macros and
-placed standard cells take 52% of the core. The twelve 784.48 x 191.34 um
+placed standard cells take 52% of the core. The floorplan stage derives it from
+the synthesized netlist, counting each flip-flop at the area of its scan twin.
+At 96 columns (first placement record):
+
+=============================  ==============
+quantity                       value
+=============================  ==============
+macros                         1,896,027 um2
+standard cells                 550,444 um2
+scan twins, added              98,253 um2
+core area at 52%               4,893,699 um2
+die                            2,747.52 x 1,833.30 um
+core                           2,716.80 x 1,803.06 um
+=============================  ==============
+
+The column count ``AZ_COLS`` was set to 96 after the first synthesis and
+placement, because 96 gave the placed count nearest the planned 31,000 (32,753
+against 34,411 at 128). The twelve 784.48 x 191.34 um
 macros stand in four rows of three, with the rows paired back to back so that
 every pin edge faces a logic region. The macros' pins are on their lower edge
 in R0, and on the upper edge when mirrored (MX).
