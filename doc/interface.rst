@@ -288,7 +288,7 @@ while the other side samples it.
   discarded.
 - The frame being binned is abandoned. If any of its point beats had been
   binned, the grid is cleared (512 cycles) and the abandoned-frame count of the
-  next status record is incremented. A closed frame that is waiting for, or in,
+  status record of the next frame to be closed is incremented. A closed frame that is waiting for, or in,
   labeling or extraction is kept, and its output is complete.
 - Configuration registers and the box stream are not affected.
 
@@ -307,7 +307,9 @@ while the other side samples it.
   point and end of frame beat after the reset is discarded up to and including
   the one that ends that revolution. Configuration beats pass.
 
-Both resets together act as the two above, in either order of release.
+Both resets together act as the two above, in either order of release, except
+that the front-end side forgets a begun revolution: with its own reset the
+front-end starts a new revolution, which is binned as a whole.
 
 Requests that meet
 ------------------
