@@ -20,3 +20,6 @@ equivalence = \
   cd $(EQUIV_DIR) && eqcheck --config job.yaml > $(EQUIV_DIR)/eqcheck.log 2>&1; status=$$?; \
   tail -5 $(EQUIV_DIR)/eqcheck.log; exit $$status
 comma = ,
+
+# zero-delay netlist simulation for the scan shift check
+simulate_netlist = poppy sim --threads 4 --build-threads 4
