@@ -9,6 +9,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/checks.tcl
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 export FLOW_DIR NETLIST THREADS
 
@@ -91,7 +92,7 @@ clean-flow:
 # landing checks: model, cases, bench with mutants, the flow through stitching, own checks
 SIGNOFF_CI = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-signoff
-ci: ci-model ci-signoff ci-flow checks checks-fail
+ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails
 
 ci-model:
 	python3 -m unittest model/test_model.py
