@@ -100,4 +100,4 @@ ci-model:
 	git diff --exit-code --stat -- tests/cases || { echo "tests/cases differ from what model/gen_cases.py writes"; exit 1; }
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
