@@ -280,3 +280,50 @@ chip's TopMetal2 straps land on five tap positions per rail, evenly spaced
 along the north edge and along the south edge. Each is a TopMetal1 pin, and
 these are the block's only supply pins. Signals route on Metal1 to TopMetal1,
 and TopMetal2 is left to the chip.
+
+Power
+-----
+
+Power ratios are standard-cell power (internal, switching and leakage of
+standard cells, macros excluded) at the slow corner, from a netlist of the
+layout with its parasitics, with activity from a zero-delay simulation of that
+netlist running the testbench. Idle is the idle run's window and binning the
+binning run's burst of points.
+
+Full load is the workload run's labeling of the dense frame, from
+``load_start_ns`` to ``load_end_ns``. Separate objects need empty cells between
+them, and an empty cell makes no moment access, so each moment slice is busy in
+only part of that window. Full-load power is defined as the window's power plus,
+for each moment slice, the access energy of every cycle in which it was idle.
+
+The four slices run in lockstep and make the same accesses. An idle cycle is
+charged the write energy of RM_IHPSG13_1P_512x64_c2_bm_bist at the slow corner
+(66.28 pJ on the rising edge of A_CLK), the dearer of the two accesses that a
+busy slice alternates (a read is 55.88 pJ).
+
+==========================  ==============
+quantity                    value
+==========================  ==============
+load window                 128,699.0 to 272,410.0 ns
+window length               143,711 ns (16,528 cycles of clk_core)
+reads per slice             3,062
+writes per slice            3,522
+duty per slice              39.8%
+idle cycles per slice       9,944
+added power per slice       9,944 x 66.28 pJ / 143.711 us = 4.59 mW
+==========================  ==============
+
+The sign-off run adds ``power.macro_mw`` to every instance of
+RM_IHPSG13_1P_512x64_c2_bm_bist, so the value is the figure of one slice:
+
+.. code-block:: toml
+
+   [power]
+   macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 4.6
+
+This adds 18.4 mW to the four moment slices as defined, and another 36.8 mW to
+the eight grid banks, which are not idle-charged by the definition. The
+overstatement on the banks errs on the safe side for the IR check.
+
+The counts come from ``make macro-load``, a register-transfer-level run of the
+workload at commit d1b292a with a window monitor on every 512 x 64 macro.
