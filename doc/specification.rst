@@ -217,6 +217,13 @@ capture     1               0             8.695 ns and 10 ns
 shift       1               1             40 ns on both
 ==========  ==============  ============  =================================
 
+The neighbors' clock trees are built to 3.0 ns, and both streams cross to
+them without retiming. The port registers' clock arrival is therefore built
+close to 3.0 ns, under the insertion cap, and port hold is checked against a
+neighbor clock that arrives at 3.0 ns, in addition to the budgets counted from
+the block's own mean arrival. An output whose hold needs it gets delay after
+its register.
+
 Only clk_core and clk_fe reach flip-flops. Each is registered at its port by
 an ungated flip-flop (``rst_n`` in the top, the clk_fe copy in the ingress).
 
