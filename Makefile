@@ -13,7 +13,7 @@ include scripts/scan.mk
 
 export FLOW_DIR NETLIST THREADS
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
+.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_power_grid.odb
@@ -38,6 +38,55 @@ $(eval $(call stage,3_power_grid,$(FLOW_DIR)/2_scan.odb,power_grid))
 $(eval $(call stage,4_global_place,$(FLOW_DIR)/3_power_grid.odb,global_place))
 $(eval $(call stage,5_scan_stitch,$(FLOW_DIR)/4_global_place.odb,scan_stitch))
 $(eval $(call stage,6_place,$(FLOW_DIR)/5_scan_stitch.odb,place))
+$(eval $(call stage,7_cts,$(FLOW_DIR)/6_place.odb,cts))
+$(eval $(call stage,8_route,$(FLOW_DIR)/7_cts.odb,route))
+$(eval $(call stage,9_eco,$(FLOW_DIR)/8_route.odb,eco))
+$(eval $(call stage,10_final,$(FLOW_DIR)/9_eco.odb,final))
+
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
+final: $(FLOW_DIR)/10_final.gds
+
+# the GDS is merged by KLayout from the final DEF and the kit's cell layouts
+PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LAYOUT_LEFS = $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(SRAM_MASTERS),$(firstword $(wildcard $(PLATFORM)/lef/$(macro).lef $(KIT)/sg13g2_sram/lef/$(macro).lef)))
+CELL_LAYOUTS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+$(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.odb scripts/def_to_gds.py
+	klayout -b -r scripts/def_to_gds.py -rd def_file=$(FLOW_DIR)/10_final.def -rd gds_file=$@ \
+	  -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(CELL_LAYOUTS)" > $(FLOW_DIR)/10_final_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/10_final_gds.log; exit 1; }
+	grep "^def_to_gds" $(FLOW_DIR)/10_final_gds.log
+
+# clock insertion, skew and, where the constraints limit it, clock slew on the routed layout
+CLOCK_MODES = func capture shift
+CLOCK_CORNERS = slow fast
+check-clocks: $(FLOW_DIR)/10_final.odb
+	status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(call lay_out,flow/check_clocks.tcl) > $(FLOW_DIR)/check_clocks_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^clock check" $(FLOW_DIR)/check_clocks_$${mode}_$$corner.log || { echo "clock check: no result in $$mode at $$corner"; status=1; }; \
+	done; done; exit $$status
+
+# limits tightened below the tree that was built must fail
+check-clocks-fails: $(FLOW_DIR)/10_final.odb
+	CHECK_MODE=func CHECK_CORNER=fast DAMAGE=tests/cases/tight_clock_limits.tcl $(call lay_out,flow/check_clocks.tcl) \
+	  > $(FLOW_DIR)/check_clocks_damaged.log 2>&1; status=$$?; grep "^clock check" $(FLOW_DIR)/check_clocks_damaged.log | grep -v "^clock check: slew" ; \
+	test $$status -ne 0 || { echo "the tightened limits passed the clock check"; exit 1; }; \
+	for expected in "insertion 1.1.* is over 1.0 ns" "skew 0.1.* is over 0.1 ns" "over 0.050 ns in func at fast"; do \
+	  grep -q "$$expected" $(FLOW_DIR)/check_clocks_damaged.log || { echo "missed: $$expected"; exit 1; }; \
+	done; echo "the clock check failed the tightened limits as it should"
+
+# a clean rebuild to GDS, then sign-off and the project's own checks; every part runs, and any failure fails
+SIGNOFF_OUT = $(BUILD)/signoff/full
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-clocks || status=1; \
+	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
+	$(MAKE) check-scan || status=1; \
+	exit $$status
 
 # CI: the flow through global placement and stitching, then its checks
 ci-flow: $(FLOW_DIR)/5_scan_stitch.odb

@@ -2,9 +2,32 @@ include = "signoff/arendal_ogc.limits.toml"
 design = "design.json"
 patience = 3
 
+# a run on another build names its folder with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/arendal_ogc.v"
-def = "build/flow/6_place.def"
+synth = "$build/synth/arendal_ogc.v"
+def = "$build/flow/10_final.def"
+gds = "$build/flow/10_final.gds"
+
+# the extra rules are left out, as a release run leaves them out at this size, because they would
+# take over an hour on this core.
+[decks]
+extra_rules = false
+
+# the neighbours' clocks, virtual, against which the streams' hold is checked
+[[timing.clock]]
+name = "clk_core_neighbour"
+modes = ["func", "capture"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk_fe_neighbour"
+modes = ["func", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
 
 [[mode]]
 name = "func"
