@@ -5,14 +5,22 @@ Each row is one run of the flow on the full design. Slack is at the slow
 corner (1.08 V, 125 C) in the flow's constraints, with scan flops, clock gates,
 5% derates and 0.3 ns of setup uncertainty, and ideal clocks before the clock
 tree. Hold is the worst hold slack over both corners, also with ideal clocks.
-Overflow is that of global placement. Area is standard-cell area.
+Overflow is that of global placement. Area is standard-cell area. From the
+clock tree on, clocks are propagated, and routed rows give the flow's own
+extracted slack or, for a sign-off run, sign-off's worst over all modes and
+corners. Overflow is then the gcell edges of global routing over their
+adjusted capacity (all with free tracks), and DRC counts the router's markers
+and the kit's deck.
 
-=================  ========================  ========  ======  ======  ======  ========  ==========  ========
-run                RTL                       stage     WNS ns  TNS ns  hold    overflow  DRC         area um2
-=================  ========================  ========  ======  ======  ======  ========  ==========  ========
-first_placement    ce25f75, AZ_COLS 128      6_place   +0.92   0.00    -0.69   0.0997    not routed  722,568
-first_placement    088a8c1, AZ_COLS 96       6_place   +1.07   0.00    -0.70   0.0989    not routed  690,541
-ci_equivalence     088a8c1, AZ_COLS 96       ci-flow   \-      \-      \-      0.0989    not routed  \-
-=================  ========================  ========  ======  ======  ======  ========  ==========  ========
+======================  ========================  ========  ======  ======  ======  ========  ==========  ========
+run                     RTL                       stage     WNS ns  TNS ns  hold    overflow  DRC         area um2
+======================  ========================  ========  ======  ======  ======  ========  ==========  ========
+first_placement         ce25f75, AZ_COLS 128      6_place   +0.92   0.00    -0.69   0.0997    not routed  722,568
+first_placement         088a8c1, AZ_COLS 96       6_place   +1.07   0.00    -0.70   0.0989    not routed  690,541
+ci_equivalence          088a8c1, AZ_COLS 96       ci-flow   \-      \-      \-      0.0989    not routed  \-
+clock_tree_and_route    088a8c1, AZ_COLS 96       9_eco     +0.347  0.00    +0.032  25 edges  0           758,022
+first_signoff, run 1    088a8c1, AZ_COLS 96       10_final  +1.044  0.00    +0.059  25 edges  0           758,022
+first_signoff, run 2    088a8c1, AZ_COLS 96       10_final  +0.952  0.00    +0.069  18 edges  0           763,734
+======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The record of a run that decided something is ``runs/NAME.rst``.

@@ -1,0 +1,27 @@
+name,figure,value
+arendal_ogc,bench_bin_cycles,13944
+arendal_ogc,bench_bin_end_ns,61975.6
+arendal_ogc,bench_bin_points,6973
+arendal_ogc,bench_bin_start_ns,6985.6
+arendal_ogc,bench_idle_end_ns,39118.8
+arendal_ogc,bench_idle_start_ns,9112.4
+arendal_ogc,bench_label_cycles,16528
+arendal_ogc,bench_label_merges,153
+arendal_ogc,bench_load_end_ns,272410
+arendal_ogc,bench_load_start_ns,128699
+arendal_ogc,bench_moment_duty_pct,41.4
+arendal_ogc,binning_cycles_per_point,1.99971
+arendal_ogc,cell_area_um2,763734
+arendal_ogc,core_area_um2,4.90115e+06
+arendal_ogc,die_area_um2,5.03967e+06
+arendal_ogc,excepted_endpoints,444
+arendal_ogc,exceptions,10
+arendal_ogc,hold_slack_ns,0.069238
+arendal_ogc,labeling_cycles,15610
+arendal_ogc,max_delays_ns,8.695
+arendal_ogc,period_ns,8.695
+arendal_ogc,power_mw,26.9241
+arendal_ogc,setup_slack_ns,0.951748
+arendal_ogc,synth_cells,27592
+arendal_ogc,timed_endpoints,45076
+arendal_ogc,wire_length_um,3.37924e+06
