@@ -35,7 +35,15 @@ ingress has ``u_fe_gate`` and ``u_core_gate``), instantiated through
 ``ogc_clock_gate``. Its enable holds the unit's activity or-ed with the
 registered reset of its domain, so that a synchronous reset reaches every
 flip-flop behind a closed gate. Its test enable is ``scan_mode``. Synthesis
-infers the finer gates below from register enables. The reset port registers
+infers the finer gates below from register enables, except in two places that
+have explicit gates. Each of the 16 ingress FIFO entries has its own gate on
+the fe side (``g_entry[i].u_entry_gate``), open only in the cycle that writes
+the entry. Synthesis would keep the load enable of these flip-flops as a
+multiplexer, because they are read under the crossing's maximum delay. Each
+grid bank slice has a gate (``u_slice_gate``) below the binner's root gate. It
+is open while a point update, a labeler read or clear, or the grid clear
+addresses the bank, while the slice's macro request or read capture is pending,
+and during reset. The reset port registers
 and the synchronizers are the only flip-flops on an ungated clock, together
 with the 24-bit cycle stamp of the labeler.
 
