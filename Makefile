@@ -10,6 +10,7 @@ FLOW_COMMON = flow/settings.tcl flow/common.tcl flow/checks.tcl
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/power.mk
 
 export FLOW_DIR NETLIST THREADS
 
@@ -86,6 +87,7 @@ signoff:
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
 	$(MAKE) check-scan || status=1; \
+	$(MAKE) check-power || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and stitching, then its checks

@@ -58,3 +58,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps every flop for its scan twin and stitches the chains by place"
+
+# clk_fe to clk_core and back, all inside the ingress
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.core_request", "u_ingress.fe_ack", "u_ingress.read_gray", "u_ingress.write_gray"]
+reason = "Gray pointers of the FIFO and the request and acknowledge of the reset handshake, each bit through a two-stage ogc_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_ingress.fe_rst_n"]
+reason = "each domain's registered reset reaches the other domain only through a two-stage ogc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.g_entry*"]
+reason = "FIFO words, read only once the synchronized write Gray pointer shows them written"
+
+# flag bits that no beat type uses
+[[allow]]
+what = "unread_input"
+names = ["s_pt_tdata[56]", "s_pt_tdata[57]", "s_pt_tdata[58]", "s_pt_tdata[59]"]
+reason = "flags bits 11:8 are ignored on every beat type (Arendal-OGC interface, Point stream and Configuration)"
