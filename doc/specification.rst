@@ -228,9 +228,15 @@ shift       1               1             40 ns on both
 The neighbors' clock trees are built to 3.0 ns, and both streams cross to
 them without retiming. The port registers' clock arrival is therefore built
 close to 3.0 ns, under the insertion cap, and port hold is checked against a
-neighbor clock that arrives at 3.0 ns, in addition to the budgets counted from
-the block's own mean arrival. An output whose hold needs it gets delay after
-its register.
+neighbor clock, in addition to the budgets counted from the block's own mean
+arrival. The neighbor clock arrives at 3.0 ns at the slow corner and earlier
+at the others by the ratio that this block's own tree shows: 2.0 ns at the
+typical and 1.35 ns at the fast corner. A literal 3.0 ns at the fast corner
+cannot be met together with the 4.3 ns output budget at the slow one, because
+the box outputs need 1.83 ns of data path at fast and about 3.85 ns at slow.
+Each clock root carries delay cells that raise the mean arrival to about 2.5 ns
+at the slow corner, and outputs whose hold needs it get delay after their
+register.
 
 Only clk_core and clk_fe reach flip-flops. Each is registered at its port by
 an ungated flip-flop (``rst_n`` in the top, the clk_fe copy in the ingress).
