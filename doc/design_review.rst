@@ -66,11 +66,11 @@ Second review
               were added to N's cells. After a core reset    core reset the fe side drops the
               alone in mid-revolution, the rest of N was     rest of a revolution already begun.
               boxed as a full frame.
-13  high      The neighbors' trees are built to 3.0 ns. A    The port registers' clock arrival is  not built yet (clock tree stage)
-              small clk_fe tree at 1.8 ns makes              built close to 3.0 ns, under the
-              ``s_pt_tready`` change at about 2.2 ns, which  cap, and port hold is checked
-              the front-end captures at 3.0 ns one cycle     against a neighbor clock at 3.0 ns.
-              early, a hold miss of about 0.8 ns.
+13  high      The neighbors' trees are built to 3.0 ns. A    The port registers' clock arrival is  neighbor virtual clocks in the
+              small clk_fe tree at 1.8 ns makes              built close to 3.0 ns, under the      constraints (3.0 ns at slow,
+              ``s_pt_tready`` change at about 2.2 ns, which  cap, and port hold is checked         scaled by corner) and sign-off's
+              the front-end captures at 3.0 ns one cycle     against a neighbor clock at 3.0 ns    output and input hold at every
+              early, a hold miss of about 0.8 ns.            (slow), scaled by corner.             corner
 14  medium    A configuration packet ending with TLAST in    ``s_pt_tlast`` ends a frame only on   ``config``: TLAST on a
               mid-revolution would have ended the frame.     a point beat; an end of frame beat    configuration beat in mid-frame,
                                                              closes a revolution without points.   and an empty frame
