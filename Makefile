@@ -130,9 +130,11 @@ EARLY_DEF ?= $(FLOW_DIR)/5_scan_stitch.def
 early:
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
 
-picture: $(FLOW_DIR)/6_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
-	convert $(FLOW_DIR)/placed_full.png -resize 720x runs/placed.png
+picture: $(FLOW_DIR)/10_final.odb
+	PICTURE_STAGE=6_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
+	convert $(FLOW_DIR)/6_place_full.png -resize 720x runs/placed.png
+	PICTURE_STAGE=10_final QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1 || { tail -20 $(FLOW_DIR)/picture_final.log; exit 1; }
+	convert $(FLOW_DIR)/10_final_full.png -resize 720x runs/routed.png
 
 cells: $(NETLIST)
 	$(call lay_out,flow/count_cells.tcl) 2>&1 | grep "^cells"

@@ -6,85 +6,97 @@ grid of 96 azimuth columns by 85 range rings, labels the connected occupied
 cells in a single pass, accumulates the moments of every object, and sends one
 oriented box per object (center, heading, length, width, height span) on a
 second 64-bit AXI4-Stream. It is one flat block, `arendal_ogc`, in IHP SG13G2:
-clk_core at 115 MHz, the point input on the front-end's 100 MHz clock, about
-32,800 placed cells and 14 SRAM macros.
+clk_core at 115 MHz, the point input on the front-end's 100 MHz clock, 14 SRAM
+macros on a 2,746 x 1,830 um die.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The design is **not signed off**. It is placed on its floorplan; the clock
-trees, routing, GDS and the whole sign-off run are the next work.
+The `signoff` command gives **SIGNOFF PASS** on the routed GDS, but the design
+is **not signed off**: the project's own power check misses the binning-only
+ratio (36.07% of full load against 35%), which stands in `signoff/pending`.
 
 ## Targets
 
-Figures come from the RTL at commit e072c1e (`AZ_COLS` = 96) and the tests at
-cb8e2a1. A figure marked "placement" rests on estimated wires and ideal clocks.
+Figures come from `make signoff` and the recorded sign-off run on the RTL at
+commit f704449 (`runs/signoff.csv`, `runs/finer_gates.rst`). The layout was
+rebuilt bit for bit at 7ff2fa3, where the outline was frozen.
 
-| target | limit | measured | run |
+| target | limit | measured | source |
 |---|---|---|---|
-| setup at the slow corner, clk_core and clk_fe | met | +1.07 ns (placement) | `runs/first_placement.rst` |
-| hold at both corners | met | -0.70 ns on 759 SRAM inputs (placement, before repair) | `runs/first_placement.rst` |
-| clock insertion delay, clk_core and clk_fe | 3.0 ns at most | not measured (no clock tree yet) | |
-| clock skew | 0.6 ns at most | not measured | |
-| idle standard-cell power | 15% of full load at most | not measured | |
-| binning-only standard-cell power | 35% of full load at most | not measured | |
-| flip-flops behind clock gates | 90% at least | 99.20% (6,715 of 6,769, synthesized netlist) | `make check-gated-flops` |
+| sign-off, every mode (func, capture, shift) and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run`, record run |
+| setup slack | met | +0.678 ns | sign-off, worst of all modes and corners |
+| hold slack | met | +0.080 ns (func, fast) | sign-off |
+| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.712 / 2.718 ns (slow) | `make check-clocks` |
+| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.341 / 0.063 ns (slow) | `make check-clocks` |
+| idle standard-cell power | 15% of full load at most | 8.13% (1.29 of 15.91 mW) | `make check-power` |
+| binning-only standard-cell power | 35% of full load at most | **36.07%** (5.74 of 15.91 mW), open | `make check-power` |
+| flip-flops behind clock gates | 90% at least | 99.20% (6,723 of 6,777, routed netlist) | `make check-gated-flops` |
 | SRAM enabled without an access | never | none in 12 runs, 14 macros | `make check-sram-enables` |
-| static IR drop at 1.25 times full load | 2% per rail | not measured | |
+| static IR drop at 1.25 times full load | 2% per rail | 0.47% VDD, 0.43% VSS (0.379% and 0.345% at full load, limit 1.6%) | sign-off ir, five taps per rail on each edge |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
-| binning cycles per point | 2.0 at most | 1.9997 (13,944 cycles, 6,973 points) | bench `+test=workload` |
-| placed cells | about 31,000 (ceiling 62,000) | 32,753 | `runs/first_placement.rst` |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7%, 100% in control | `signoff --only mutants` |
+| binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
+| cells | about 31,000, ceiling 62,000 | 32,607 placed, 38,035 routed with clock tree and hold buffers | sign-off, `runs/first_placement.rst` |
+| coverage, lines / branches | 90% / 90% | 99.78% / 99.56% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | sign-off |
+
+Power ratios are standard-cell power at the slow corner on the routed netlist
+with extracted parasitics and activity from zero-delay simulations of the
+testbench's runs, so glitches are left out. Full load adds each moment
+macro's idle-cycle access power for the IR check (Arendal-OGC specification,
+Power).
 
 ## Status
 
 Closed:
-- Specification (`doc/specification.rst`), interface (`doc/interface.rst`) and
-  the design review table (`doc/design_review.rst`).
-- Bit-exact reference model (`model/`) and its generated test cases
-  (`tests/cases/`).
-- RTL of all five units at full size, with all 14 macros behind wrappers.
-- Self-checking top-level testbench with twelve runs, passing on the RTL and
-  on the synthesized netlist in sign-off's gate-level simulation; mutants pass
-  their bars with one survivor in redundant logic (`u_labeler.fifo_count[2]`,
-  whose queue never holds more than three cells).
-- Constraints by mode, synthesis, floorplan, power grid, scan replacement and
-  stitching, placement, and the CI checks of floorplan, scan and constraints.
-- Own checks of the gated-flop share, SRAM enables and unknown control outputs
-  after reset.
+- Specification, interface and design review table (`doc/`), with both
+  reviews' cases.
+- Bit-exact reference model and its generated cases.
+- RTL of all five units at full size, frozen with the outline
+  (`runs/rtl_freeze.rst`).
+- Top-level testbench with twelve runs, coverage and mutants at their bars.
+- Constraints by mode, synthesis, floorplan, power grid, scan, placement,
+  clock trees with the port registers near the neighbors' 3.0 ns, routing,
+  ECO, GDS, and a whole sign-off run that passes.
+- Own checks: clock insertion and skew, gated-flop share, SRAM enables,
+  unknown control outputs after reset, scan shift through all eight chains,
+  power ratios; each is shown failing on a damaged input.
 
 Open:
-- Clock trees, hold repair (the SRAM inputs need about 1 ns of delay at slow),
-  routing, GDS, the whole sign-off run, and the power, IR and clock figures.
-- Port hold against the neighbors' 3.0 ns clock trees (second review, case 13
-  of the review table) is specified but not built.
-- Coverage is not yet held to its bars, and RTL freeze is not declared.
-- The placed cell count is 5.7% above the planned 31,000 at the smallest
-  allowed column count.
-- Equivalence is proved with RTL x values taken as any value
+- Binning-only power is 1.07 points over its limit (`signoff/pending`,
+  `runs/finer_gates.rst`).
+- Equivalence in CI takes RTL x values as any value
   (`runs/ci_equivalence.rst`).
+- The kit's extra DRC rules are left out, as sign-off leaves them out of a
+  release run above 10,000 cells; density rules and the stricter antenna deck
+  were not run.
+- Hand-off views (abstract, timing model, SPEF, SDC bundle) are not yet
+  written by the Makefile.
 
 ## Building and testing
 
-Test command (run by `.ci/run`, about 3 minutes on 8 cores):
+Test command (run by `.ci/run`, about 5 minutes on 8 cores):
 
     make ci
 
 It runs the model's self-checks, checks that `tests/cases/` is what
 `model/gen_cases.py` writes, runs `signoff run signoff/arendal_ogc.toml --only
-lock,design,bench,mutants`, synthesizes and lays the design out through scan
-stitching with its floorplan and design checks (each also shown failing on a
-damaged copy), proves the stitched netlist equal to the RTL, runs `signoff
---early` on the placed DEF, and runs the own checks with their failing inputs.
+lock,design,bench,coverage,mutants`, synthesizes and lays the design out
+through scan stitching with its floorplan and design checks, proves the
+stitched netlist equal to the RTL, runs `signoff --early` on the placed DEF,
+and runs the own checks and the scan shift check, each also on its damaged
+input.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make picture`,
-`make checks`.
+`make signoff` rebuilds everything from synthesis to GDS (about 2 minutes),
+runs the whole sign-off (about 9 minutes) and every own check. Other targets:
+`make synth`, `place`, `cts`, `route`, `final`, `picture`, `checks`,
+`check-clocks`, `check-power`.
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
-tools listed with their versions in `tools/README.rst`, OpenROAD and KLayout,
-Verilator, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
+tools listed with their versions and steps in `tools/README.rst`, OpenROAD,
+KLayout, Verilator, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 
-## Layout of the repository
+## Repository
 
 | folder | contents |
 |---|---|
@@ -92,10 +104,10 @@ Verilator, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and the own checks' monitors |
 | `model/` | reference model, its self-checks, the case generator |
-| `tests/` | generated cases and the damaged inputs of the checks (`cases/`), unit benches (`unit/`) |
-| `constraints/` | SDC by mode |
+| `tests/` | generated cases and damaged inputs of the checks (`cases/`), unit benches (`unit/`) |
+| `constraints/` | SDC by mode and interface |
 | `flow/` | layout stages and their checks |
 | `scripts/` | own checks |
 | `tools/` | everything tied to the team's tools |
-| `signoff/` | sign-off configuration and locked limits |
-| `runs/` | run table, run records, layout picture |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table, run records, layout pictures |
