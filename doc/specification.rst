@@ -43,9 +43,9 @@ multiplexer, because they are read under the crossing's maximum delay. Each
 grid bank slice has a gate (``u_slice_gate``) below the binner's root gate. It
 is open while a point update, a labeler read or clear, or the grid clear
 addresses the bank, while the slice's macro request or read capture is pending,
-and during reset. The reset port registers
-and the synchronizers are the only flip-flops on an ungated clock, together
-with the 24-bit cycle stamp of the labeler.
+and during reset. The reset port registers and the synchronizers are the only
+flip-flops on an ungated clock, together with the 24-bit cycle stamp of the
+labeler.
 
 Unit connections
 ----------------
