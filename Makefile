@@ -154,3 +154,56 @@ ci-model:
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
+
+# hand-off views of the final layout, written from build/flow without rebuilding it
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func capture shift
+HANDOFF_RECORD = $(BUILD)/signoff/record
+HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc)
+.PHONY: handoff check-handoff check-handoff-fails
+handoff:
+	for input in $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.gds $(FLOW_DIR)/10_final.v \
+	  $(HANDOFF_RECORD)/report.json $(HANDOFF_RECORD)/power/power.log $(HANDOFF_RECORD)/ir/VDD.log $(HANDOFF_RECORD)/ir/VSS.log; do \
+	  test -s $$input || { echo "handoff: $$input is missing or empty"; exit 1; }; done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/reports/power $(HANDOFF_DIR)/reports/ir
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call lay_out,flow/handoff.tcl) > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode HANDOFF_CORNER=slow_1p08V_125C HANDOFF_DIR=$(HANDOFF_DIR) $(call lay_out,flow/handoff.tcl) \
+	    > $(HANDOFF_DIR)/logs/$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$$mode.log; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)/work
+	cp $(FLOW_DIR)/10_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(FLOW_DIR)/10_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(HANDOFF_RECORD)/power/power.log $(HANDOFF_RECORD)/power/clocks.log $(HANDOFF_RECORD)/power/instances.tsv $(HANDOFF_DIR)/reports/power/
+	cp $(HANDOFF_RECORD)/ir/VDD.* $(HANDOFF_RECORD)/ir/VSS.* $(HANDOFF_DIR)/reports/ir/
+	rm -f $(HANDOFF_DIR)/reports/ir/*.tcl $(HANDOFF_DIR)/reports/ir/*.cmd
+	status=0; for view in $(HANDOFF_VIEWS); do \
+	  test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view is missing or empty"; status=1; }; done; \
+	python3 scripts/handoff_index.py --views $(HANDOFF_DIR) --record $(HANDOFF_RECORD) \
+	  --layout $(FLOW_DIR)/10_final.def --gds $(FLOW_DIR)/10_final.gds || status=1; \
+	exit $$status
+
+check-handoff:
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(FLOW_DIR)/10_final.def
+
+# views damaged as a wrong corner set-up or a stale abstract would leave them must fail
+check-handoff-fails:
+	rm -rf $(HANDOFF_DIR)/damaged
+	python3 tests/cases/damaged_handoff.py $(HANDOFF_DIR) $(HANDOFF_DIR)/damaged
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR)/damaged --def $(FLOW_DIR)/10_final.def \
+	  > $(HANDOFF_DIR)/damaged/check.log 2>&1; status=$$?; grep -c "handoff check: " $(HANDOFF_DIR)/damaged/check.log; \
+	tail -1 $(HANDOFF_DIR)/damaged/check.log; \
+	test $$status -ne 0 || { echo "the damaged views passed the hand-off check"; exit 1; }; \
+	for expected in "LEF size 2746.08 x 1833.3 differs" "m_box_tlast: layer Metal4, layout Metal3" \
+	  "s_pt_tready is on the east edge, layout on the west" "typ_1p20V_25C Liberty lacks port rst_fe_n" \
+	  "typ_1p20V_25C Liberty has no clock pin clk_fe" "typ_1p20V_25C Liberty pin s_pt_tready is input, layout output" \
+	  "at fast_1p32V_m40C, not below" "shift SDC depends on a helper"; do \
+	  grep -q "$$expected" $(HANDOFF_DIR)/damaged/check.log || { echo "missed: $$expected"; exit 1; }; \
+	done; echo "the hand-off check failed the damaged views as it should"
