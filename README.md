@@ -57,6 +57,9 @@ Closed:
 - Constraints by mode, synthesis, floorplan, power grid, scan, placement,
   clock trees with the port registers near the neighbors' 3.0 ns, routing,
   ECO, GDS, and a whole sign-off run that passes.
+- Hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF per corner,
+  netlist, SDC per mode, power and IR reports) and integration notes
+  (`doc/integration.rst`).
 - Own checks: clock insertion and skew, gated-flop share, SRAM enables,
   unknown control outputs after reset, scan shift through all eight chains,
   power ratios; each is shown failing on a damaged input.
@@ -69,8 +72,6 @@ Open:
 - The kit's extra DRC rules are left out, as sign-off leaves them out of a
   release run above 10,000 cells; density rules and the stricter antenna deck
   were not run.
-- Hand-off views (abstract, timing model, SPEF, SDC bundle) are not yet
-  written by the Makefile.
 
 ## Building and testing
 
@@ -88,8 +89,8 @@ input.
 
 `make signoff` rebuilds everything from synthesis to GDS (about 2 minutes),
 runs the whole sign-off (about 9 minutes) and every own check. Other targets:
-`make synth`, `place`, `cts`, `route`, `final`, `picture`, `checks`,
-`check-clocks`, `check-power`.
+`make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
+`picture`, `checks`, `check-clocks`, `check-power`.
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
