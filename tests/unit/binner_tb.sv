@@ -50,6 +50,13 @@ module binner_tb;
   logic [2:0] grid_clr_bank = '0;
   logic [8:0] grid_clr_word = '0;
 
+  // cycle stamp as the labeler keeps it
+  logic [23:0] stamp = '0;
+
+  always_ff @(posedge clk) begin
+    stamp <= rst_n ? stamp + 24'd1 : 24'd0;
+  end
+
   ogc_binner dut (
     .clk_core(clk),
     .rst_n(rst_n),
@@ -64,6 +71,7 @@ module binner_tb;
     .cfg_ring_shift(cfg_ring_shift),
     .labeler_busy(labeler_busy),
     .boxer_busy(boxer_busy),
+    .stamp(stamp),
     .frame_ready(frame_ready),
     .scan_done(scan_done),
     .frame_bin_cycles(frame_bin_cycles),

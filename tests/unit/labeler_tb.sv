@@ -62,6 +62,7 @@ module labeler_tb;
   logic [7:0] update_count;
   logic [11:0] update_hmin;
   logic [11:0] update_hmax;
+  logic [23:0] stamp;
 
   ogc_labeler u_labeler (.*);
   ogc_moments u_moments (.*);
