@@ -399,6 +399,14 @@ def review():
             cells += gap_root_site(ring, column, 1 + (site + index) % 2)
         points += case.object_points(cells)
     case.send_points(case.sweep(points))
+
+    # the frame ends on a point in the first word that the scan reads, so a scan
+    # that starts before that point is written loses it. An empty frame goes
+    # first, so that no extraction holds the scan back.
+    case.end()
+    points = case.object_points([(0, 0), (0, 1), (1, 0), (0, 8)], counts=(2, 2))
+    points += case.object_points([(40, 30), (41, 30), (41, 31)])
+    case.send_points(case.sweep(points) + case.cell_points(0, 0, 1) + case.cell_points(0, 8, 1))
     return case
 
 
