@@ -42,3 +42,25 @@ cycle early and shows only in timing.
 
 The binning-only power ratio is still over its limit (36.07% against 35%).
 A change of the RTL for it would have that report as its reason.
+
+Changes after freeze
+--------------------
+
+The binning-only power ratio was the reason for one change of the RTL after
+freeze (``runs/binning_power.rst``): the ingress's capture by entry parity,
+the binner's bin cycles from the cycle stamp, and its pipeline valid bits,
+merged at 96e8e35. The outline stayed as frozen. The synthesized area of that
+RTL would derive a core of 2,718.24 x 1,803.06 um, so the frozen core now
+starts at 52.15% utilization:
+
+.. code-block:: text
+
+   floorplan: derived core 2718.24 x 1803.06 um, frozen 2715.36 x 1799.28 um
+   floorplan: starting utilization 52.15 %
+
+The change left one more mutant survivor, ``~valid_q`` stuck at 1 in the
+binner's ``pipe_empty``, which lets a frame close while its last point is in
+the first pipeline stage. The labeler's first grid read then still comes after
+that point's write, so no output changes. A review frame that ends on a point
+in the first word that the scan reads, behind an empty frame, was added for it
+and did not catch it. It stands as a known weakness.
