@@ -46,7 +46,7 @@ routed, binning               5.74 mW         5.50 mW
 routed, idle / workload       8.13%           8.90%           15%
 routed, binning / workload    36.07%          34.26%          35%
 cells after routing           38,049          37,503
-flow setup / hold slack       +0.131 / +0.088 +0.322 / +0.048
+flow setup / hold slack (ns)  +0.131/+0.088   +0.322/+0.048
 ============================  ==============  ==============  ======
 
 .. code-block:: text
@@ -75,3 +75,13 @@ last point is still in the pipeline. The top-level bench compares the
 timing-dependent status fields by rule and reads no grid word in those cycles,
 so it cannot see it. The binner's frame-ready assertion, written on the stage
 valid bits, fails on that mutant in the binner unit bench.
+
+Sign-off
+--------
+
+The whole sign-off run on the layout that ``make final`` built at the merge,
+96e8e35, gave SIGNOFF PASS and recorded its figures (setup +0.890 ns, hold
++0.061 ns, IR drop 0.375% at full load). The project's own checks on the same
+layout all passed, among them the power check at 34.26% and the clock check
+(insertion 2.698 ns and skew 0.391 ns on clk_core at slow).
+

@@ -25,13 +25,13 @@ figure at freeze                value
 die                             2,746.08 x 1,829.52 um
 core                            2,715.36 x 1,799.28 um
 starting utilization            52.04%
-line coverage                   99.78% (bar 90%)
-branch coverage                 99.56% (bar 90%)
-mutants caught                  93.3%, 100% in control logic
+line coverage                   99.50% (bar 90%)
+branch coverage                 99.43% (bar 90%)
+mutants caught                  93.3%, 95% in control logic
 ==============================  ======================================
 
 Coverage and mutants are those of the whole sign-off run recorded in
-``runs/signoff.csv``. The lines and branches not reached are the bin-cycle
+``runs/signoff.csv`` on the RTL of 96e8e35 (after the change below). The lines and branches not reached are the bin-cycle
 saturation of the binner, which needs a frame of over 9 ms, the box
 extractor's idle state without a start request, which only ``scan_mode``
 reaches, and the default arm of its state machine, which no state code

@@ -23,6 +23,7 @@ first_signoff, run 1    088a8c1, AZ_COLS 96       10_final  +1.044  0.00    +0.0
 first_signoff, run 2    088a8c1, AZ_COLS 96       10_final  +0.952  0.00    +0.069  18 edges  0           763,734
 finer_gates             f704449, AZ_COLS 96       10_final  +0.678  0.00    +0.080  \-        0           764,746
 binning_power           d6b8d0b, AZ_COLS 96       9_eco     +0.322  0.00    +0.048  \-        \-          763,636
+binning_power           96e8e35, AZ_COLS 96       10_final  +0.890  0.00    +0.061  \-        0           763,640
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The record of a run that decided something is ``runs/NAME.rst``.

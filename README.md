@@ -11,39 +11,39 @@ macros on a 2,746 x 1,830 um die.
 
 ![routed layout](runs/routed.png)
 
-The `signoff` command gives **SIGNOFF PASS** on the routed GDS, but the design
-is **not signed off**: the project's own power check misses the binning-only
-ratio (36.07% of full load against 35%), which stands in `signoff/pending`.
+The design is **signed off**: the `signoff` command gives SIGNOFF PASS on the
+routed GDS at every corner and mode, and every one of the project's own checks
+passes.
 
 ## Targets
 
-Figures come from `make signoff` and the recorded sign-off run on the RTL at
-commit f704449 (`runs/signoff.csv`, `runs/finer_gates.rst`). The layout was
-rebuilt bit for bit at 7ff2fa3, where the outline was frozen.
+Figures come from the recorded sign-off run (`runs/signoff.csv`) and the own
+checks on the layout built by `make final` at commit 96e8e35, the RTL after
+the binning power change (`runs/binning_power.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off, every mode (func, capture, shift) and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff run`, record run |
-| setup slack | met | +0.678 ns | sign-off, worst of all modes and corners |
-| hold slack | met | +0.080 ns (func, fast) | sign-off |
-| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.712 / 2.718 ns (slow) | `make check-clocks` |
-| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.341 / 0.063 ns (slow) | `make check-clocks` |
-| idle standard-cell power | 15% of full load at most | 8.13% (1.29 of 15.91 mW) | `make check-power` |
-| binning-only standard-cell power | 35% of full load at most | **36.07%** (5.74 of 15.91 mW), open | `make check-power` |
-| flip-flops behind clock gates | 90% at least | 99.20% (6,723 of 6,777, routed netlist) | `make check-gated-flops` |
+| setup slack | met | +0.890 ns | sign-off, worst of all modes and corners |
+| hold slack | met | +0.061 ns | sign-off |
+| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.698 / 2.671 ns (slow) | `make check-clocks` |
+| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.391 / 0.046 ns (slow) | `make check-clocks` |
+| idle standard-cell power | 15% of full load at most | 8.90% (1.43 of 16.06 mW) | `make check-power` |
+| binning-only standard-cell power | 35% of full load at most | 34.26% (5.50 of 16.06 mW) | `make check-power` |
+| flip-flops behind clock gates | 90% at least | 99.21% (6,798 of 6,852, routed netlist) | `make check-gated-flops` |
 | SRAM enabled without an access | never | none in 12 runs, 14 macros | `make check-sram-enables` |
-| static IR drop at 1.25 times full load | 2% per rail | 0.47% VDD, 0.43% VSS (0.379% and 0.345% at full load, limit 1.6%) | sign-off ir, five taps per rail on each edge |
+| static IR drop at 1.25 times full load | 2% per rail | 0.47% VDD, 0.45% VSS (0.375% and 0.362% at full load, limit 1.6%) | sign-off ir, five taps per rail on each edge |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
-| cells | about 31,000, ceiling 62,000 | 32,607 placed, 38,035 routed with clock tree and hold buffers | sign-off, `runs/first_placement.rst` |
-| coverage, lines / branches | 90% / 90% | 99.78% / 99.56% | sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 100% in control | sign-off |
+| cells | about 31,000, ceiling 62,000 | 32,419 placed, 37,503 routed with clock tree and hold buffers | sign-off, `runs/binning_power.rst` |
+| coverage, lines / branches | 90% / 90% | 99.50% / 99.43% | sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 93.3%, 95% in control | sign-off |
 
 Power ratios are standard-cell power at the slow corner on the routed netlist
 with extracted parasitics and activity from zero-delay simulations of the
-testbench's runs, so glitches are left out. Full load adds each moment
-macro's idle-cycle access power for the IR check (Arendal-OGC specification,
-Power).
+testbench's runs, so glitches are left out. The binning ratio has 0.74 points
+of margin. Full load adds each moment macro's idle-cycle access power for the
+IR check (Arendal-OGC specification, Power).
 
 ## Status
 
@@ -52,7 +52,7 @@ Closed:
   reviews' cases.
 - Bit-exact reference model and its generated cases.
 - RTL of all five units at full size, frozen with the outline
-  (`runs/rtl_freeze.rst`).
+  (`runs/rtl_freeze.rst`); one change after freeze, for binning power.
 - Top-level testbench with twelve runs, coverage and mutants at their bars.
 - Constraints by mode, synthesis, floorplan, power grid, scan, placement,
   clock trees with the port registers near the neighbors' 3.0 ns, routing,
@@ -64,14 +64,15 @@ Closed:
   unknown control outputs after reset, scan shift through all eight chains,
   power ratios; each is shown failing on a damaged input.
 
-Open:
-- Binning-only power is 1.07 points over its limit (`signoff/pending`,
-  `runs/finer_gates.rst`).
+Open and known weaknesses:
 - Equivalence in CI takes RTL x values as any value
-  (`runs/ci_equivalence.rst`).
+  (`runs/ci_equivalence.rst`); sign-off's own equiv and rtl checks pass.
 - The kit's extra DRC rules are left out, as sign-off leaves them out of a
   release run above 10,000 cells; density rules and the stricter antenna deck
   were not run.
+- Three mutant survivors, each argued in `runs/rtl_freeze.rst`.
+- The cell count is above the planned 31,000 at the smallest allowed column
+  count.
 
 ## Building and testing
 
