@@ -159,7 +159,7 @@ ci-signoff:
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func capture shift
-HANDOFF_RECORD = $(BUILD)/signoff/record
+HANDOFF_RECORD = $(SIGNOFF_OUT)
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc)

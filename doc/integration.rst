@@ -5,16 +5,15 @@ Arendal-OGC is one flat hard block, ``arendal_ogc``, in IHP SG13G2. It takes
 lidar points on a 64-bit AXI4-Stream from the front-end on the west side and
 sends oriented boxes on a second 64-bit AXI4-Stream to the fabric on the east
 side. The die is 2,746.08 x 1,829.52 um. The block contains 14 SRAM macros and
-about 38,000 standard cells. It uses Metal1 to TopMetal1, and TopMetal2 is left
+about 37,500 standard cells. It uses Metal1 to TopMetal1, and TopMetal2 is left
 to the chip. What the ports do is given in the interface document (Arendal-OGC
 interface), and the floorplan and clocking in the specification (Arendal-OGC
 specification).
 
 Figures in this document come from the recorded sign-off run on the RTL at
-commit f704449, whose layout was rebuilt unchanged at 7ff2fa3, unless they are
-marked as read from the hand-off views. That run gives SIGNOFF PASS. The
-design is not signed off, because the binning-only power ratio is open (36.07%
-of full load against 35%). That ratio does not change any view or budget below.
+commit 96e8e35, made by ``make signoff`` at e75ca48, unless they are marked as
+read from the hand-off views. That run gives SIGNOFF PASS, and the project's
+own checks pass on the same layout.
 
 Views
 -----
@@ -76,7 +75,7 @@ planted fault.
 =====================  ===========  ===========  ===========
 clock-to-output        slow         typical      fast
 =====================  ===========  ===========  ===========
-latest output          4.566 ns     2.903 ns     1.916 ns
+latest output          4.340 ns     2.746 ns     1.825 ns
 =====================  ===========  ===========  ===========
 
 These are read from the hand-off views at the least load and input slew of
@@ -134,7 +133,7 @@ Floorplan).
 
 The static IR drop of the block is given with ideal supplies at its 20 taps.
 The sign-off run charges the moment macros with full-load power (Arendal-OGC
-specification, Power), 79.94 mW at the typical corner, and found the drops
+specification, Power), 80.11 mW at the typical corner, and found the drops
 below. The limit of 2% holds at 1.25 times full load, which is 1.6% at full
 load. The chip's drop up to the taps adds to the block's drop, so the chip
 grid must keep its own share within 2% less the block's figure at 1.25 times
@@ -143,8 +142,8 @@ full load (1.53% on VDD).
 ======  ======================  ========================
 rail    drop at full load       at 1.25 times full load
 ======  ======================  ========================
-VDD     0.379% (4.54 mV)        0.47%
-VSS     0.345% (4.15 mV)        0.43%
+VDD     0.375% (4.50 mV)        0.47%
+VSS     0.362% (4.34 mV)        0.45%
 ======  ======================  ========================
 
 Clocks
@@ -173,17 +172,17 @@ front-end and the fabric must arrive no later than these figures.
 =============  =========  ==============  ==============  ============
 clock          corner     mean arrival    port skew       port regs
 =============  =========  ==============  ==============  ============
-``clk_core``   slow       2.519 ns        0.089 ns        154
-``clk_core``   typical    1.569 ns        0.042 ns        154
-``clk_core``   fast       1.027 ns        0.032 ns        154
-``clk_fe``     slow       2.548 ns        0.031 ns        65
-``clk_fe``     typical    1.580 ns        0.033 ns        65
-``clk_fe``     fast       1.030 ns        0.029 ns        65
+``clk_core``   slow       2.460 ns        0.124 ns        154
+``clk_core``   typical    1.542 ns        0.079 ns        154
+``clk_core``   fast       1.009 ns        0.051 ns        154
+``clk_fe``     slow       2.528 ns        0.022 ns        131
+``clk_fe``     typical    1.561 ns        0.022 ns        131
+``clk_fe``     fast       1.004 ns        0.015 ns        131
 =============  =========  ==============  ==============  ============
 
 Over all registers at the slow corner, the largest insertion delay is
-2.712 ns for clk_core and 2.718 ns for clk_fe, with a skew of 0.341 ns and
-0.063 ns (``make check-clocks``).
+2.698 ns for clk_core and 2.671 ns for clk_fe, with a skew of 0.391 ns and
+0.046 ns (``make check-clocks``).
 
 Port budgets
 ------------
@@ -247,8 +246,8 @@ chains 1 to 7 hold the clk_core flip-flops, so no chain mixes clocks.
 ======  ==============  ===============  =========  ===========
 chain   input           output           clock      flip-flops
 ======  ==============  ===============  =========  ===========
-0       ``scan_in[0]``  ``scan_out[0]``  clk_fe     1,072
-1 to 7  ``scan_in[k]``  ``scan_out[k]``  clk_core   815 each
+0       ``scan_in[0]``  ``scan_out[0]``  clk_fe     1,138
+1 to 7  ``scan_in[k]``  ``scan_out[k]``  clk_core   816 or 817
 ======  ==============  ===============  =========  ===========
 
 ==========  ==============  ============  =================================

@@ -17,9 +17,10 @@ passes.
 
 ## Targets
 
-Figures come from the recorded sign-off run (`runs/signoff.csv`) and the own
-checks on the layout built by `make final` at commit 96e8e35, the RTL after
-the binning power change (`runs/binning_power.rst`).
+Figures come from `make signoff` at commit e75ca48 (RTL of 96e8e35, after the
+binning power change of `runs/binning_power.rst`): a clean rebuild to GDS,
+the whole sign-off run, which also matched `runs/signoff.csv`, and every own
+check.
 
 | target | limit | measured | source |
 |---|---|---|---|
