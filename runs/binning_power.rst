@@ -85,3 +85,12 @@ The whole sign-off run on the layout that ``make final`` built at the merge,
 layout all passed, among them the power check at 34.26% and the clock check
 (insertion 2.698 ns and skew 0.391 ns on clk_core at slow).
 
+``make signoff`` at e75ca48 then rebuilt everything from an empty synthesis
+and layout folder, ran the whole sign-off, which matched the recorded figures
+(record 28 of 28), and every own check, in 12.5 minutes:
+
+.. code-block:: text
+
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS arendal_ogc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+     ratio binning/workload 34.26% (limit 35.0%) met
