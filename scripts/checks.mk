@@ -8,7 +8,7 @@ CHECK_LIBS = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 GATED_NETLIST ?= $(or $(NETLIST),build/synth/arendal_ogc.v)
 
 .PHONY: checks checks-fail check-fourstate check-fourstate-fails check-sram-enables check-sram-enables-fails \
-  check-gated-flops check-gated-flops-fails
+  check-sram-enables-routed check-sram-enables-routed-fails check-gated-flops check-gated-flops-fails
 
 checks: check-fourstate check-sram-enables check-gated-flops
 checks-fail: check-fourstate-fails check-sram-enables-fails check-gated-flops-fails
@@ -39,6 +39,24 @@ check-sram-enables-fails:
 	test $$status -ne 0 || { echo "the damaged wrapper passed the SRAM enable check"; exit 1; }; \
 	grep -q "enabled without an access" $(CHECKS_DIR)/sram_damaged.log || { echo "missed: enable without an access"; exit 1; }; \
 	echo "the SRAM enable check failed the damaged wrapper as it should"
+
+# the same at the macro pins of the routed netlist, with the RTL run's reads and writes
+SRAM_ROUTED_DEF ?= $(or $(FLOW_DIR),build/flow)/10_final.def
+check-sram-enables-routed: check-sram-enables
+	python3 scripts/sram_enables.py --def $(SRAM_ROUTED_DEF) --reference $(CHECKS_DIR)/sram/sram_enables.csv \
+	  --out $(CHECKS_DIR)/sram_routed > $(CHECKS_DIR)/sram_routed.log 2>&1; status=$$?; \
+	grep "^sram enable check" $(CHECKS_DIR)/sram_routed.log | tail -20; exit $$status
+
+# that netlist with one moment slice's A_MEN tied high must fail
+check-sram-enables-routed-fails:
+	python3 tests/cases/hold_sram_enable.py $(CHECKS_DIR)/sram_routed/netlist.v $(CHECKS_DIR)/sram_held.v
+	python3 scripts/sram_enables.py --netlist $(CHECKS_DIR)/sram_held.v --reference $(CHECKS_DIR)/sram/sram_enables.csv \
+	  --out $(CHECKS_DIR)/sram_held > $(CHECKS_DIR)/sram_held.log 2>&1; status=$$?; \
+	grep "^sram enable check" $(CHECKS_DIR)/sram_held.log | tail -3; \
+	test $$status -ne 0 || { echo "the held enable passed the SRAM enable check"; exit 1; }; \
+	for expected in "u_slice1.u_macro enabled without an access" "u_slice1.u_macro enabled in .* cycles with scan_mode 1"; do \
+	  grep -q "$$expected" $(CHECKS_DIR)/sram_held.log || { echo "missed: $$expected"; exit 1; }; \
+	done; echo "the SRAM enable check failed the held enable as it should"
 
 # share of flip-flops behind clock gates, on a netlist or a DEF
 check-gated-flops:
