@@ -86,6 +86,8 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
+	$(MAKE) check-sram-enables-routed || status=1; \
+	$(MAKE) check-sram-enables-routed-fails || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-power || status=1; \
 	exit $$status
