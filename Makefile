@@ -14,7 +14,7 @@ include scripts/power.mk
 
 export FLOW_DIR NETLIST THREADS
 
-.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
+.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-antenna-strict check-antenna-strict-fails ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_power_grid.odb
@@ -77,6 +77,23 @@ check-clocks-fails: $(FLOW_DIR)/10_final.odb
 	  grep -q "$$expected" $(FLOW_DIR)/check_clocks_damaged.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the clock check failed the tightened limits as it should"
 
+# the stricter reading of the kit's antenna deck over the whole GDS, macro pins included
+ANTENNA_DIR = $(BUILD)/checks/antenna
+ANTENNA_THREADS ?= 8
+check-antenna-strict: $(FLOW_DIR)/10_final.gds
+	python3 scripts/antenna_strict.py --gds $(FLOW_DIR)/10_final.gds --out $(ANTENNA_DIR) --threads $(ANTENNA_THREADS)
+
+# a gate that reaches its driver only through Metal3, under a Metal2 plate, passes the kit's reading and must fail this one
+check-antenna-strict-fails:
+	rm -rf $(ANTENNA_DIR)/case && mkdir -p $(ANTENNA_DIR)/case
+	klayout -b -r tests/cases/antenna_case.py -rd cells=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds -rd out=$(ANTENNA_DIR)/case/case.gds
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_DIR)/case/case.gds --top antenna_case --out $(ANTENNA_DIR)/case --kit-reading
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_DIR)/case/case.gds --top antenna_case --out $(ANTENNA_DIR)/case \
+	  > $(ANTENNA_DIR)/case/strict.log 2>&1; status=$$?; cat $(ANTENNA_DIR)/case/strict.log; \
+	test $$status -ne 0 || { echo "the case passed the stricter antenna check"; exit 1; }; \
+	grep -q "Ant.b_Metal2 2 markers" $(ANTENNA_DIR)/case/strict.log || { echo "missed: Ant.b_Metal2 at the two gates"; exit 1; }; \
+	echo "the stricter antenna check failed the case as it should"
+
 # a clean rebuild to GDS, then sign-off and the project's own checks; every part runs, and any failure fails
 SIGNOFF_OUT = $(BUILD)/signoff/full
 signoff:
@@ -88,6 +105,8 @@ signoff:
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
 	$(MAKE) check-sram-enables-routed || status=1; \
 	$(MAKE) check-sram-enables-routed-fails || status=1; \
+	$(MAKE) check-antenna-strict || status=1; \
+	$(MAKE) check-antenna-strict-fails || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-power || status=1; \
 	exit $$status
