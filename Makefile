@@ -14,7 +14,7 @@ include scripts/power.mk
 
 export FLOW_DIR NETLIST THREADS
 
-.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-antenna-strict check-antenna-strict-fails ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
+.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_power_grid.odb
@@ -94,6 +94,16 @@ check-antenna-strict-fails:
 	grep -q "Ant.b_Metal2 2 markers" $(ANTENNA_DIR)/case/strict.log || { echo "missed: Ant.b_Metal2 at the two gates"; exit 1; }; \
 	echo "the stricter antenna check failed the case as it should"
 
+# IR with five feed points per rail in all, alternating between the edges, in both phases
+TAP_VARIANTS = five_taps_a five_taps_b
+check-ir-taps:
+	status=0; pids=""; for variant in $(TAP_VARIANTS); do \
+	  signoff run signoff/taps/$$variant.toml -D build=$(BUILD) --only ir --out $(BUILD)/signoff/$$variant \
+	    > $(BUILD)/signoff/$$variant.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(TAP_VARIANTS); do grep -A3 -E "^[A-Z]+ +ir " $(BUILD)/signoff/$$variant.log; \
+	  grep -q -E "^PASS +ir " $(BUILD)/signoff/$$variant.log || status=1; done; exit $$status
+
 # a clean rebuild to GDS, then sign-off and the project's own checks; every part runs, and any failure fails
 SIGNOFF_OUT = $(BUILD)/signoff/full
 signoff:
@@ -107,6 +117,7 @@ signoff:
 	$(MAKE) check-sram-enables-routed-fails || status=1; \
 	$(MAKE) check-antenna-strict || status=1; \
 	$(MAKE) check-antenna-strict-fails || status=1; \
+	$(MAKE) check-ir-taps || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-power || status=1; \
 	exit $$status
