@@ -146,6 +146,26 @@ VDD     0.375% (4.50 mV)        0.47%
 VSS     0.362% (4.34 mV)        0.45%
 ======  ======================  ========================
 
+The requirement of five taps per rail can also be read as five in all, one at
+each position and not at both edges. ``make check-ir-taps`` judges that case
+with sign-off's IR check at the same full load. Each rail is fed at its five
+positions only, alternating between the edges, once with the outer and center
+positions in the south (VDD) or north (VSS), once the other way round. Both
+phases are run because the loads are not symmetric about the die's center
+line.
+
+======  ==============================  ==============================
+rail    outer taps south for VDD,       outer taps north for VDD,
+        north for VSS                   south for VSS
+======  ==============================  ==============================
+VDD     0.646% (0.81% at 1.25 times)    0.654% (0.82% at 1.25 times)
+VSS     0.627% (0.78% at 1.25 times)    0.676% (0.84% at 1.25 times)
+======  ==============================  ==============================
+
+With five taps per rail the chip grid's share at 1.25 times full load is
+therefore 2% less 0.84%, or 1.16%, where the chip feeds each rail at only five
+of the ten pins.
+
 Clocks
 ------
 
