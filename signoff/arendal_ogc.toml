@@ -11,10 +11,9 @@ synth = "$build/synth/arendal_ogc.v"
 def = "$build/flow/10_final.def"
 gds = "$build/flow/10_final.gds"
 
-# the extra rules are left out, as a release run leaves them out at this size, because they would
-# take over an hour on this core.
+# the kit's extra rules run too, as at a release
 [decks]
-extra_rules = false
+extra_rules = true
 
 # the neighbours' clocks, virtual, against which the streams' hold is checked
 [[timing.clock]]
