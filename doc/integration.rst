@@ -10,10 +10,12 @@ to the chip. What the ports do is given in the interface document (Arendal-OGC
 interface), and the floorplan and clocking in the specification (Arendal-OGC
 specification).
 
-Figures in this document come from the recorded sign-off run on the RTL at
-commit 96e8e35, made by ``make signoff`` at e75ca48, unless they are marked as
-read from the hand-off views. That run gives SIGNOFF PASS, and the project's
-own checks pass on the same layout.
+Figures in this document come from the release run of release 1.0, ``make
+signoff`` and ``make handoff`` on a fresh clone of commit 6ffe470 (RTL of
+96e8e35), unless they are marked as read from the hand-off views of that run.
+That run gives SIGNOFF PASS, and the project's own checks pass on the same
+layout. Its final layout is the same as that of the earlier sign-off at
+e75ca48, so no figure moved.
 
 Views
 -----

@@ -10,7 +10,7 @@ clock tree on, clocks are propagated, and routed rows give the flow's own
 extracted slack or, for a sign-off run, sign-off's worst over all modes and
 corners. Overflow is then the gcell edges of global routing over their
 adjusted capacity (all with free tracks), and DRC counts the router's markers
-and the kit's deck.
+and the kit's deck, with its extra rules from release_1_0 on.
 
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 run                     RTL                       stage     WNS ns  TNS ns  hold    overflow  DRC         area um2
@@ -24,6 +24,7 @@ first_signoff, run 2    088a8c1, AZ_COLS 96       10_final  +0.952  0.00    +0.0
 finer_gates             f704449, AZ_COLS 96       10_final  +0.678  0.00    +0.080  \-        0           764,746
 binning_power           d6b8d0b, AZ_COLS 96       9_eco     +0.322  0.00    +0.048  \-        \-          763,636
 binning_power           96e8e35, AZ_COLS 96       10_final  +0.890  0.00    +0.061  \-        0           763,640
+release_1_0             96e8e35, AZ_COLS 96       10_final  +0.890  0.00    +0.061  \-        0           763,636
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The record of a run that decided something is ``runs/NAME.rst``.
