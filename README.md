@@ -13,7 +13,9 @@ macros on a 2,746 x 1,830 um die.
 
 This commit is **release 1.0**, and the design is **signed off**: on a clean
 rebuild the `signoff` command gives SIGNOFF PASS on the routed GDS at every
-corner and mode, and every one of the project's own checks passes.
+corner and mode, and every one of the project's own checks passes. The
+release run ran at commit 6ffe470; the commits after it change documents and
+run records only.
 
 ## Targets
 
