@@ -72,9 +72,10 @@ Closed:
   (`doc/integration.rst`).
 - Own checks: clock insertion and skew, gated-flop share, SRAM enables on
   the RTL and on the routed netlist, unknown control outputs after reset, scan
-  shift through all eight chains, power ratios, the stricter antenna reading,
-  and IR with five taps per rail in all; each own check is shown failing on a
-  damaged input.
+  shift through all eight chains, power ratios and the stricter antenna
+  reading; each is shown failing on a damaged input.
+- IR with five taps per rail in all, judged by sign-off's ir check on two
+  variants of its configuration (`signoff/taps/`).
 
 Open and known weaknesses:
 - Three mutants survive (`runs/rtl_freeze.rst`): the labeler's cell-queue
