@@ -36,3 +36,35 @@ check-power-fails:
 # idle-cycle access power of the moment slices over the load window, for power.macro_mw
 macro-load:
 	python3 scripts/macro_load.py --out $(POWER_DIR)/macro
+
+# power of every cell by unit and kind in the three windows, on the power check's window activity
+POWER_SPLIT_DIR ?= $(or $(BUILD),build)/checks/power_split
+POWER_SPLIT_ACTIVITY ?= $(POWER_DIR)
+POWER_SPLIT_INPUTS = --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) --power-dir $(POWER_SPLIT_ACTIVITY)
+
+.PHONY: power-split power-split-fails
+
+power-split:
+	python3 scripts/power_split.py $(POWER_SPLIT_INPUTS) --out $(POWER_SPLIT_DIR) --threads $(POWER_THREADS)
+
+# the idle SAIF given as the binning window's, and a damaged line in the last run's report, must both fail
+power-split-fails:
+	rm -rf $(POWER_SPLIT_DIR)/wrong $(POWER_SPLIT_DIR)/damaged
+	mkdir -p $(POWER_SPLIT_DIR)/wrong/activity $(POWER_SPLIT_DIR)/damaged
+	ln -s $(abspath $(POWER_SPLIT_ACTIVITY))/idle.saif $(POWER_SPLIT_DIR)/wrong/activity/binning.saif
+	ln -s $(abspath $(POWER_SPLIT_ACTIVITY))/power.csv $(POWER_SPLIT_DIR)/wrong/activity/power.csv
+	python3 scripts/power_split.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) --power-dir $(POWER_SPLIT_DIR)/wrong/activity \
+	  --windows binning --out $(POWER_SPLIT_DIR)/wrong --threads $(POWER_THREADS) > $(POWER_SPLIT_DIR)/wrong.log 2>&1; \
+	status=$$?; grep "^power split\|binning:" $(POWER_SPLIT_DIR)/wrong.log; \
+	test $$status -ne 0 || { echo "the idle SAIF passed as the binning window"; exit 1; }; \
+	grep -q "binning: the split adds up to .* off the power check's" $(POWER_SPLIT_DIR)/wrong.log || \
+	  { echo "missed: the split off the power check's binning total"; exit 1; }
+	cp $(POWER_SPLIT_DIR)/connectivity.txt $(POWER_SPLIT_DIR)/binning.split.log $(POWER_SPLIT_DIR)/binning.held.rpt \
+	  $(POWER_SPLIT_DIR)/damaged/
+	sed '20s/ [^ ]*$$/ and more/' $(POWER_SPLIT_DIR)/binning.cells.rpt > $(POWER_SPLIT_DIR)/damaged/binning.cells.rpt
+	python3 scripts/power_split.py $(POWER_SPLIT_INPUTS) --windows binning --out $(POWER_SPLIT_DIR)/damaged --reuse \
+	  > $(POWER_SPLIT_DIR)/damaged.log 2>&1; \
+	status=$$?; cat $(POWER_SPLIT_DIR)/damaged.log; \
+	test $$status -ne 0 || { echo "a damaged report line passed the split"; exit 1; }; \
+	grep -q "unparsed line 20 of" $(POWER_SPLIT_DIR)/damaged.log || { echo "missed: the damaged report line"; exit 1; }
+	@echo "the power split failed the wrong window and the damaged report as it should"
