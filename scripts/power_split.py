@@ -142,9 +142,15 @@ class Layout:
                         self.tree_children[parent].append(instance)
                         self.domain[instance] = clock
                         queue.append((self.outputs(instance)[0], instance))
+                    elif instance and self.master[instance].startswith("sg13g2_antenna") and \
+                            not self.outputs(instance):
+                        # the router's diode on a clock net counts with the tree that drives the net
+                        self.tree_parent[instance] = parent
+                        self.tree_children[parent].append(instance)
+                        self.domain[instance] = clock
                     else:
                         raise CheckError(f"clock {clock} reaches {instance or 'port'}/{pin}, "
-                                         f"neither a clock pin nor a buffer or gate")
+                                         f"neither a clock pin nor a buffer, gate or antenna diode")
         unclocked = self.flops - set(self.flop_parent)
         if unclocked:
             raise CheckError(f"{len(unclocked)} registers not reached from the clock ports, "
