@@ -7,20 +7,29 @@ PLACED_DEF ?= $(POWER_FLOW_DIR)/6_place.def
 IDLE_MAX_PCT ?= 15
 BINNING_MAX_PCT ?= 35
 POWER_THREADS ?= 4
+TIMED_CORNER ?= slow_1p08V_125C
+TIMED_SPEF ?=
 
 # the routed layout with its extracted parasitics once it exists, else the placed one as an estimate
 POWER_INPUTS = $(if $(wildcard $(ROUTED_DEF)),--def $(ROUTED_DEF) --spef $(ROUTED_SPEF),--def $(PLACED_DEF))
 POWER_LIMITS = --idle-max-pct $(IDLE_MAX_PCT) --binning-max-pct $(BINNING_MAX_PCT)
 
+# activity with the routed layout's delays, beside the zero-delay one, once the layout is routed
+POWER_TIMED = $(if $(wildcard $(ROUTED_DEF)),--timed-simulator "$(simulate_timed)" --timed-corner $(TIMED_CORNER) \
+  $(if $(TIMED_SPEF),--timed-spef $(TIMED_SPEF)))
+
 .PHONY: check-power check-power-fails macro-load
 
 check-power:
-	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) --out $(POWER_DIR) --threads $(POWER_THREADS)
+	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) \
+	  --threads $(POWER_THREADS)
 
-# a tightened idle bound on the last run's reports, and a routed layout without its parasitics, must both fail
+# a tightened idle bound on the last run's reports, a routed layout without its parasitics, timed runs without
+# their SDF, timed runs whose bench seed moves the windows, timed runs on the kit's own flop primitive
+# (unknown registers at start), and a setup violation added to the last timed run's report must all fail
 POWER_TIGHT_IDLE_PCT ?= 0.5
 check-power-fails:
-	python3 scripts/power_ratios.py $(POWER_INPUTS) --idle-max-pct $(POWER_TIGHT_IDLE_PCT) \
+	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_TIMED) --idle-max-pct $(POWER_TIGHT_IDLE_PCT) \
 	  --binning-max-pct $(BINNING_MAX_PCT) --out $(POWER_DIR) --reuse > $(POWER_DIR)/tight.log 2>&1; \
 	status=$$?; grep "^power check\|ratio" $(POWER_DIR)/tight.log; \
 	test $$status -ne 0 || { echo "the tightened idle bound passed the power check"; exit 1; }; \
@@ -31,7 +40,36 @@ check-power-fails:
 	status=$$?; cat $(POWER_DIR)/absent.log; \
 	test $$status -ne 0 || { echo "a missing SPEF passed the power check"; exit 1; }; \
 	grep -q "extracted parasitics is missing" $(POWER_DIR)/absent.log || { echo "missed: missing SPEF"; exit 1; }
-	@echo "the power check failed the tightened bound and the missing SPEF as it should"
+	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
+	  --rerun-timed --timed-out $(POWER_DIR)/timed_no_sdf --timed-sdf $(POWER_DIR)/timed_no_sdf/absent.sdf \
+	  > $(POWER_DIR)/timed_no_sdf.log 2>&1; \
+	status=$$?; tail -n 1 $(POWER_DIR)/timed_no_sdf.log; \
+	test $$status -ne 0 || { echo "a missing SDF passed the power check"; exit 1; }; \
+	grep -q "SDF of the routed layout is missing" $(POWER_DIR)/timed_no_sdf.log || { echo "missed: missing SDF"; exit 1; }
+	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
+	  --rerun-timed --timed-out $(POWER_DIR)/timed_shifted --timed-plusarg +seed=1 > $(POWER_DIR)/timed_shifted.log 2>&1; \
+	status=$$?; tail -n 1 $(POWER_DIR)/timed_shifted.log; \
+	test $$status -ne 0 || { echo "timed runs with other windows passed the power check"; exit 1; }; \
+	grep -q "the timed run gives .*_ns .*, the zero-delay run" $(POWER_DIR)/timed_shifted.log || \
+	  { echo "missed: timed windows off the zero-delay ones"; exit 1; }
+	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
+	  --rerun-timed --timed-out $(POWER_DIR)/timed_kit --kit-primitives > $(POWER_DIR)/timed_kit.log 2>&1; \
+	status=$$?; grep "^power check\|x on" $(POWER_DIR)/timed_kit.log; \
+	test $$status -ne 0 || { echo "timed runs starting from unknown registers passed the power check"; exit 1; }; \
+	grep -q "x on .* of the active pins' time, over the limit" $(POWER_DIR)/timed_kit.log || \
+	  { echo "missed: x time in the timed windows"; exit 1; }
+	rm -rf $(POWER_DIR)/timed_damaged && mkdir -p $(POWER_DIR)/timed_damaged
+	cp $(POWER_DIR)/timed/timed.json $(POWER_DIR)/timed/*.power.log $(POWER_DIR)/timed/*.checks.tsv $(POWER_DIR)/timed_damaged/
+	printf '200000000\tarendal_ogc_tb.dut.u_boxer.entry_count[8]$$_DFFE_PP_\tsg13g2_sdfrbpq_1\t$$setup\t200000100\t200000000\t300\t100\n' \
+	  >> $(POWER_DIR)/timed_damaged/workload.checks.tsv
+	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
+	  --timed-out $(POWER_DIR)/timed_damaged > $(POWER_DIR)/timed_damaged.log 2>&1; \
+	status=$$?; grep "^power check" $(POWER_DIR)/timed_damaged.log; \
+	test $$status -ne 0 || { echo "a setup violation inside the workload window passed the power check"; exit 1; }; \
+	grep -q "unexpected timing-check violations in the window, first \$$setup at .*u_boxer" $(POWER_DIR)/timed_damaged.log || \
+	  { echo "missed: the setup violation inside the workload window"; exit 1; }
+	@echo "the power check failed the tightened bound, the missing SPEF, the missing SDF, the shifted timed windows," \
+	  "the unknown start and the setup violation in the window as it should"
 
 # idle-cycle access power of the moment slices over the load window, for power.macro_mw
 macro-load:
