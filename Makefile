@@ -120,6 +120,8 @@ signoff:
 	$(MAKE) check-ir-taps || status=1; \
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-power || status=1; \
+	$(MAKE) check-power-fails || status=1; \
+	$(MAKE) power-split || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and stitching, then its checks
