@@ -249,10 +249,6 @@ module ingress_tb;
       end
       if (keep) begin
         entry.data = s_pt_tdata;
-        // points reach the binner without the four height bits below its quantization
-        if (point) begin
-          entry.data[35:32] = 4'd0;
-        end
         entry.kind = kind;
         entry.last = ends;
         expected[epoch].push_back(entry);
