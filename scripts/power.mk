@@ -5,7 +5,8 @@ ROUTED_DEF ?= $(POWER_FLOW_DIR)/10_final.def
 ROUTED_SPEF ?= $(POWER_FLOW_DIR)/10_final.spef
 PLACED_DEF ?= $(POWER_FLOW_DIR)/6_place.def
 IDLE_MAX_PCT ?= 15
-BINNING_MAX_PCT ?= 35
+# release 1.1 keeps a tenth of the specification's 35% as margin on binning
+BINNING_MAX_PCT ?= 31.5
 POWER_THREADS ?= 4
 TIMED_CORNER ?= slow_1p08V_125C
 TIMED_SPEF ?=
