@@ -35,17 +35,43 @@ ingress has ``u_fe_gate`` and ``u_core_gate``), instantiated through
 ``ogc_clock_gate``. Its enable holds the unit's activity or-ed with the
 registered reset of its domain, so that a synchronous reset reaches every
 flip-flop behind a closed gate. Its test enable is ``scan_mode``. Synthesis
-infers the finer gates below from register enables, except in two places that
-have explicit gates. Each of the 16 ingress FIFO entries has its own gate on
-the fe side (``g_entry[i].u_entry_gate``), open only in the cycle that writes
-the entry. Synthesis would keep the load enable of these flip-flops as a
-multiplexer, because they are read under the crossing's maximum delay. Each
-grid bank slice has a gate (``u_slice_gate``) below the binner's root gate. It
-is open while a point update, a labeler read or clear, or the grid clear
-addresses the bank, while the slice's macro request or read capture is pending,
-and during reset. The reset port registers and the synchronizers are the only
-flip-flops on an ungated clock, together with the 24-bit cycle stamp of the
-labeler.
+infers the finer gates below from register enables. Where it would keep a load
+enable as a multiplexer, or where one gate serves a group of registers better
+than many inferred ones, the RTL has explicit gates, each opened by the load of
+its registers or by reset:
+
+==================================  ================  ================================================
+gate                                below             opened by
+==================================  ================  ================================================
+``g_capture[h].u_capture_gate``     ``u_fe_gate``     an accepted beat for capture register ``h`` of
+                                                      four, chosen by the two low bits of the write
+                                                      slot
+``g_entry[i].u_entry_gate``         ``u_fe_gate``     the write of FIFO entry ``i``
+``u_beat_gate``                     ``u_core_gate``   a pop of a kept beat
+``u_point_gate``                    binner root       a point taken
+``u_update_gate``                   binner root       a point entering the update stage
+``u_frame_gate``                    binner root       grid clear, frame close, drain, end of a
+                                                      labeling scan, a frame's first or dropped
+                                                      point, a carry of the stamp's lower 20 bits
+``u_read_line_gate``                binner root       a labeler read in flight
+``u_read_data_gate``                binner root       a labeler read's last stage
+``u_bankN.u_slice_gate``            binner root       an access to bank ``N``, a pending macro request
+                                                      or read capture
+``g_half[h].u_word_gate``           slice gate        a load of half ``h`` of the write word
+``u_address_gate``                  slice gate        an access to the bank
+``u_stamp_gate``                    clk_core          the carry out of the stamp's lower byte
+==================================  ================  ================================================
+
+The ingress owns the first three gates, the binner the next six, each slice
+the two below its slice gate, and the labeler the stamp gate. The FIFO entry
+gates leave the fe reset out, because an entry that the core side may still
+read must not change before the reset has crossed. The fe root gate opens for
+a beat on the stream, the cycle after it, a change of ``s_pt_tready`` and the
+reset handshake, so a ready stream without beats keeps it closed. The binner
+drives each slice's access word and update fields only in a cycle that
+addresses that slice, and zeros otherwise. The reset port registers, the
+synchronizers and the lower byte of the labeler's 24-bit cycle stamp are the
+only flip-flops on an ungated clock.
 
 Unit connections
 ----------------
@@ -238,6 +264,14 @@ Each clock root carries delay cells that raise the mean arrival to about 2.5 ns
 at the slow corner, and outputs whose hold needs it get delay after their
 register.
 
+The unit root gates stand on the die's north-south centre line, below the
+clock pins, and are held there while the tree is built, because the tree
+builder would otherwise move each gate to the middle of its sinks and run the
+long branches from the pins ungated. The eight slice gates stand beside the
+binner's root gate, so that the branches out to the banks lie behind them and
+run only while their bank is addressed. The tree is built from
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``.
+
 Only clk_core and clk_fe reach flip-flops. Each is registered at its port by
 an ungated flip-flop (``rst_n`` in the top, the clk_fe copy in the ingress).
 
@@ -307,9 +341,13 @@ Power
 
 Power ratios are standard-cell power (internal, switching and leakage of
 standard cells, macros excluded) at the slow corner, from a netlist of the
-layout with its parasitics, with activity from a zero-delay simulation of that
-netlist running the testbench. Idle is the idle run's window and binning the
-binning run's burst of points.
+layout with its parasitics, with activity from a simulation of that netlist
+running the testbench. Idle is the idle run's window and binning the binning
+run's burst of points. The activity is taken twice, from a zero-delay
+simulation and from one with the layout's delays at the slow corner (an SDF
+from the extracted parasitics), which adds the glitches of the combinational
+logic. Each limit holds for both. Release 1.1 holds binning to 31.5% of full
+load, a tenth of the 35% limit, in both activities.
 
 Full load is the workload run's labeling of the dense frame, from
 ``load_start_ns`` to ``load_end_ns``. Separate objects need empty cells between
