@@ -78,3 +78,35 @@ Second review
               and no pending update: two reads were needed   the write slot after the first, and   moment accumulator; ``review``:
               but one was planned, putting the fold at D+7.  the fold is written at D+6.           the NW and NE merge
 ==  ========  =============================================  ====================================  ==================================
+
+Review of the release 1.1 clock gating
+--------------------------------------
+
+The explicit gates of release 1.1 and the clock tree with its gates held in
+place were reviewed the same way, against the requirements, the specification
+and the changes alone. The review compared the changed ingress and binner with
+release 1.0's on the same random traffic and resets (0 output mismatches) and
+read the layout.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+16  medium    During an fe reset every capture gate is       The check's antecedent needs the fe   the review's comparison run, seed
+              open, so the capture registers load            reset released, as the slice checks   1, which now passes; ``bench`` and
+              ``s_pt_tdata``. With the data moving in the    already do. The beat register check   the ingress unit bench
+              last reset cycle while ``s_pt_tvalid`` is 0,   has the same change.
+              the check "capture register loaded without
+              a beat of its slot" fired at the release
+              edge on a legal stream.
+17  low       A core reset opens the beat gate, and the      The beat register loads zeros in      ``bench`` (``reset_core``,
+              beat register loaded ``storage[read]`` in      reset, so no unqualified entry        ``reset_random``); sign-off
+              each reset cycle, an entry that the fe side    reaches it.                           crossings
+              may be writing in that cycle, outside the
+              crossing's qualification.
+18  low       ``s_pt_tvalid`` now reaches the fe root gate   None in this release. Setup to the    sign-off slack and port checks
+              on the centre line, 1,461 um from its pin.     gate enables is met with 2.0 ns or    at every corner; listed as open
+              The capture registers stand 700 to 900 um      more, and the port budgets pass, but  in the README
+              from the pin, as in release 1.0, so the        the placement rule stays unmet.
+              plan's rule of a register within 100 um of
+              every input pin is not met.
+==  ========  =============================================  ====================================  ==================================

@@ -168,6 +168,28 @@ With five taps per rail the chip grid's share at 1.25 times full load is
 therefore 2% less 0.84%, or 1.16%, where the chip feeds each rail at only five
 of the ten pins.
 
+Power
+-----
+
+Standard-cell power is given at the slow corner (1.08 V, 125 C) on the final
+netlist with its extracted parasitics, over three windows of the testbench
+(Arendal-OGC specification, Power). The activity comes once from a zero-delay
+simulation and once from a simulation with the layout's delays at the slow
+corner, which adds the glitches of the combinational logic. Macros are not
+included.
+
+==========  ===============  ===============  ==================
+window      zero-delay       with delays      share of full load
+==========  ===============  ===============  ==================
+full load   14.888 mW        15.720 mW
+idle        0.612 mW         0.627 mW         4.11% / 3.99%
+binning     4.097 mW         4.380 mW         27.52% / 27.86%
+==========  ===============  ===============  ==================
+
+A supply budget for partial load can take the figures with delays, which are
+the higher ones. Full load for the IR check also adds each moment macro's
+idle-cycle access power (Arendal-OGC specification, Power).
+
 Clocks
 ------
 

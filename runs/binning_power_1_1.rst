@@ -181,126 +181,116 @@ unchanged port data in every clk_fe cycle.
 Changes
 -------
 
-Each change below is an estimate from the split, not a measured result. A
-saving in both windows lowers the ratio less than one in binning alone,
-because the ratio's denominator falls too. The lines are those of the release
-1.0 RTL and flow.
+Each change below names the line of the tables above that called for it. The
+figures of a change alone are zero-delay ``make check-power`` on a layout of
+that change over release 1.0, and the layouts move the untouched units by 0.05
+to 0.25 mW between builds, so each change was judged by its own rows of the
+split.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 40 14 14 18
+   :widths: 26 50 24
 
-   * - table line
+   * - line
      - change
-     - binning mW
-     - workload mW
-     - ratio alone
-   * - ingress
-     - ``rtl/ogc_ingress.sv`` 392-398: give ``beat_data``, ``beat_kind`` and
-       ``beat_end`` a gate of their own (``ogc_clock_gate``, as the entry
-       gates at 244-249) opened by ``pop & head_keep``, because synthesis
-       keeps this enable as a multiplexer; the 59 registers are now clocked
-       in every cycle of the core gate
-     - 0.10
-     - 0.24
-     - 34.14%
-   * - ingress
-     - ``rtl/ogc_ingress.sv`` 169-175: one explicit gate per capture side in
-       place of the 22 inferred ones, opened by
-       ``tready & s_pt_tvalid & (capture_side == h)``; the 20 gates less are
-       0.075 mW in binning, and ``s_pt_tvalid`` stops the idle loads (about
-       0.44 mW of idle)
-     - 0.075
-     - 0
-     - 33.79%
-   * - ingress FIFO
-     - ``rtl/ogc_ingress.sv`` 155-175 and 254: four capture registers chosen
-       by ``write_binary[1:0]`` and ``entry <= in_beat[i % 4]``, so the
-       entries' D pins follow every fourth beat; half of the 0.244 mW data
-       part, less about 0.06 mW for the doubled capture D pins on the port
-     - 0.06
-     - 0
-     - 33.88%
-   * - binner, slices
-     - ``rtl/ogc_binner.sv`` 233 and 243-250: a copy of ``access_word`` and of the
-       update fields per slice, held at zero unless that slice has a
-       request; the 300 binner cells whose loads lie in several units take
-       0.209 mW, and the slices' address D pins 0.081 mW in each window
-     - 0.15
-     - 0.07
-     - 33.47%
+     - alone, binning / full load
+   * - clock branch of ``u_binner.u_root_gate``; the tree kind
+     - The tree builder had moved every unit gate to the middle of its sinks
+       in release 1.0, so the binner's branch ran at full duty to all eight
+       banks. The unit gates are now held firm on the centre line and the slice
+       gates stand beside the binner's gate (``flow/cts.tcl``)
+     - 5.16 / 15.63 mW, 33.02%
+   * - top clock trunk; 259 ``sg13g2_buf_16`` in the tree
+     - tree buffers up to ``sg13g2_buf_8`` (``flow/settings.tcl``)
+     - 5.28 / 15.75 mW alone, and within the line above
+   * - binner; logic into the slices' write word
+     - explicit point, update, frame and read gates below the binner's root
+       gate in place of 51 inferred ones, and each slice's access word and
+       update fields held at zero outside its own accesses
+     - 5.02 mW, 31.71%
    * - slices
-     - ``rtl/ogc_grid_slice.sv`` 84-92 and 107-113 and
-       ``rtl/ogc_sram_512x64.sv`` 47-51: explicit gates for the write word
-       (one per half), the address and the read capture, four per slice in
-       place of 25 inferred ones; the 200 inferred gates take 0.152 mW in
-       binning and 0.118 mW at full load, the 418 buffers below them are not
-       counted
-     - 0.13
-     - 0.10
-     - 33.66%
-   * - labeler
-     - ``rtl/ogc_labeler.sv`` 169-176: the upper 16 bits of ``stamp`` behind
-       a gate opened by ``&stamp[7:0]`` and reset; their clock pins take
-       0.060 mW in every window
-     - 0.056
-     - 0.056
-     - 34.03%
-   * - binner
-     - ``flow/cts.tcl`` 6-17 and ``clock_skew_aim`` in ``flow/settings.tcl``
-       75: the binner's root gate is moved to the centre line, and 31 of the
-       65 buffers below it drive one buffer each (0.132 mW); placing the gate
-       at its sinks or a looser skew aim removes up to that much
-     - up to 0.13
-     - up to 0.13
-     - 33.72%
-   * - top clock trunk
-     - ``clock_buffers`` and ``clock_root_buffer`` in ``flow/settings.tcl``
-       72-73: the 259 ``sg13g2_buf_16`` of the tree take 0.43 mW of internal
-       power in binning and 0.99 mW at full load; ``sg13g2_buf_8`` at most
-       would halve that, subject to skew and insertion
-     - up to 0.2
-     - up to 0.5
-     - 34.07%
-   * - top
-     - ``delay_root`` in ``flow/cts.tcl`` 29-64 with ``clock_latency_aim``
-       and ``clock_delay_cells`` in ``flow/settings.tcl`` 76-77: the three
-       root delay cells toggle in every window (0.040 mW), and the aim could
-       be met by the port budgets instead
-     - 0.04
-     - 0.04
-     - 34.09%
+     - a gate for each half of the write word and one for the address, in
+       place of 14 inferred gates per slice
+     - 4.92 mW, 31.33%
+   * - labeler (the stamp's clock pins)
+     - stamp bits 23:8 behind a gate opened by the lower byte's carry
+     - 4.87 mW, 31.52%
+   * - ``u_ingress.beat_data``; ``in_beat`` and its gates; ingress FIFO;
+       the idle paragraph
+     - a gate for the beat register opened by a kept pop; one gate for each
+       of four capture registers, opened by an accepted beat for its slot, so
+       each FIFO entry's data pins follow every fourth beat; the fe root gate
+       closed while a ready stream carries no beat
+     - 5.11 / 15.43 mW, 33.14%; idle 0.73 mW
 
-The six RTL changes together come to about 0.57 mW in binning and 0.47 mW at
-full load, which would bring the ratio to about 31.6% if the estimates hold.
-With the binner's tree as well it would be about 31.0%.
+Two settings of the tree were tried on the first change and not kept: a skew
+aim of 0.4 ns (33.11%, with 0.501 ns of skew) and non-default rules on every
+level of the tree (33.06%, with 262 antenna violations after routing). Masking
+the unused low bits of a point's height at capture saved about 0.05 mW but was
+left out, because the interface gives the beat to the binner as received.
 
-Two more changes save power but raise the ratio or leave it alone, so they are
-listed apart. ``rtl/ogc_ingress.sv`` 323 keeps the core side clocked while a
-beat waits, through ``beat_valid`` in ``core_enable``. That costs the whole
-full-load window (0.163 mW of tree and 0.27 mW of clock pins) and nothing that
-binning could lose, since the FIFO is never empty there. Line 146 keeps
-``u_ingress.u_fe_gate`` open whenever ``tready`` is high, which is all of idle
-(0.154 mW of tree).
+Results
+-------
 
-Not done
+All changes together, at commit 9ff25c4, ``make final`` and ``make
+check-power`` (both activities). The timed activity simulates the routed
+netlist with the slow corner's delays from the extracted layout.
+
+==========================  ==========  ==========  ==========  ==========  ======
+figure                      1.0 zero    1.0 timed   1.1 zero    1.1 timed   target
+==========================  ==========  ==========  ==========  ==========  ======
+full load                   16.056 mW   16.887 mW   14.888 mW   15.720 mW   16.22
+idle                        1.429 mW    1.440 mW    0.612 mW    0.627 mW    1.48
+binning                     5.500 mW    5.854 mW    4.097 mW    4.380 mW
+idle / full load            8.90%       8.52%       4.11%       3.99%       15%
+binning / full load         34.26%      34.67%      27.52%      27.86%      31.5%
+==========================  ==========  ==========  ==========  ==========  ======
+
+The timed runs toggle 1.10 times as often as the zero-delay ones in the
+binning window and at full load, and 1.04 times in idle. Their bench lines and
+windows are those of the zero-delay runs, and no pin is unknown in a window.
+
+Binning window of 1.1 by unit and kind (``make power-split``, zero-delay),
+mW:
+
+===============  =====  =====  =====  ======  =======  =====  =======  =======
+unit             tree   root   gates  ff clk  ff data  comb   sram if  binning
+===============  =====  =====  =====  ======  =======  =====  =======  =======
+ingress          0.494  0      0.054  0.469   0.321    0.215  0        1.553
+ingress FIFO     0.100  0      0.023  0.107   0.151    0.005  0        0.385
+binner           0.234  0      0.031  0.160   0.138    0.158  0        0.722
+slices 0 to 7    0.255  0      0.104  0.014   0.033    0.303  0.299    1.012
+labeler          0.050  0      0.003  0.031   0.044    0.019  0        0.148
+moments          0.006  0      0.003  0.005   0.001    0.008  0.028    0.052
+boxer            0.001  0      0.002  0.003   0.001    0.002  0        0.008
+top              0.012  0.052  0      0.004   0        0.039  0        0.108
+top clock trunk  0.109  0      0      0       0        0      0        0.109
+all              1.261  0.052  0.221  0.793   0.691    0.750  0.329    4.097
+===============  =====  =====  =====  ======  =======  =====  =======  =======
+
+The binner's clock branch fell from 0.657 to 0.129 mW, the ingress and its
+FIFO from 2.21 to 1.94 mW, and the ungated trunk from 0.209 to 0.109 mW. The
+largest consumers are now the FIFO entries (0.257 mW, their data pins), the
+four capture registers (0.234 mW) and the beat register (0.161 mW, open in
+half the cycles), all of which carry one point every two cycles.
+
+Sign-off
 --------
 
-No RTL, constraint or flow file was changed, and no layout was built, so every
-saving above is an estimate that a rebuilt layout and ``make check-power``
-must confirm. The estimates for new explicit gates count the gate cells only.
-The buffers that the tree builder puts below them are not predicted. The split
-was run on the release 1.0 layout only. The per-instance report gives seven
-significant digits, which the 0.1% bound covers with room. The 302 cells that
-go by their nearest loads, and the 2,256 scan-path cells given to top, follow
-rules of this script that no other check compares with.
+The whole sign-off run on the layout of commit 9ff25c4 gave SIGNOFF PASS with
+29 checks and renewed ``runs/signoff.csv``. Hold slack fell by 3 ps, from
++0.061 to +0.058 ns (func, fast), because the hold repair works to the same
+margin on a changed tree. Setup slack is +0.880 ns against +0.890. An earlier
+layout of the same changes, before the review's fix of the beat register, had
+shown +0.222 ns on ``m_box_tready`` to the box skid buffer through four hold
+delay cells, so that input path is the one to watch. The placed cells fell
+from 37,503 to 36,343, and the fe scan chain grew from 1,138 to 1,254 flops
+with the capture registers.
 
-``make power-split-fails`` gives the idle SAIF as the binning window's and a
-damaged line in the last run's per-instance report. Both fail as they should:
+Not run
+-------
 
-.. code-block:: text
-
-   power split: binning: the split adds up to 1.4292 mW, -74.015% off the power check's 5.5000 mW (limit 0.1%)
-   power split: FAIL, 1 faults
-   power split: FAIL, unparsed line 20 of .../damaged/binning.cells.rpt: 7.122493e-06 1.574304e-05 3.372798e-09 2.286890e-05 and more
-   the power split failed the wrong window and the damaged report as it should
+The split of the timed activity was not run. The timed activity uses the
+kit's cell models with notifiers at rest, and the SRAM models keep their own
+1 ns hold limits, which the routed layout's macro inputs miss in the
+simulation while sign-off's Liberty timing meets them.
