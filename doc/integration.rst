@@ -5,17 +5,16 @@ Arendal-OGC is one flat hard block, ``arendal_ogc``, in IHP SG13G2. It takes
 lidar points on a 64-bit AXI4-Stream from the front-end on the west side and
 sends oriented boxes on a second 64-bit AXI4-Stream to the fabric on the east
 side. The die is 2,746.08 x 1,829.52 um. The block contains 14 SRAM macros and
-about 37,500 standard cells. It uses Metal1 to TopMetal1, and TopMetal2 is left
+about 36,300 standard cells. It uses Metal1 to TopMetal1, and TopMetal2 is left
 to the chip. What the ports do is given in the interface document (Arendal-OGC
 interface), and the floorplan and clocking in the specification (Arendal-OGC
 specification).
 
-Figures in this document come from the release run of release 1.0, ``make
-signoff`` and ``make handoff`` on a fresh clone of commit 6ffe470 (RTL of
-96e8e35), unless they are marked as read from the hand-off views of that run.
+Figures in this document come from the release run of release 1.1, ``make
+signoff`` and ``make handoff`` on a fresh clone of commit 2fd32ff (RTL of
+9ff25c4), unless they are marked as read from the hand-off views of that run.
 That run gives SIGNOFF PASS, and the project's own checks pass on the same
-layout. Its final layout is the same as that of the earlier sign-off at
-e75ca48, so no figure moved.
+layout.
 
 Views
 -----
@@ -144,8 +143,8 @@ full load (1.53% on VDD).
 ======  ======================  ========================
 rail    drop at full load       at 1.25 times full load
 ======  ======================  ========================
-VDD     0.375% (4.50 mV)        0.47%
-VSS     0.362% (4.34 mV)        0.45%
+VDD     0.356% (4.27 mV)        0.45%
+VSS     0.357% (4.28 mV)        0.45%
 ======  ======================  ========================
 
 The requirement of five taps per rail can also be read as five in all, one at
