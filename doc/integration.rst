@@ -163,6 +163,10 @@ VDD     0.646% (0.81% at 1.25 times)    0.654% (0.82% at 1.25 times)
 VSS     0.627% (0.78% at 1.25 times)    0.676% (0.84% at 1.25 times)
 ======  ==============================  ==============================
 
+The table gives the per-rail figures of release 1.0. In the release 1.1 run
+the worst rail read 0.639% at full load in the first phase and 0.675% in the
+second, so the worst figure at 1.25 times full load stays 0.84%.
+
 With five taps per rail the chip grid's share at 1.25 times full load is
 therefore 2% less 0.84%, or 1.16%, where the chip feeds each rail at only five
 of the ten pins.
