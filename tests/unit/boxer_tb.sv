@@ -122,6 +122,7 @@ module boxer_tb;
   logic [64:0] previous_beat;
   logic previous_reset;
   logic expect_busy_rise;
+  logic expect_busy_last;
   logic expect_busy_fall;
 
   // the root gate must stay closed while the unit is idle
@@ -180,7 +181,9 @@ module boxer_tb;
     previous_beat <= {m_box_tlast, m_box_tdata};
     previous_reset <= rst_n;
     expect_busy_rise <= extract_start;
-    expect_busy_fall <= m_box_tvalid && m_box_tready && m_box_tlast;
+    // boxer_busy stays high for the cycle after the last transfer and falls at the next edge
+    expect_busy_last <= m_box_tvalid && m_box_tready && m_box_tlast;
+    expect_busy_fall <= expect_busy_last;
 
     if (!previous_reset && m_box_tvalid) begin
       $display("error: m_box_tvalid high after a reset edge, cycle %0d", cycle);
@@ -195,8 +198,12 @@ module boxer_tb;
       $display("error: boxer_busy low after extract_start, cycle %0d", cycle);
       errors <= errors + 1;
     end
+    if (rst_n && expect_busy_last && !boxer_busy) begin
+      $display("error: boxer_busy low in the cycle after the last transfer, cycle %0d", cycle);
+      errors <= errors + 1;
+    end
     if (rst_n && expect_busy_fall && boxer_busy) begin
-      $display("error: boxer_busy high after the last transfer, cycle %0d", cycle);
+      $display("error: boxer_busy high two cycles after the last transfer, cycle %0d", cycle);
       errors <= errors + 1;
     end
     if (rst_n && m_box_tvalid && !boxer_busy) begin
