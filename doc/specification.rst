@@ -139,7 +139,8 @@ signal                    dir  width  meaning
 ``labeler_busy``          out  1      from the start of a scan to the cycle
                                       after ``extract_start``
 ``boxer_busy``            in   1      from the cycle after ``extract_start`` to
-                                      the last status beat's transfer
+                                      the cycle after the last status beat's
+                                      transfer
 ``extract_start``         out  1      one-cycle pulse; the fields below are
                                       held from it to the next one
 ``label_count``           out  10     labels allocated, 0 to 512
@@ -329,12 +330,96 @@ Data flows west to east along band B, from the point pins on the west edge to
 the box pins on the east edge. The moment slices face each other across band
 B. The two small macros stand in band B beside their units.
 
+Every stream input goes to a register within 100 um of its pin, and every
+stream output comes from one. The point stream's pins are spread over about
+440 um of the west edge, so that each pin has rows of its own beside it, and
+before the timing-driven global placement the flow packs each stream register
+onto the rows nearest its pin, inward from the edge, and holds it there while
+the other cells are placed around it. These are the four capture registers
+(``u_ingress.in_beat``), ``u_ingress.in_valid`` and ``u_ingress.tready`` on the
+west edge, and the skid buffer's output registers and ``skid_valid`` on the
+east edge. The capture gates follow their registers to the west edge.
+``m_box_tready`` reaches only the skid buffer, because the box extractor leaves
+its drain state when the skid buffer is empty rather than on the last
+handshake.
+
+One long path remains. ``s_pt_tvalid`` also enables the clk_fe root gate
+``u_ingress.u_fe_gate``, which stands on the centre line with the other unit
+root gates, @@TVALID_LENGTH@@ um from the pin. The gate must open in the cycle
+in which a beat arrives, because a ready stream without a beat keeps it
+closed, so the enable can't come from a register. The path has
+@@TVALID_SLOW@@ ns of setup slack at the slow corner and @@TVALID_FAST@@ ns of
+hold slack at the fast corner (release 1.2 run).
+
 The power grid has TopMetal1 straps north to south over the whole block,
 Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The
 chip's TopMetal2 straps land on five tap positions per rail, evenly spaced
 along the north edge and along the south edge. Each is a TopMetal1 pin, and
 these are the block's only supply pins. Signals route on Metal1 to TopMetal1,
 and TopMetal2 is left to the chip.
+
+Spare cells
+-----------
+
+Spare cells allow a late functional change in the metal layers alone. They
+stand in 84 clusters on a grid of 14 columns, 194 um apart, over every row area
+that holds logic: four rows in band B, 194 um apart, and one row in each
+channel. A grid point that falls on a band macro moves beside it. Every
+cluster holds the same cells, in the kit's common drive:
+
+====================  =====  =================================================
+cell                  count  purpose
+====================  =====  =================================================
+``sg13g2_sdfrbpq_1``  1      scan flip-flop with reset, as the design uses
+``sg13g2_inv_1``      2      inversion
+``sg13g2_buf_1``      1      local buffering
+``sg13g2_buf_4``      1      a long wire or a heavy load
+``sg13g2_nand2_1``    2      AND and OR terms
+``sg13g2_nor2_1``     2      AND and OR terms
+``sg13g2_a21oi_1``    1      an enable or a set term
+``sg13g2_o21ai_1``    1      a clear or a hold term
+``sg13g2_xnor2_1``    1      a compare or a parity bit
+``sg13g2_mux2_1``     1      a selection
+``sg13g2_tielo``      4      input ties, up to eight inputs each
+====================  =====  =================================================
+
+A cluster therefore holds one flip-flop and twelve gates. A unit's area is the
+set of clusters whose neighbourhood (the 100 um tiles around the cluster) holds
+more of that unit's cells than of any other's. Every unit's area holds eight
+clusters or more, so a change of four flip-flops and thirty gates finds its
+cells inside the unit.
+
+Every spare input is tied low through an ``sg13g2_tielo``, and every output
+is open. The flip-flop's ``CLK`` and ``RESET_B`` are tied low as well, so it
+holds 0, stays off the clock tree and draws leakage only. A change that uses it
+connects ``CLK`` to a clock of its unit and ``RESET_B`` high; it stays off the
+scan chains. Names begin with ``spare_``, followed by the band, row and column
+of the cluster (``spare_b1_r2_c07_0_sg13g2_sdfrbpq_1``, ties
+``spare_b1_r2_c07_tie0``), and the flow and the own checks find the cells by
+that prefix.
+
+The spares are created at the start of the placement stage, after global
+placement and scan stitching, legalized with the other cells and held FIRM
+from then on, so that the clock tree, repair, routing and the ECO stage leave
+them where they are. The gates are dont_touch. The flip-flop is not, because
+the tree builder stops on a dont_touch flip-flop.
+
+The own checks count them as follows:
+
+==========================  =====================================================
+check                       spare cells
+==========================  =====================================================
+gated-flop share            spare flip-flops are left out, since they have no
+                            clock
+scan shift                  spare flip-flops are on no chain and are left out of
+                            the scan flip-flops that the chains must hold
+flow checks                 the spare flip-flops' tied clock pins are the only
+                            unclocked register pins allowed
+floorplan check             spare flip-flops are left out of the chain count
+SRAM enables                no change, since spares drive nothing
+power split                 a unit of their own, ``spare``
+power ratios, full load     included, as standard cells (leakage only)
+==========================  =====================================================
 
 Power
 -----
