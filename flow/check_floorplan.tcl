@@ -252,8 +252,10 @@ proc clock_root {net} {
 }
 
 set scan_masters [dict values [dict create {*}$scan_pairs]]
+# spare flops stand on no chain
 set flop_count 0
 foreach inst [[block] getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]]} continue
   if {[cell_class [$inst getMaster]] eq "flop"} {
     incr flop_count
     if {[[$inst getMaster] getName] ni $scan_masters} {

@@ -6,6 +6,8 @@ import re
 import sys
 from collections import defaultdict
 
+SPARE_PREFIX = "spare_"
+
 
 class Cell:
     def __init__(self, name):
@@ -201,9 +203,12 @@ def main():
             if cell.directions.get(pin) == "output":
                 drivers[net] = (instance, cell_name, pin)
 
-    flops = {name: entry for name, entry in instances.items() if cells[entry[0]].is_flop}
+    # spare flops have their clocks tied and serve no function until a metal change connects them
+    flops = {name: entry for name, entry in instances.items() if cells[entry[0]].is_flop and not name.startswith(SPARE_PREFIX)}
+    spares = sum(1 for name, entry in instances.items() if cells[entry[0]].is_flop and name.startswith(SPARE_PREFIX))
     if not flops:
         sys.exit(f"gated flops: no flip-flop found in {options.netlist}")
+    print(f"gated flops: {spares} spare flip-flops left out of the count")
 
     gated = 0
     ungated = defaultdict(list)

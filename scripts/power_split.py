@@ -13,7 +13,7 @@ from power_ratios import NUMBER, CheckError, need_file, need_tool, parse_power, 
 
 WINDOWS = ["workload", "idle", "binning"]
 UNITS = (["ingress", "ingress fifo", "binner"] + [f"slice {bank}" for bank in range(8)]
-         + ["labeler", "moments", "boxer", "top", "top clock trunk"])
+         + ["labeler", "moments", "boxer", "top", "top clock trunk", "spare"])
 KINDS = ["clock-tree buffers", "root delay cells", "clock gates", "flop clock pins", "flop data",
          "combinational", "sram-interface registers"]
 SHORT = ["tree", "root", "gates", "ff clk", "ff data", "comb", "sram if"]
@@ -30,6 +30,8 @@ def clean(name):
 
 
 def named_unit(name):
+    if name.startswith("spare_"):
+        return "spare"
     if name.startswith("u_ingress.g_entry["):
         return "ingress fifo"
     match = re.match(r"u_binner\.u_bank(\d)\.", name)
@@ -175,7 +177,7 @@ class Layout:
         self.rule = {}
         unit_index = {unit: index for index, unit in enumerate(UNITS)}
         for name in self.master:
-            if name in self.flops or name in self.block:
+            if name in self.flops or name in self.block or named_unit(name) == "spare":
                 self.unit[name] = named_unit(name) or "top"
                 self.rule[name] = "name"
 

@@ -10,6 +10,7 @@ import sys
 import time
 
 TOP = "arendal_ogc"
+SPARE_PREFIX = "spare_"
 BENCH = "scan_shift_tb"
 PERIOD_NS = 40
 SHORTEST_MATCH = 64
@@ -216,11 +217,14 @@ def read_netlist(path):
         raise ValueError(f"{path} holds no module {TOP}")
     ports = re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", header.group(2), re.M)
     masters = {}
-    for master in re.findall(r"^\s*([A-Za-z]\w*)\s+\\?\S+\s*\(", text, re.M):
+    spares = {}
+    for master, instance in re.findall(r"^\s*([A-Za-z]\w*)\s+\\?(\S+)\s*\(", text, re.M):
+        if master in ("module", "input", "output", "inout", "wire", "assign"):
+            continue
         masters[master] = masters.get(master, 0) + 1
-    for keyword in ("module", "input", "output", "inout", "wire", "assign"):
-        masters.pop(keyword, None)
-    return ports, masters
+        if instance.startswith(SPARE_PREFIX):
+            spares[master] = spares.get(master, 0) + 1
+    return ports, masters, spares
 
 
 def read_record(path):
@@ -332,7 +336,7 @@ def main():
     chains = len(expected)
 
     # ports
-    ports, masters = read_netlist(options.netlist)
+    ports, masters, spares = read_netlist(options.netlist)
     widths = {name: int(high) + 1 if high else 1 for _, high, _, name in ports}
     for needed in ("clk_core", "clk_fe", "rst_core_n", "rst_fe_n", "scan_mode", "scan_en", "scan_in", "scan_out"):
         if needed not in widths:
@@ -351,7 +355,9 @@ def main():
     missing = sorted(set(masters) - set(cells))
     if missing:
         sys.exit(f"scan shift check: FAIL, no Liberty view for {', '.join(missing)}")
-    flops = {master: count for master, count in masters.items() if cells[master].group.find("ff")}
+    # spare flops have their clocks tied and stand on no chain
+    flops = {master: count - spares.get(master, 0) for master, count in masters.items() if cells[master].group.find("ff")}
+    spare_flops = sum(count for master, count in spares.items() if cells[master].group.find("ff"))
     scan_flops = sum(count for master, count in flops.items() if "SCD" in {port[0] for port in cells[master].ports})
     plain_flops = sum(flops.values()) - scan_flops
     with open(os.path.join(options.out, "cells.v"), "w") as handle:
@@ -403,6 +409,7 @@ def main():
         wrong += not passed
     counted = True
     total = sum(expected.values())
+    print(f"scan: {spare_flops} spare flops, on no chain, are left out of the count")
     if total != scan_flops:
         print(f"FAIL scan: the netlist holds {scan_flops} scan flops, the chains {total}")
         counted = False
