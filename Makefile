@@ -11,6 +11,8 @@ include tools/tools.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/power.mk
+include scripts/ports.mk
+include scripts/handoff_notes.mk
 
 export FLOW_DIR NETLIST THREADS
 
@@ -121,7 +123,11 @@ signoff:
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-power || status=1; \
 	$(MAKE) check-power-fails || status=1; \
+	$(MAKE) check-sram-hold || status=1; \
+	$(MAKE) check-sram-hold-fails || status=1; \
 	$(MAKE) power-split || status=1; \
+	$(MAKE) check-ports || status=1; \
+	$(MAKE) check-ports-fails || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and stitching, then its checks
@@ -226,6 +232,8 @@ handoff:
 
 check-handoff:
 	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(FLOW_DIR)/10_final.def
+	$(MAKE) handoff-timing
+	$(MAKE) handoff-timing-fails
 
 # views damaged as a wrong corner set-up or a stale abstract would leave them must fail
 check-handoff-fails:
