@@ -24,5 +24,8 @@ comma = ,
 # zero-delay netlist simulation for the scan shift check
 simulate_netlist = poppy sim --threads 4 --build-threads 4
 
+# zero-delay RTL simulation for the unit benches
+simulate_rtl = poppy sim --threads 4 --build-threads 4
+
 # netlist simulation with the layout's delays, for the timed power activity
 simulate_timed = tools/timed_sim.sh
