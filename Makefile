@@ -13,6 +13,7 @@ include scripts/scan.mk
 include scripts/power.mk
 include scripts/ports.mk
 include scripts/handoff_notes.mk
+include scripts/unit.mk
 
 export FLOW_DIR NETLIST THREADS
 
@@ -185,7 +186,7 @@ clean-flow:
 # landing checks: model, cases, bench with mutants, the flow through stitching, own checks
 SIGNOFF_CI = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-signoff
-ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails
+ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails unit-boxer unit-boxer-fails
 
 ci-model:
 	python3 -m unittest model/test_model.py

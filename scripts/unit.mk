@@ -1,0 +1,35 @@
+# unit bench of the box extractor, with expected boxes from the reference model
+UNIT_DIR ?= $(or $(BUILD),build)/unit
+BOXER_DIR = $(UNIT_DIR)/boxer
+BOXER_SEED ?= 1
+BOXER_BUSY_ERROR = error: boxer_busy low in the cycle after the last transfer
+
+# $(1) run folder, $(2) a file that takes the place of rtl/ogc_boxer.sv
+boxer_bench = python3 scripts/design_files.py --extra tests/unit/boxer_tb.sv $(if $(2),--replace $(2)) > $(1)/files.f && \
+  timeout 60 $(simulate_rtl) -f $(1)/files.f --top boxer_tb --seed $(BOXER_SEED) +data=$(BOXER_DIR)/data > $(1)/bench.log 2>&1
+
+.PHONY: unit-boxer unit-boxer-fails unit-boxer-data
+
+unit-boxer-data:
+	rm -rf $(BOXER_DIR)/data
+	python3 scripts/unit_boxer_data.py --out $(BOXER_DIR)/data
+
+unit-boxer: unit-boxer-data
+	rm -rf $(BOXER_DIR)/good && mkdir -p $(BOXER_DIR)/good
+	$(call boxer_bench,$(BOXER_DIR)/good); status=$$?; grep -E "^(frame|error|PASS|FAIL)" $(BOXER_DIR)/good/bench.log; \
+	test $$status -eq 0 || { echo "unit boxer: the bench exited with $$status"; exit 1; }; \
+	grep -q "^PASS frames" $(BOXER_DIR)/good/bench.log || { echo "unit boxer: no PASS line"; exit 1; }
+
+# the drain state waiting for the last handshake again drops boxer_busy one cycle early, which must fail
+unit-boxer-fails: unit-boxer-data
+	rm -rf $(BOXER_DIR)/fails && mkdir -p $(BOXER_DIR)/fails
+	sed 's/if (!m_box_tvalid) begin/if (m_box_tvalid \& m_box_tready \& m_box_tlast) begin/' rtl/ogc_boxer.sv \
+	  > $(BOXER_DIR)/fails/ogc_boxer.sv
+	test $$(diff rtl/ogc_boxer.sv $(BOXER_DIR)/fails/ogc_boxer.sv | grep -c '^>') -eq 1 || \
+	  { echo "unit boxer: the drain condition is not in rtl/ogc_boxer.sv once"; exit 1; }
+	$(call boxer_bench,$(BOXER_DIR)/fails,$(BOXER_DIR)/fails/ogc_boxer.sv); status=$$?; \
+	grep -E "^(error|PASS|FAIL)" $(BOXER_DIR)/fails/bench.log; \
+	! grep -q "^PASS" $(BOXER_DIR)/fails/bench.log || { echo "the early boxer_busy passed the unit bench"; exit 1; }; \
+	grep -q "^$(BOXER_BUSY_ERROR)" $(BOXER_DIR)/fails/bench.log || \
+	  { echo "missed: $(BOXER_BUSY_ERROR) (the bench exited with $$status)"; exit 1; }; \
+	echo "the unit bench failed the early boxer_busy as it should"
