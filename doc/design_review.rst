@@ -103,10 +103,50 @@ read the layout.
               each reset cycle, an entry that the fe side    reaches it.                           crossings
               may be writing in that cycle, outside the
               crossing's qualification.
-18  low       ``s_pt_tvalid`` now reaches the fe root gate   None in this release. Setup to the    sign-off slack and port checks
-              on the centre line, 1,461 um from its pin.     gate enables is met with 2.0 ns or    at every corner; listed as open
-              The capture registers stand 700 to 900 um      more, and the port budgets pass, but  in the README
-              from the pin, as in release 1.0, so the        the placement rule stays unmet.
-              plan's rule of a register within 100 um of
+18  low       ``s_pt_tvalid`` now reaches the fe root gate   Fixed in release 1.2: the stream      ``make check-ports`` in the
+              on the centre line, 1,461 um from its pin.     registers are packed at their pins,   release 1.2 run
+              The capture registers stand 700 to 900 um      and the fe gate's enable is the one
+              from the pin, as in release 1.0, so the        long path, given with its slack in
+              plan's rule of a register within 100 um of     the specification (Floorplan).
               every input pin is not met.
 ==  ========  =============================================  ====================================  ==================================
+
+Review of the release 1.2 base layers
+-------------------------------------
+
+The spare cells, the stream registers at their pins and the changed box
+extractor and skid buffer of release 1.2 were reviewed the same way, against
+the specification, the interface document and the changes alone, on a layout
+built from them. The review read the layout's DEF and timing, simulated the
+drain state with its own bench, and proved the new skid buffer equal to release
+1.1's at its ports (induction from reset on a 4-bit copy).
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+19  medium    ``m_box_tready`` reached the 65 skid data      The skid register takes every beat    ``make check-ports``; the review's
+              registers, 198 to 278 um from its pin,         while it is empty, so the ready       proof of the skid buffer's ports
+              because their load enable held                 input reaches no skid data enable,
+              ``out_ready``, and 14 output registers 101 to  and ``m_box_tready`` takes the
+              141 um away, because its pin stood at the end  middle of a 100 um span of east
+              of the east span.                              pins.
+20  medium    ``s_pt_tvalid`` reached the four capture gate  ``s_pt_tvalid`` takes the middle of   ``make check-ports``
+              enables 155 to 169 um from its pin, at the     the west pins, so the gates, which
+              top of the 439 um west span.                   stand among their registers, are
+                                                             near it.
+21  medium    The box extractor's unit bench still checked   The check waits one more cycle, and   ``make unit-boxer`` and its
+              the old ``boxer_busy`` timing and failed on    the bench runs from make on           failing case
+              the new RTL; no make target ran it, so this    generated data.
+              went unseen.
+22  medium    The integration notes' pin table gave release  Taken from the release 1.2 layout.    the integration notes
+              1.1's spans.
+23  low       The specification's fe gate paragraph held no  Taken from the release 1.2 run.       the specification (Floorplan)
+              figures yet.
+24  low       The README and case 18 said that the capture   Rewritten for release 1.2.            README
+              registers stand 700 to 900 um from the pins.
+25  low       The specification gave eight inputs to each    "Up to eight".                        the specification (Spare cells)
+              spare tie cell; a cluster has 28 inputs.
+26  low       A layout script's comment referred to the      The comment states the rule.          none needed
+              plan instead of stating the rule.
+==  ========  =============================================  ====================================  ==================================
+
