@@ -11,17 +11,17 @@ arendal_ogc,bench_load_end_ns,272410
 arendal_ogc,bench_load_start_ns,128699
 arendal_ogc,bench_moment_duty_pct,41.4
 arendal_ogc,binning_cycles_per_point,1.99971
-arendal_ogc,cell_area_um2,761818
+arendal_ogc,cell_area_um2,775894
 arendal_ogc,core_area_um2,4.88569e+06
 arendal_ogc,die_area_um2,5.02401e+06
 arendal_ogc,excepted_endpoints,450
 arendal_ogc,exceptions,10
-arendal_ogc,hold_slack_ns,0.058269
+arendal_ogc,hold_slack_ns,0.067695
 arendal_ogc,labeling_cycles,15610
 arendal_ogc,max_delays_ns,8.695
 arendal_ogc,period_ns,8.695
-arendal_ogc,power_mw,78.7132
-arendal_ogc,setup_slack_ns,0.879822
-arendal_ogc,synth_cells,27606
-arendal_ogc,timed_endpoints,45487
-arendal_ogc,wire_length_um,3.39402e+06
+arendal_ogc,power_mw,78.2118
+arendal_ogc,setup_slack_ns,0.548064
+arendal_ogc,synth_cells,27471
+arendal_ogc,timed_endpoints,45523
+arendal_ogc,wire_length_um,3.38329e+06
