@@ -14,6 +14,7 @@ include scripts/power.mk
 include scripts/ports.mk
 include scripts/handoff_notes.mk
 include scripts/unit.mk
+include scripts/formal.mk
 
 export FLOW_DIR NETLIST THREADS
 
@@ -129,6 +130,8 @@ signoff:
 	$(MAKE) power-split || status=1; \
 	$(MAKE) check-ports || status=1; \
 	$(MAKE) check-ports-fails || status=1; \
+	$(MAKE) check-formal || status=1; \
+	$(MAKE) check-formal-fails || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and stitching, then its checks
@@ -186,7 +189,7 @@ clean-flow:
 # landing checks: model, cases, bench with mutants, the flow through stitching, own checks
 SIGNOFF_CI = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-signoff
-ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails unit-boxer unit-boxer-fails
+ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails unit-boxer unit-boxer-fails check-formal check-formal-fails
 
 ci-model:
 	python3 -m unittest model/test_model.py

@@ -74,6 +74,13 @@ scheme = "qualified"
 from = ["u_ingress.g_entry*"]
 reason = "FIFO words, read only once the synchronized write Gray pointer shows them written"
 
+# the design's bench holds the twelve runs that signoff allows, so the frame-end run of the same bench stands here
+[[extra_bench]]
+top = "arendal_ogc_tb"
+files = ["tb/ogc_tb_pkg.sv", "tb/arendal_ogc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=last_point"]
+
 # flag bits that no beat type uses
 [[allow]]
 what = "unread_input"
