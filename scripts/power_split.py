@@ -153,7 +153,8 @@ class Layout:
                     else:
                         raise CheckError(f"clock {clock} reaches {instance or 'port'}/{pin}, "
                                          f"neither a clock pin nor a buffer, gate or antenna diode")
-        unclocked = self.flops - set(self.flop_parent)
+        # spare flops have their clocks tied low
+        unclocked = {flop for flop in self.flops - set(self.flop_parent) if named_unit(flop) != "spare"}
         if unclocked:
             raise CheckError(f"{len(unclocked)} registers not reached from the clock ports, "
                              f"such as {sorted(unclocked)[0]}")
@@ -626,7 +627,7 @@ def main():
                     job.result()
 
         layout = Layout(connectivity, clocks)
-        interface = {flop for flop in layout.flops if layout.sram_interface(flop)}
+        interface = {flop for flop in layout.flops if named_unit(flop) != "spare" and layout.sram_interface(flop)}
         results = {window: read_window(window, options.out, options.power_dir, layout) for window in options.windows}
         saifs = {window: read_saif_pins(os.path.join(options.power_dir, f"{window}.saif"))
                  for window in options.windows if window == "binning"}
