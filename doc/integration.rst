@@ -5,14 +5,15 @@ Arendal-OGC is one flat hard block, ``arendal_ogc``, in IHP SG13G2. It takes
 lidar points on a 64-bit AXI4-Stream from the front-end on the west side and
 sends oriented boxes on a second 64-bit AXI4-Stream to the fabric on the east
 side. The die is 2,746.08 x 1,829.52 um. The block contains 14 SRAM macros and
-about 36,300 standard cells. It uses Metal1 to TopMetal1, and TopMetal2 is left
+about 37,800 standard cells, 1,428 of them spare cells. It uses Metal1 to TopMetal1, and TopMetal2 is left
 to the chip. What the ports do is given in the interface document (Arendal-OGC
 interface), and the floorplan and clocking in the specification (Arendal-OGC
 specification).
 
-Figures in this document come from the release run of release 1.1, ``make
-signoff`` and ``make handoff`` on a fresh clone of commit 2fd32ff (RTL of
-9ff25c4), unless they are marked as read from the hand-off views of that run.
+Figures in this document come from the release run of release 1.2, ``make
+signoff``, ``make handoff`` and ``make check-handoff`` on a fresh clone of
+commit 6b97e73, unless they are marked as read from the hand-off views of that
+run.
 That run gives SIGNOFF PASS, and the project's own checks pass on the same
 layout.
 
@@ -73,14 +74,31 @@ create both clocks on their ports, hold port delays and source nothing.
 (``tests/cases/damaged_handoff.py``) and passes only if the check fails on each
 planted fault.
 
-=====================  ===========  ===========  ===========
-clock-to-output        slow         typical      fast
-=====================  ===========  ===========  ===========
-latest output          4.340 ns     2.746 ns     1.825 ns
-=====================  ===========  ===========  ===========
+Clock-to-output by interface, read from the release 1.2 timing models at the
+least load and input slew of their tables (``make handoff-timing``). The
+slowest figure is the late arc, the fastest the early one.
 
-These are read from the hand-off views at the least load and input slew of
-the model's tables.
+============  ===============  ============  ===================  ============  ===================
+interface     corner           slowest (ns)  port                 fastest (ns)  port
+============  ===============  ============  ===================  ============  ===================
+point stream  slow_1p08V_125C  4.133         ``s_pt_tready``      4.049         ``s_pt_tready``
+box stream    slow_1p08V_125C  4.177         ``m_box_tdata[42]``  3.684         ``m_box_tdata[49]``
+scan          slow_1p08V_125C  4.589         ``scan_out[7]``      3.816         ``scan_out[6]``
+point stream  typ_1p20V_25C    2.589         ``s_pt_tready``      2.545         ``s_pt_tready``
+box stream    typ_1p20V_25C    2.636         ``m_box_tdata[42]``  2.327         ``m_box_tdata[49]``
+scan          typ_1p20V_25C    2.910         ``scan_out[7]``      2.409         ``scan_out[6]``
+point stream  fast_1p32V_m40C  1.713         ``s_pt_tready``      1.676         ``s_pt_tready``
+box stream    fast_1p32V_m40C  1.756         ``m_box_tdata[42]``  1.550         ``m_box_tdata[49]``
+scan          fast_1p32V_m40C  1.921         ``scan_out[7]``      1.596         ``scan_out[6]``
+============  ===============  ============  ===================  ============  ===================
+
+The scan outputs are the slowest because each chain ends on a register far
+from the south edge (chain 7 in the north-east corner, about 3.1 mm of wire
+from its pin). In shift mode they keep more than 15 ns of the 20 ns budget.
+In release 1.1 the slowest scan output was 4.928 ns at slow: its chain-end
+register had become a single-drive flip-flop with a weaker first repeater and
+a clock 0.18 ns later, which added 0.64 ns to that arc.
+
 
 Pins
 ----
@@ -89,18 +107,24 @@ Signal pins are 0.20 x 0.72 um rectangles at the die edge, on Metal3 on the
 west and east edges and on Metal2 on the north and south edges. Positions are
 centers in um from the lower left corner of the die.
 
-=====  ==============================================  =====  =========  ===================
+=====  ==============================================  =====  =========  =====================
 edge   ports                                           count  layer      span
-=====  ==============================================  =====  =========  ===================
-west   ``s_pt_tdata[63:0]``, ``s_pt_tvalid``,           67     Metal3     y 795.06 to 1,034.46
+=====  ==============================================  =====  =========  =====================
+west   ``s_pt_tdata[63:0]``, ``s_pt_tvalid``,           67     Metal3     y 674.94 to 1,130.22
        ``s_pt_tlast``, ``s_pt_tready``
-east   ``m_box_tdata[63:0]``, ``m_box_tvalid``,         67     Metal3     y 816.90 to 947.10
+east   ``m_box_tdata[63:0]``, ``m_box_tvalid``,         67     Metal3     y 864.78 to 947.94
        ``m_box_tlast``, ``m_box_tready``
-north  ``clk_core``, ``clk_fe``, ``rst_core_n``,        4      Metal2     x 1,333.92 to 1,412.64
+north  ``clk_core``, ``clk_fe``, ``rst_core_n``,        4      Metal2     x 1,333.92 to 1,370.40
        ``rst_fe_n``
 south  ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,    18     Metal2     x 1,314.72 to 1,432.80
        ``scan_out[7:0]``
-=====  ==============================================  =====  =========  ===================
+=====  ==============================================  =====  =========  =====================
+
+The point stream's pins are spread so that the registers behind them fit on
+the rows beside them, and ``s_pt_tvalid`` (y 962.22) and ``m_box_tready``
+(y 903.42) stand in the middle of their edges, because each reaches registers
+all along its stream. Every stream register stands within 100 um of its pin
+(Arendal-OGC specification, Floorplan).
 
 The abstract gives each signal pin its antenna gate and metal areas, so the
 chip's router can judge antenna rules on the nets that enter the block. It
@@ -134,17 +158,17 @@ Floorplan).
 
 The static IR drop of the block is given with ideal supplies at its 20 taps.
 The sign-off run charges the moment macros with full-load power (Arendal-OGC
-specification, Power), 80.11 mW at the typical corner, and found the drops
+specification, Power), 78.21 mW at the typical corner, and found the drops
 below. The limit of 2% holds at 1.25 times full load, which is 1.6% at full
 load. The chip's drop up to the taps adds to the block's drop, so the chip
 grid must keep its own share within 2% less the block's figure at 1.25 times
-full load (1.53% on VDD).
+full load (1.54% on VDD).
 
 ======  ======================  ========================
 rail    drop at full load       at 1.25 times full load
 ======  ======================  ========================
-VDD     0.356% (4.27 mV)        0.45%
-VSS     0.357% (4.28 mV)        0.45%
+VDD     0.367% (4.41 mV)        0.46%
+VSS     0.342% (4.11 mV)        0.43%
 ======  ======================  ========================
 
 The requirement of five taps per rail can also be read as five in all, one at
@@ -159,16 +183,12 @@ line.
 rail    outer taps south for VDD,       outer taps north for VDD,
         north for VSS                   south for VSS
 ======  ==============================  ==============================
-VDD     0.646% (0.81% at 1.25 times)    0.654% (0.82% at 1.25 times)
-VSS     0.627% (0.78% at 1.25 times)    0.676% (0.84% at 1.25 times)
+VDD     0.635% (0.79% at 1.25 times)    0.639% (0.80% at 1.25 times)
+VSS     0.611% (0.76% at 1.25 times)    0.657% (0.82% at 1.25 times)
 ======  ==============================  ==============================
 
-The table gives the per-rail figures of release 1.0. In the release 1.1 run
-the worst rail read 0.639% at full load in the first phase and 0.675% in the
-second, so the worst figure at 1.25 times full load stays 0.84%.
-
 With five taps per rail the chip grid's share at 1.25 times full load is
-therefore 2% less 0.84%, or 1.16%, where the chip feeds each rail at only five
+therefore 2% less 0.82%, or 1.18%, where the chip feeds each rail at only five
 of the ten pins.
 
 Power
@@ -184,9 +204,9 @@ included.
 ==========  ===============  ===============  ==================
 window      zero-delay       with delays      share of full load
 ==========  ===============  ===============  ==================
-full load   14.888 mW        15.720 mW
-idle        0.612 mW         0.627 mW         4.11% / 3.99%
-binning     4.097 mW         4.380 mW         27.52% / 27.86%
+full load   14.495 mW        15.286 mW
+idle        0.608 mW         0.614 mW         4.19% / 4.02%
+binning     4.078 mW         4.401 mW         28.14% / 28.79%
 ==========  ===============  ===============  ==================
 
 A supply budget for partial load can take the figures with delays, which are
@@ -219,17 +239,18 @@ front-end and the fabric must arrive no later than these figures.
 =============  =========  ==============  ==============  ============
 clock          corner     mean arrival    port skew       port regs
 =============  =========  ==============  ==============  ============
-``clk_core``   slow       2.460 ns        0.124 ns        154
-``clk_core``   typical    1.542 ns        0.079 ns        154
-``clk_core``   fast       1.009 ns        0.051 ns        154
-``clk_fe``     slow       2.528 ns        0.022 ns        131
-``clk_fe``     typical    1.561 ns        0.022 ns        131
-``clk_fe``     fast       1.004 ns        0.015 ns        131
+``clk_core``   slow       2.501 ns        0.097 ns        82
+``clk_core``   typical    1.546 ns        0.064 ns        82
+``clk_core``   fast       1.004 ns        0.044 ns        82
+``clk_fe``     slow       2.507 ns        0.014 ns        248
+``clk_fe``     typical    1.532 ns        0.016 ns        248
+``clk_fe``     fast       0.980 ns        0.011 ns        248
 =============  =========  ==============  ==============  ============
 
 Over all registers at the slow corner, the largest insertion delay is
-2.698 ns for clk_core and 2.671 ns for clk_fe, with a skew of 0.391 ns and
-0.046 ns (``make check-clocks``).
+2.700 ns for clk_core and 2.634 ns for clk_fe, with a skew of 0.362 ns and
+0.039 ns (``make check-clocks``). The port skew and mean arrival are those of
+sign-off's clocks check.
 
 Port budgets
 ------------
@@ -237,8 +258,8 @@ Port budgets
 A budget is the time left outside the block, counted from the clock edge as it
 arrives at the block's registers. The constraints take that edge from one
 register whose arrival is nearest the mean, named with ``-reference_pin``
-(``u_boxer.u_multiplier.product[41]$_DFFE_PP_/CLK`` for clk_core and
-``u_ingress.g_entry[1].entry[19]$_DFF_P_/CLK`` for clk_fe in the written
+(``u_binner.u_bank0.u_sram.read_data[55]$_DFFE_PP_/CLK`` for clk_core and
+``u_ingress.g_entry[13].entry[15]$_DFF_P_/CLK`` for clk_fe in the written
 constraints). Every minimum delay is 0 ns. The point and box streams also have
 a 0 ns minimum against the neighbor clock.
 
@@ -287,13 +308,13 @@ streams and on the frames in the block is given in the interface document
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. Chain 0 holds the clk_fe flip-flops, and
+Every flip-flop but the 84 spares is a scan flip-flop. Chain 0 holds the clk_fe flip-flops, and
 chains 1 to 7 hold the clk_core flip-flops, so no chain mixes clocks.
 
 ======  ==============  ===============  =========  ===========
 chain   input           output           clock      flip-flops
 ======  ==============  ===============  =========  ===========
-0       ``scan_in[0]``  ``scan_out[0]``  clk_fe     1,138
+0       ``scan_in[0]``  ``scan_out[0]``  clk_fe     1,254
 1 to 7  ``scan_in[k]``  ``scan_out[k]``  clk_core   816 or 817
 ======  ==============  ===============  =========  ===========
 
@@ -308,6 +329,55 @@ shift       1               1             40 ns on both
 ``scan_mode`` opens every clock gate and holds every SRAM off. Both scan
 controls must be held at 0 in functional operation, and the constraints hold
 them static by case analysis in every mode.
+
+Spare cells
+-----------
+
+The base layers carry 84 clusters of spare cells for changes in the metal
+layers alone (Arendal-OGC specification, Spare cells). Every cluster holds the
+same cells, and every name begins with ``spare_`` and the cluster's band, row
+and column (``spare_b1_r2_c07_``).
+
+====================  ==========  =========
+cell                  a cluster   in all
+====================  ==========  =========
+``sg13g2_sdfrbpq_1``  1           84
+``sg13g2_inv_1``      2           168
+``sg13g2_buf_1``      1           84
+``sg13g2_buf_4``      1           84
+``sg13g2_nand2_1``    2           168
+``sg13g2_nor2_1``     2           168
+``sg13g2_a21oi_1``    1           84
+``sg13g2_o21ai_1``    1           84
+``sg13g2_xnor2_1``    1           84
+``sg13g2_mux2_1``     1           84
+``sg13g2_tielo``      4           336
+====================  ==========  =========
+
+The 1,428 cells take 17,222 um2. Every input is tied low and every output is
+open; the flip-flop's clock and reset are tied low too, so it holds 0 and sits
+on no scan chain. The clusters stand in rows at the y below and at 14 columns,
+x 89, 283, 477, 671, 865, 1,059, 1,253, 1,447, 1,641, 1,835, 2,030, 2,222,
+2,416 and 2,610 um (the flip-flop's lower left corner, rounded to 1 um). In
+band B rows 1 and 2 the clusters of column 4 and 5 stand beside the
+equivalence table, at x 836 and 1,182 to 1,187.
+
+========  ===========  ================  ================================================
+row       area         y (um)            units whose area holds the clusters
+========  ===========  ================  ================================================
+b0_r0     channel S    57 to 60          binner (grid slices 5 to 7)
+b1_r0     band B       620 to 624        ingress, binner, labeler, moments, box extractor
+b1_r1     band B       816 to 820        ingress, binner, labeler, moments, box extractor
+b1_r2     band B       1,009 to 1,013    ingress, binner, labeler, moments, box extractor
+b1_r3     band B       1,206             ingress, binner, labeler, moments
+b2_r0     channel N    1,769 to 1,773    binner (grid slices 0 to 2)
+========  ===========  ================  ================================================
+
+By unit, the areas hold 11 clusters of the ingress, 36 of the binner and its
+slices, 15 of the labeler, 14 of the moment accumulator and 8 of the box
+extractor, so each unit has at least eight flip-flops and 96 gates within
+about 200 um of its logic. The cells are FIRM in the final database and
+dont_touch apart from the flip-flops.
 
 What the chip provides
 ----------------------

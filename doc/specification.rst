@@ -273,6 +273,14 @@ binner's root gate, so that the branches out to the banks lie behind them and
 run only while their bank is addressed. The tree is built from
 ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``.
 
+The testbench drives inputs and reads outputs at the falling edge of their
+clock. In the slow timing model of release 1.2 the slowest box output
+(``m_box_tdata[42]``, 4.177 ns at the least load) lies 0.17 ns inside
+clk_core's half period of 4.3475 ns, and ``s_pt_tready`` (4.133 ns) 0.87 ns
+inside clk_fe's 5.0 ns. The timed power runs simulate the routed netlist with
+the slow corner's delays and must end with the bench's pass line, so an output
+that moved past the read point would fail them.
+
 Only clk_core and clk_fe reach flip-flops. Each is registered at its port by
 an ungated flip-flop (``rst_n`` in the top, the clk_fe copy in the ingress).
 
@@ -284,7 +292,8 @@ clk_fe flip-flops and chains 1 to 7 the clk_core flip-flops, balanced and
 stitched by location after a first global placement. No chain ends on a
 synchronizer's first stage, and no lockup latch is needed because no chain
 mixes the clocks. ``scan_en`` has its own buffer tree. In shift and capture
-mode ``scan_mode`` opens every clock gate and switches every SRAM off.
+mode ``scan_mode`` opens every clock gate and switches every SRAM off. The spare
+flip-flops are on no chain (see Spare cells).
 
 Floorplan
 ---------
@@ -345,11 +354,11 @@ handshake.
 
 One long path remains. ``s_pt_tvalid`` also enables the clk_fe root gate
 ``u_ingress.u_fe_gate``, which stands on the centre line with the other unit
-root gates, @@TVALID_LENGTH@@ um from the pin. The gate must open in the cycle
+root gates, 1,396 um from the pin. The gate must open in the cycle
 in which a beat arrives, because a ready stream without a beat keeps it
 closed, so the enable can't come from a register. The path has
-@@TVALID_SLOW@@ ns of setup slack at the slow corner and @@TVALID_FAST@@ ns of
-hold slack at the fast corner (release 1.2 run).
+2.00 ns of setup slack at the slow corner and 1.22 ns of hold slack at the
+fast corner (``make check-ports`` in the release 1.2 run).
 
 The power grid has TopMetal1 straps north to south over the whole block,
 Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The

@@ -26,7 +26,11 @@ binning_power           d6b8d0b, AZ_COLS 96       9_eco     +0.322  0.00    +0.0
 binning_power           96e8e35, AZ_COLS 96       10_final  +0.890  0.00    +0.061  \-        0           763,640
 release_1_0             96e8e35, AZ_COLS 96       10_final  +0.890  0.00    +0.061  \-        0           763,636
 binning_power_1_1       9ff25c4, AZ_COLS 96       10_final  +0.880  0.00    +0.058  \-        0           761,818
-release_1_1             9ff25c4, AZ_COLS 96       10_final  +0.880   0.00    +0.058  \-        0           761,818
+release_1_1             9ff25c4, AZ_COLS 96       10_final  +0.880  0.00    +0.058  \-        0           761,818
+release_1_2, first      a0f11ea less the skid     10_final  +0.627  0.00    +0.074  \-        0           781,059
+release_1_2, no spares  a0f11ea, AZ_COLS 96       10_final  +0.678  0.00    +0.076  \-        not run     761,213
+release_1_2, recording  a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.068  \-        0           775,894
+release_1_2             a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.068  \-        0           775,894
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The record of a run that decided something is ``runs/NAME.rst``.

@@ -89,6 +89,31 @@ control draw, design bench alone   19 of 20     19 of 20
 No rule of the specification had to be added, because the lost point breaks
 the stated binning of every point into the frame that it ends.
 
+Grid word halves
+----------------
+
+The change of the skid buffer moved the control draw, and a mutant that had
+not been drawn before survived the first release run of release 1.2: mutant
+113, ``~rst_n`` inverted in ``word_enable`` of bank 7's grid slice. Each half
+of the slice's write word then loads on every cycle out of reset. When a point
+follows another point of the same word two cycles later, its read came before
+that point's write, and the half it does not update must be kept from the
+write word. The mutant reloads that half from the stale read data, so the
+earlier point's update is lost.
+
+``last_point`` now ends with a fifth built frame: 24 points back to back, six
+rounds of columns 7 and 15 of ring 2 and then of ring 5, all in one word of
+bank 7, in opposite halves. With the mutant every update of column 7 is lost,
+and the run fails on the first box of that frame:
+
+.. code-block:: text
+
+   BENCH FAIL last_point frame 8 beat 0 (case beat 68): got 00000000010000a0 tlast 0, expected 0000000000900110 tlast 0
+
+Sign-off's mutant check on the changed bench gives 113 as caught by
+``last_point`` and no other verdict changed. The twelve runs of the design's
+bench give the same logs as before.
+
 Cell-queue count
 ----------------
 
@@ -183,7 +208,7 @@ Not done
 --------
 
 - At a release the frame-end run does not count, and the control draw stays
-  at 19 of 20 by the design's bench alone.
+  at 18 of 20 by the design's bench alone (mutants 97 and 113).
 - The early deferred configuration and the early clear after an abandoned
   frame, which the same mutant allows, have no test.
 - The planted fault of the queue proof gives an induction failure and no trace

@@ -11,48 +11,54 @@ macros on a 2,746 x 1,830 um die.
 
 ![routed layout](runs/routed.png)
 
-This commit is **release 1.1**, and the design is **signed off**: on a clean
+*The routed layout of the release 1.2 run (`make picture` on that run's build folder); the placed layout is `runs/placed.png`.*
+
+This commit is **release 1.2**, and the design is **signed off**: on a clean
 rebuild the `signoff` command gives SIGNOFF PASS on the routed GDS at every
 corner and mode, and every one of the project's own checks passes. The
-release run ran at commit 2fd32ff; the commits after it change documents and
-run records only. Release 1.1 cuts binning-only power from 34.26% to 27.52% of
-full load, and measures it with the layout's delays as well (27.86%), by
-explicit clock gates in the ingress, binner, grid slices and labeler and a
-clock tree whose unit gates stay near the root (`runs/binning_power_1_1.rst`).
+release run ran at commit 6b97e73; the commits after it change documents,
+pictures and run records only. Release 1.2 is the base for metal-only
+changes: 84 clusters of spare cells (one scan flip-flop and twelve gates each,
+1,428 cells with their ties) stand on a 194 um grid over band B and the
+channels, and the stream registers stand at their pins, the farthest 84.2 um
+away (`runs/release_1_2.rst`).
 
-Release 1.0 is commit 6ffe470 (its README is at fae37c9). It is rebuilt with
-`git checkout 6ffe470 && make signoff`, and its record is
-`runs/release_1_0.rst`.
+Earlier releases are kept with their run records: release 1.1 is commit
+2fd32ff (`git checkout 2fd32ff && make signoff`, `runs/release_1_1.rst`), and
+release 1.0 is commit 6ffe470 (`git checkout 6ffe470 && make signoff`,
+`runs/release_1_0.rst`).
 
 ## Targets
 
-Every figure comes from the release run (`runs/release_1_1.rst`): `make
-signoff` with `THREADS=8` on a fresh clone of commit 2fd32ff (RTL of
-9ff25c4), then `make handoff` and `make check-handoff`. The sign-off run
-matched `runs/signoff.csv`.
+Every figure comes from the release run (`runs/release_1_2.rst`): `make
+signoff` with `THREADS=8` on a fresh clone of commit 6b97e73, then `make
+handoff` and `make check-handoff`. The sign-off run matched
+`runs/signoff.csv`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off, every mode (func, capture, shift) and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the kit's extra DRC rules included | `signoff run` |
-| setup slack | met | +0.880 ns | sign-off, worst of all modes and corners |
-| hold slack | met | +0.058 ns | sign-off |
+| setup slack | met | +0.548 ns | sign-off, worst of all modes and corners |
+| hold slack | met | +0.068 ns | sign-off |
 | die area, frozen at RTL freeze | 5,024,010 um2 at most | 5,024,008 um2 (2,746.08 x 1,829.52 um) | sign-off goal |
-| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.782 / 2.743 ns (slow) | `make check-clocks` |
-| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.394 / 0.076 ns (slow) | `make check-clocks` |
-| idle standard-cell power, zero-delay / with delays | 15% of full load at most | 4.11% / 3.99% (0.612 / 0.627 of 14.888 / 15.720 mW) | `make check-power`, routed netlist |
-| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% for this release | 27.52% / 27.86% (4.097 / 4.380 mW) | `make check-power`, routed netlist |
-| full-load standard-cell power, zero-delay / with delays | 16.22 mW at most for this release | 14.888 / 15.720 mW (1.0: 16.056 / 16.887) | `make check-power` |
-| flip-flops behind clock gates | 90% at least | 99.45% (6,930 of 6,968) | `make check-gated-flops`, routed netlist |
+| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.700 / 2.634 ns (slow) | `make check-clocks` |
+| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.362 / 0.039 ns (slow) | `make check-clocks` |
+| idle standard-cell power, zero-delay / with delays | 15% of full load at most | 4.19% / 4.02% (0.608 / 0.614 of 14.495 / 15.286 mW) | `make check-power`, routed netlist |
+| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 28.14% / 28.79% (4.078 / 4.401 mW) | `make check-power`, routed netlist |
+| full-load standard-cell power, zero-delay / with delays | 16.22 mW at most since release 1.1 | 14.495 / 15.286 mW (1.1: 14.888 / 15.720) | `make check-power` |
+| flip-flops behind clock gates | 90% at least | 99.45% (6,930 of 6,968; the 84 spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
 | SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist, whose reads and writes equal the RTL's | `make check-sram-enables`, `make check-sram-enables-routed` |
-| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.45% worst (0.357% at full load, limit 1.6%) | sign-off ir, ten pins per rail |
-| the same with five taps per rail in all | 2% per rail | 0.84% worst (0.675% at full load) | `make check-ir-taps`, both phases |
-| the kit's DRC deck with its extra rules | no marker | none (862 rules) | sign-off drc |
+| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.46% worst (0.367% at full load, limit 1.6%) | sign-off ir, ten pins per rail |
+| the same with five taps per rail in all | 2% per rail | 0.82% worst (0.657% at full load) | `make check-ir-taps`, both phases |
+| stream registers within 100 um of their pins | every stream port | farthest 84.2 um (`m_box_tready`); the fe root gate's enable, 1,396 um, is the stated exception | `make check-ports` |
+| spare cells for metal-only changes | about 2% of cell area, every unit | 84 clusters, 1,428 cells, 17,222 um2 (2.2%); 8 to 36 clusters a unit | placement stage report |
+| the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
 | stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
-| cells | about 31,000, ceiling 62,000 | 36,343 in the final layout with clock tree and hold buffers | sign-off placement |
+| cells | about 31,000, ceiling 62,000 | 37,827 in the final layout with clock tree, hold buffers and 1,428 spare cells | flow, final stage |
 | coverage, lines / branches | 90% / 90% | 99.50% / 99.13% | sign-off |
-| mutants caught | 85%, 70% in control | 96.7% (29 of 30), 95% in control (19 of 20) | sign-off |
+| mutants caught | 85%, 70% in control | 96.7% (29 of 30), 100% in control (20 of 20, 18 of 20 by the design's bench alone) | sign-off |
 
 Power ratios are standard-cell power at the slow corner on the routed netlist
 with extracted parasitics. The zero-delay activity leaves glitches out; the
@@ -68,45 +74,61 @@ Supply).
 
 Closed:
 - Specification, interface and design review table (`doc/`), with the cases
-  of both plan reviews and of the review of release 1.1's gating.
+  of both plan reviews and of the reviews of release 1.1's gating and release
+  1.2's base layers.
 - Bit-exact reference model and its generated cases.
 - RTL of all five units at full size, frozen with the outline
   (`runs/rtl_freeze.rst`); after freeze, one change for binning power in
-  release 1.0 and the explicit gates of release 1.1.
-- Top-level testbench with twelve runs, coverage and mutants at their bars.
-- Constraints by mode, synthesis, floorplan, power grid, scan, placement,
-  clock trees with the unit gates held on the centre line and the port
-  registers near the neighbors' 3.0 ns, routing, ECO, GDS, and a whole
-  sign-off run that passes, the kit's extra DRC rules included.
+  release 1.0, the explicit gates of release 1.1, and in release 1.2 a box
+  extractor and skid buffer whose ready input reaches only the output
+  registers.
+- Top-level testbench with twelve runs and the extra run `last_point`,
+  coverage and mutants at their bars; a unit bench of the box extractor
+  (`make unit-boxer`) and a proof that the labeler's cell-queue count stays
+  below 4 (`make check-formal`).
+- Constraints by mode, synthesis, floorplan, power grid, scan, placement with
+  the stream registers packed at their pins and 84 spare-cell clusters, clock
+  trees with the unit gates held on the centre line and the port registers
+  near the neighbors' 3.0 ns, routing, ECO, GDS, and a whole sign-off run that
+  passes, the kit's extra DRC rules included.
 - Hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF per corner,
-  netlist, SDC per mode, power and IR reports) and integration notes
-  (`doc/integration.rst`).
+  netlist, SDC per mode, power and IR reports), their check and the
+  clock-to-output table by interface (`make check-handoff`), and integration
+  notes (`doc/integration.rst`) with pins, spare cells and timing.
 - Own checks: clock insertion and skew, gated-flop share, SRAM enables on
   the RTL and on the routed netlist, unknown control outputs after reset, scan
   shift through all eight chains, power ratios from zero-delay and timed
-  activity, and the stricter antenna reading; each is shown failing on a
-  damaged input. `make power-split` gives power by unit and kind.
+  activity, power by unit and kind, the stream registers' distance, slack and
+  clock arrival (`make check-ports`), the SRAM models' hold misses against
+  the layout's Liberty slack (`make check-sram-hold`), and the stricter
+  antenna reading; each is shown failing on a damaged input.
 - IR with five taps per rail in all, judged by sign-off's ir check on two
   variants of its configuration (`signoff/taps/`).
 
 Open and known weaknesses:
-- Two mutants of the draw survive: the labeler's cell-queue count bit 2
-  (`runs/rtl_freeze.rst`), which no input can set, and the binner's
-  `~valid_q` stuck at 1 in `pipe_empty`, for which an added unit test did not
-  catch it in the top-level bench. The testbench is locked for this release.
+- The binner's `pipe_empty` mutant and a grid slice's word-gate mutant are
+  caught only by the extra run `last_point`, which sign-off counts in this run
+  but not under its release bars (`--release`), because the design's own bench
+  already holds the twelve runs that sign-off allows; there the control draw
+  is 18 of 20. The
+  labeler's queue-count mutant is shown equivalent by proof, and stays a
+  survivor to sign-off's own analysis (`runs/test_items_1_2.rst`).
 - Equivalence in CI takes RTL x values as any value
-  (`runs/ci_equivalence.rst`); sign-off's equiv and rtl checks pass, with 50
-  of 24,636 compare points of the rtl check resting on random cycles.
+  (`runs/ci_equivalence.rst`); sign-off's equiv and rtl checks pass, with 44
+  of 24,636 compare points of the rtl check resting on random cycles, all
+  middle product bits of multiplier-fed registers in the moment accumulator.
 - The timed power activity holds the cell models' notifiers at rest and starts
   the flops from random values through a run-time copy of the kit's flop
-  primitive with added rows; the SRAM models keep their own 1 ns hold limits,
-  which the simulation reports as missed while sign-off's Liberty timing meets
-  them (`tools/README.rst`). Full load adds an estimate of the moment macros'
-  idle-cycle power.
-- `s_pt_tvalid` reaches the fe root gate on the centre line, and the capture
-  registers stand 700 to 900 um from the west pins, so the plan's rule of a
-  register within 100 um of each input pin is not met (design review, case
-  18); the port budgets pass.
+  primitive with added rows. The SRAM models' flat 1 ns hold limits are
+  reported as missed (10,306 times, on enables only), and `make
+  check-sram-hold` shows the layout's Liberty hold slack positive at every
+  such pin. Full load adds an estimate of the moment macros' idle-cycle power.
+- The layout repairs port hold against the fast corner's neighbor arrival at
+  both corners, because one session can't give a virtual clock a latency per
+  corner; the delay cells this puts on `m_box_tready` make it the worst setup
+  path (+0.548 ns).
+- The port check's slacks come from the kit's Liberty (revision 0.1.4) and
+  read 0.03 to 0.2 ns below sign-off's, which reads the platform's copy.
 - The kit's density rules were not run, because the block has no metal fill;
   the chip adds fill over the whole die.
 - The cell count is above the planned 31,000 at the smallest allowed column
@@ -116,7 +138,7 @@ Open and known weaknesses:
 
 ## Building and testing
 
-Test command (run by `.ci/run`, about 4 minutes on 8 cores):
+Test command (run by `.ci/run`, about 5 minutes on 4 cores):
 
     make ci
 
@@ -125,15 +147,17 @@ It runs the model's self-checks, checks that `tests/cases/` is what
 lock,design,bench,coverage,mutants`, synthesizes and lays the design out
 through scan stitching with its floorplan and design checks, proves the
 stitched netlist equal to the RTL, runs `signoff --early` on the placed DEF,
-and runs the own checks and the scan shift check, each also on its damaged
-input.
+and runs the own checks, the scan shift check, the box extractor's unit bench
+and the labeler queue proof, each also on its damaged input.
 
 `make signoff` rebuilds everything from synthesis to GDS (under a minute),
-runs the whole sign-off (about 27 minutes, most of it the extra DRC rules)
+runs the whole sign-off (about 25 minutes, most of it the extra DRC rules)
 and every own check, about 50 minutes in all on 8 threads. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
-`picture`, `checks`, `check-clocks`, `check-power`, `check-sram-enables-routed`,
-`check-antenna-strict`, `check-ir-taps`.
+`picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
+`check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
+`check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `unit-boxer`,
+`check-formal`.
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
