@@ -150,3 +150,65 @@ drain state with its own bench, and proved the new skid buffer equal to release
               plan instead of stating the rule.
 ==  ========  =============================================  ====================================  ==================================
 
+
+Review of the late-change procedure (release 1.3)
+-------------------------------------------------
+
+The procedure for the first metal-only change was read against the
+requirements, the locked limits and the rebuilt release 1.2 layout (its DEF,
+netlist, parasitics and sign-off timing) before the change was made (cases 27
+to 31). A fresh reviewer then read the change itself (the interface and
+specification text, the patch and the mapping onto spares), worked its cases
+through the changed netlist and found cases 32 and 33. The reviewer found no
+fault in the RTL change or its mapping: every new flip-flop input and every
+new beat bit, read from the changed netlist, equals the RTL's over all inputs
+in all 35 states, and gate-level runs of the changed netlist gave the expected
+sequence numbers across the wrap, each reset alone and both at their minimum
+length. Every case below is answered by the procedure that release 1.3
+follows.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+27  high      375 nets of the base have wires on TopMetal1,  The touched nets are routed alone in  ``make check-held-layers`` and its
+              among them the clock trunk at x = 2,224 um     a scratch session in which every      failing case; sign-off ``frozen``
+              over ``spare_b1_r2_c11``. An incremental       other net is held as special wiring,  of ``arendal_ogc_eco1`` with
+              route moves neighbours and trunks whatever     and their wiring is spliced into the  TopVia1, TopMetal1, TopVia2 and
+              their wire type, so TopMetal1 and TopVia1      changed DEF. The held layers are      TopMetal2 under ``layers``
+              would change.                                  checked net by net before sign-off.
+28  high      The fan-in of the eight skid data registers    The smallest patch is derived         sign-off ``equiv`` of
+              for bits 63:60 in the patched synthesis holds  against the base netlist, reusing     ``arendal_ogc_eco1`` against the
+              84 cells, 25 of kinds that no cluster has      the status beat 1 decode, the skid    patched copy's synthesized netlist
+              (a22oi, nand2b, nand3, nand4, nor3, buf_2,     valid, the reset's complement and
+              inv_2, delay cells), so a copy of its cones    the old bits' complements: 31 spare
+              can't be mapped onto spares.                   cells of six kinds.
+29  high      The gated-flop, power split and scan shift     Used spares are told from unused      the own checks on the change's
+              checks drop every ``spare_*`` flop by name,    ones by their connections (a clock    layout (``make eco-checks``) and
+              so four chained flops would give chain 7 more  on ``CLK``). The change writes to a   the scan check's spare-chain case
+              flops than recorded and never count in the     folder of its own with its own chain
+              gated share. The scan check also took the      record, which the scan check reads.
+              newest database in the base's flow folder.
+30  high      A lock check run inside the patched copy       The change's level runs from the      CI's ``lock,design,bench,coverage,
+              compares the patched ``ogc_boxer.sv`` with     project's root, whose files stay      mutants`` run of
+              the locked one and fails on every CI run.      unpatched, with its design, bench     ``arendal_ogc_eco1``
+                                                             and synthesized netlist in the copy.
+31  medium    The leaves ``clknet_leaf_0__00817_`` to        The new flops join nets behind the    ``make eco-report`` (before and
+              ``clknet_leaf_25__00817_`` drive only clock    root gate that drive flop clock pins  after), the own clock check and
+              gates. A new flop there is clocked a gate and  directly and have room under the      sign-off ``clocks`` and ``slack``
+              a buf_8 ahead of the skid registers that it    fanout limit, and their insertion,    on the change's layout
+              feeds, whose hold slack at fast is 0.314 ns,   skew and clock-pin slew are reported
+              with only buf_1 and buf_4 spares to repair.    before and after.
+32  medium    The project's own checks on the change ran     The change's layout stage depends on  sign-off ``equiv``, ``rtl`` and
+              the new bench on the patched RTL only, and     the patch, and a gate-level run of    ``gatesim`` of
+              the layout stage did not depend on the patch,  the sequence test on the change's     ``arendal_ogc_eco1``; the own
+              so an RTL and a layout that disagree (the      routed netlist is an own check,       gate-level sequence run and its
+              count stepping in ``STATUS_FIRST``, say)       which fails on release 1.2's netlist  failing case on release 1.2's
+              would pass them.                               (sequence number 0 where 1 is due).   netlist
+33  low       The integration notes still gave release       Rewritten from the release 1.3 run:   the integration notes (Scan,
+              1.2's scan chains (1 to 7 hold 816 or 817, 84  chains 6 and 7 hold 818 and 819, 80   Clock-to-output)
+              spares off the chains) and clock-to-output     spare flops stay off the chains, and
+              (``m_box_tdata[49]`` 4.177 ns at slow, now     the table comes from the change's
+              4.265 ns, and ``m_box_tdata[48]`` 4.527, now   hand-off views.
+              4.607, from the later leaf and the new scan
+              load).
+==  ========  =============================================  ====================================  ==================================

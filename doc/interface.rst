@@ -257,12 +257,19 @@ beat    bits           status field
 1       43:24          ``bin_cycles``: stamp of the frame's last point beat taken
                        by the binner less that of its first (saturates)
 1       59:44          points dropped by quantization (saturates)
-1       63:60          0
+1       63:60          sequence number of the status record
 ======  =============  =======================================================
 
 The stamp is a 24-bit count of clk_core cycles, 0 in the first cycle after
 ``rst_core_n`` is released and wrapping. A frame without point beats reports
 ``bin_cycles`` 0.
+
+The sequence number is 0 in the first status record after ``rst_core_n`` is
+released and one more in every following status record, wrapping from 15 to 0.
+A status record that a core reset cuts off does not count, since the reset
+clears the number. ``rst_fe_n`` alone leaves it unchanged, as it leaves the box
+stream. The field was added in release 1.3 by a metal-only change. The base
+layout of release 1.2 sends 0 there.
 
 Resets
 ------
@@ -290,7 +297,8 @@ while the other side samples it.
   binned, the grid is cleared (512 cycles) and the abandoned-frame count of the
   status record of the next frame to be closed is incremented. A closed frame that is waiting for, or in,
   labeling or extraction is kept, and its output is complete.
-- Configuration registers and the box stream are not affected.
+- Configuration registers and the box stream are not affected, the status
+  record's sequence number included.
 
 ``rst_core_n`` alone:
 
@@ -298,7 +306,8 @@ while the other side samples it.
   ``rst_core_n`` is sampled 0. A box or status record in progress is cut off.
 - Every frame in the block is abandoned, registers return to their reset
   values, and the grid is cleared after release (512 cycles) before any beat is
-  binned. No status record is sent for an abandoned frame.
+  binned. No status record is sent for an abandoned frame. The next status
+  record carries sequence number 0.
 - ``s_pt_tready`` is 0 from the cycle in which the registered reset reaches the
   clk_fe side until the handshake has completed after release. Beats accepted
   before that cycle are discarded with the FIFO.

@@ -430,6 +430,88 @@ power split                 a unit of their own, ``spare``
 power ratios, full load     included, as standard cells (leakage only)
 ==========================  =====================================================
 
+Late change 1: status record sequence number
+--------------------------------------------
+
+Release 1.3 adds the status record's sequence number (Arendal-OGC interface,
+Box stream) as a metal-only change on the base layers of release 1.2. The base
+design (RTL, constraints, layout stages, synthesis script and GDS merge) stays
+as it is, so that make rebuilds release 1.2's layout exactly, and its final DEF
+is held to release 1.2's digest. The RTL change and the reference model, bench
+and case files that follow it are a patch in ``eco/eco1.patch``, which make
+applies to a copy in the build folder. The change has its own sign-off level,
+``arendal_ogc_eco1``, on the layout that the change stage writes.
+
+The box extractor holds a 4-bit register ``status_sequence``. The registered
+core reset clears it, and it counts up by one when the skid buffer takes the
+second status beat, so a status record that a core reset cuts off before its
+second beat is taken does not count. It reaches status beat 1 bits 63:60 in
+place of the constant 0. The front-end reset does not reach the box extractor.
+
+The change stage edits the base's final database by script and finds every
+object by query. It reuses four kinds of existing nets: the decode of status
+beat 1 (the skid buffer input that becomes ``m_box_tlast``) and its complement,
+the skid buffer's valid, the complement of the registered core reset from the
+nearest reset buffer with room for a load, and, for each field bit, the
+complement of the old beat bit ahead of the inverter that drove it. The new
+beat bit is the old one, or the count while the decode selects status beat 1.
+It takes the old bit's two loads (the skid register's data input and the
+output register's select term), and the old inverter is left without a load.
+Each bit takes one cluster of the box extractor's area, the nearest free ones
+to the skid buffer, with the carry running from cluster to cluster:
+
+===  ====================  ==========================================================
+bit  cluster               cells used
+===  ====================  ==========================================================
+60   ``spare_b1_r2_c13``   flip-flop, XNOR (toggle), NOR (reset), NOR (count enable),
+                           AOI21 with B1 on its tie (carry), inverter (carry),
+                           inverter on its tie (``RESET_B`` high), two NAND (field)
+61   ``spare_b1_r1_c13``   as bit 60 without the count enable
+62   ``spare_b1_r1_c11``   as bit 61
+63   ``spare_b1_r2_c11``   as bit 61 without the carry
+===  ====================  ==========================================================
+
+Every new flip-flop is clocked from a net behind the box extractor's root gate
+that drives flip-flop clock pins directly and had room under the fanout limit
+of 8 (``clknet_leaf_36__00817_``, ``clknet_leaf_38__00817_`` and
+``clknet_leaf_31__00817_`` twice). That clock runs in every cycle in which the
+register can change, since the root gate is open while the unit is busy and
+during reset. A net that drives only clock gates would clock the register a
+gate and a buffer ahead of the skid registers that it feeds, which would cost
+hold margin. ``RESET_B`` is held high by an inverter whose input stays on its
+tie, because the clusters hold only low ties, and the reset is synchronous in
+the data path as elsewhere in the design.
+
+The block is full scan, so each new flip-flop joins a scan chain that passes
+near its cluster, between two flip-flops that are linked directly, with the
+chain's next flip-flop on the same clock net. Only chains 6 and 7 pass within
+260 um of these clusters, so chain 7 takes bits 60 and 61 and chain 6 bits 62
+and 63:
+
+=====  ===========  ===========
+chain  release 1.2  release 1.3
+=====  ===========  ===========
+0      1254         1254
+1-3    816          816
+4      817          817
+5      816          816
+6      816          818
+7      817          819
+=====  ===========  ===========
+
+The spare inputs that the change drives come off their ties, and no cell is
+added, removed, moved or resized, fill and antenna diodes included. The
+touched nets (every net whose pins change) lose their wires and are routed
+again on Metal2 to Metal4 in a scratch session, in which every other net is
+held as special wiring so that the router can neither move nor rip it. Their
+new wiring is spliced into the changed DEF, whose other lines stay those of
+release 1.2. TopVia1, TopMetal1, TopVia2 and TopMetal2 are held and checked
+net by net against the base before sign-off, since they carry the supply
+straps and 375 signal nets, among them the clock trunk over
+``spare_b1_r2_c11``. Metal5 and Via4 change, because ten of the touched nets
+had wires there in the base layout that the new routes replace on lower
+layers.
+
 Power
 -----
 

@@ -22,7 +22,7 @@ check-base-fails: $(FLOW_DIR)/10_final.def
 	grep -q "is not release 1.2's" $(BUILD)/checks/base/damaged.log || { echo "missed: the digest mismatch"; exit 1; }; \
 	echo "the base check failed the damaged DEF as it should"
 
-$(ECO_FLOW_DIR)/1_netlist.odb: $(FLOW_DIR)/10_final.odb flow/eco1_netlist.tcl $(ECO_FLOW)
+$(ECO_FLOW_DIR)/1_netlist.odb: $(FLOW_DIR)/10_final.odb eco/eco1.patch flow/eco1_netlist.tcl $(ECO_FLOW)
 	mkdir -p $(ECO_FLOW_DIR)
 	FLOW_DIR=$(ECO_FLOW_DIR) BASE_FLOW_DIR=$(FLOW_DIR) $(call lay_out,flow/eco1_netlist.tcl) > $(ECO_FLOW_DIR)/1_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW_DIR)/1_netlist.log; exit 1; }
