@@ -21,8 +21,9 @@ equivalence = \
   tail -5 $(EQUIV_DIR)/eqcheck.log; exit $$status
 comma = ,
 
-# zero-delay netlist simulation for the scan shift check
-simulate_netlist = poppy sim --threads 4 --build-threads 4
+# zero-delay netlist simulation for the scan shift check and the change's gate-level runs
+# Specify paths are switched off, because the SRAM models carry their read delay in them.
+simulate_netlist = poppy sim --threads 4 --build-threads 4 -nospecify
 
 # zero-delay RTL simulation for the unit benches
 simulate_rtl = poppy sim --threads 4 --build-threads 4
