@@ -7,7 +7,7 @@ ECO_RTL = $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_SIGNOFF = signoff/$(DESIGN)_eco1.toml
 ECO_WORK = $(ECO_BUILD)/function
 
-.PHONY: eco-source eco-synth eco-model eco-ci-signoff eco-early eco-bench-fails
+.PHONY: eco-source eco-synth eco-model eco-ci-signoff eco-early eco-bench-fails eco-netlist-sequence eco-netlist-sequence-fails
 
 # The copy is staged afresh on every call and synced by content, so that files
 # which did not change keep their dates and nothing downstream rebuilds for them.
@@ -77,3 +77,51 @@ eco-bench-fails: eco-source
 	  if tail -n 5 $(ECO_FAILS)/$$name.log | grep -q "^BENCH PASS"; then echo "the $$name sequence number passed the sequence run"; status=1; \
 	  elif ! grep -q "^BENCH FAIL.*$$expected" $(ECO_FAILS)/$$name.log; then echo "missed: $$expected"; status=1; fi; \
 	done; test $$status -eq 0 && echo "the sequence run failed both damaged sequence numbers as it should"
+
+# gate-level runs of the copy's bench on a routed netlist
+# The cells are read from the kit's Liberty and the clock gate from its own model, as in the other
+# netlist checks. The bench holds scan_mode and scan_en at 0 throughout.
+ECO_NETLIST_WORK = $(ECO_WORK)/netlist
+ECO_NETLIST = $(ECO_BUILD)/flow/10_final.v
+ECO_NETLIST_TESTS = sequence reset_core reset_both
+ECO_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_SRAM_MODELS = $(foreach macro,$(SRAM_MASTERS) RM_IHPSG13_1P_core_behavioral_bm_bist,$(KIT_LIBS)/sg13g2_sram/verilog/$(macro).v)
+ECO_FILE_LIST = import sys; from design_files import defines, read_design; \
+  design = read_design(sys.argv[1]); print("\n".join(defines(design) + sys.argv[2:] + design["bench"]["files"]))
+
+eco_netlist_setup = rm -rf $(2) && mkdir -p $(2) && \
+  for file in $(1) $(ECO_LIBERTY) $(ECO_SRAM_MODELS) scripts/clock_gate_model.v $(ECO_SOURCE)/tests/cases/reset.in.hex; do \
+    test -s $$file || { echo "eco netlist run: $$file is missing"; exit 1; }; \
+  done && \
+  { yosys -q -p "read_liberty -ignore_miss_func $(ECO_LIBERTY); write_verilog -noattr $(2)/cells.v" > $(2)/cells.log 2>&1 || \
+    { tail -n 3 $(2)/cells.log; echo "eco netlist run: no cell models from $(ECO_LIBERTY)"; exit 1; }; } && \
+  PYTHONDONTWRITEBYTECODE=1 PYTHONPATH=scripts python3 -c '$(ECO_FILE_LIST)' $(ECO_SOURCE) \
+    $(1) $(2)/cells.v scripts/clock_gate_model.v $(ECO_SRAM_MODELS) > $(2)/files.f
+
+eco_netlist_run = timeout 300 $(simulate_netlist) -f $(1)/files.f --top arendal_ogc_tb \
+  -DCASE_DIR=$(ECO_SOURCE)/tests/cases/ +test=$(2) +period_ns=8.695 > $(1)/$(2).log 2>&1
+
+# a run passes on a BENCH PASS as its last line, with a zero exit and no error or failure above it
+eco_netlist_passed = test $$code -eq 0 && test "$$(tail -n 1 $(1))" = "BENCH PASS" && \
+  ! grep -q -i -E "error|fatal|BENCH FAIL" $(1)
+
+eco-netlist-sequence: eco-source
+	$(call eco_netlist_setup,$(ECO_NETLIST),$(ECO_NETLIST_WORK)/eco1)
+	status=0; for test in $(ECO_NETLIST_TESTS); do \
+	  log=$(ECO_NETLIST_WORK)/eco1/$$test.log; \
+	  $(call eco_netlist_run,$(ECO_NETLIST_WORK)/eco1,$$test); code=$$?; \
+	  if $(call eco_netlist_passed,$$log); then echo "eco netlist $$test: $$(grep "^run $$test:" $$log | tail -n 1)"; \
+	  else grep -m 3 -i -E "error|fatal|BENCH FAIL" $$log; echo "eco netlist $$test: FAIL (exit $$code), see $$log"; status=1; fi; \
+	done; test $$status -eq 0 && echo "eco netlist: $(ECO_NETLIST_TESTS) pass on $(ECO_NETLIST)"
+
+# Release 1.2 has no sequence number, so the copy's bench must fail on its netlist at the first record
+# after the core reset.
+eco-netlist-sequence-fails: eco-source
+	$(call eco_netlist_setup,$(FLOW_DIR)/10_final.v,$(ECO_NETLIST_WORK)/release)
+	log=$(ECO_NETLIST_WORK)/release/sequence.log; \
+	$(call eco_netlist_run,$(ECO_NETLIST_WORK)/release,sequence); code=$$?; \
+	grep -m 1 "^BENCH FAIL" $$log; \
+	if $(call eco_netlist_passed,$$log); then echo "the sequence run passed on $(FLOW_DIR)/10_final.v"; exit 1; fi; \
+	grep -q "^BENCH FAIL.*sequence number 0, expected 1 for 1 status records" $$log || \
+	  { tail -n 3 $$log; echo "missed: sequence number 0, expected 1 (exit $$code), see $$log"; exit 1; }; \
+	echo "the sequence run failed on $(FLOW_DIR)/10_final.v as it should"
