@@ -401,11 +401,13 @@ cells inside the unit.
 Every spare input is tied low through an ``sg13g2_tielo``, and every output
 is open. The flip-flop's ``CLK`` and ``RESET_B`` are tied low as well, so it
 holds 0, stays off the clock tree and draws leakage only. A change that uses it
-connects ``CLK`` to a clock of its unit and ``RESET_B`` high; it stays off the
-scan chains. Names begin with ``spare_``, followed by the band, row and column
-of the cluster (``spare_b1_r2_c07_0_sg13g2_sdfrbpq_1``, ties
-``spare_b1_r2_c07_tie0``), and the flow and the own checks find the cells by
-that prefix.
+connects ``CLK`` to a clock of its unit and ``RESET_B`` high, and puts it on a
+scan chain that passes near its cluster. Names begin with ``spare_``, followed
+by the band, row and column of the cluster (``spare_b1_r2_c07_0_sg13g2_sdfrbpq_1``,
+ties ``spare_b1_r2_c07_tie0``). A used spare keeps its name, so the own checks
+tell a used spare from an unused one by its connections: a spare flip-flop
+with a clock on ``CLK`` is a flip-flop like any other, and a spare gate with an
+input off its tie or a loaded output is logic.
 
 The spares are created at the start of the placement stage, after global
 placement and scan stitching, legalized with the other cells and held FIRM
@@ -418,16 +420,18 @@ The own checks count them as follows:
 ==========================  =====================================================
 check                       spare cells
 ==========================  =====================================================
-gated-flop share            spare flip-flops are left out, since they have no
-                            clock
-scan shift                  spare flip-flops are on no chain and are left out of
-                            the scan flip-flops that the chains must hold
-flow checks                 the spare flip-flops' tied clock pins are the only
-                            unclocked register pins allowed
+gated-flop share            unused spare flip-flops are left out, since they
+                            have no clock; used ones count
+scan shift                  unused spare flip-flops are on no chain and are left
+                            out of the flops that the chains must hold; used
+                            ones count, and the chain record is the change's
+flow checks                 the unused spare flip-flops' tied clock pins are the
+                            only unclocked register pins allowed
 floorplan check             spare flip-flops are left out of the chain count
-SRAM enables                no change, since spares drive nothing
-power split                 a unit of their own, ``spare``
-power ratios, full load     included, as standard cells (leakage only)
+SRAM enables                no change, since spares reach no macro
+power split                 unused spares are a unit of their own, ``spare``;
+                            used ones count with the unit whose area holds them
+power ratios, full load     included, as standard cells
 ==========================  =====================================================
 
 Late change 1: status record sequence number

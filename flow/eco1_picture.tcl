@@ -27,6 +27,6 @@ foreach name $used {
 puts "picture: [llength $touched] nets and [llength $used] cells marked"
 
 # the area around the change, then the whole block
-set box {2120 760 2760 1080}
+set box {2120 760 2746 1080}
 save_image -area $box -resolution 0.5 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} -display_option {Nets/Clock false} $flow_dir/eco1_change.png

@@ -72,11 +72,21 @@ check-held-layers-fails:
 	  { echo "missed: the moved wire's net"; exit 1; }; \
 	echo "the held layer check failed the moved wire as it should"
 
-# timing through the change and the clock nets that took new flops, before and after, at both corners
+# timing through the change and the clock nets that took new flops, before and after, at both corners, and the
+# spare cells used and left in each unit's area
 eco-report: $(ECO_FLOW_DIR)/10_final.odb
 	status=0; for corner in slow fast; do for layout in base:$(FLOW_DIR) eco1:$(ECO_FLOW_DIR); do \
 	  log=$(ECO_FLOW_DIR)/report_$${layout%%:*}_$$corner.log; \
 	  FLOW_DIR=$${layout#*:} LAYOUT_NAME=$${layout%%:*} CHECK_CORNER=$$corner ECO_CLOCK_NETS=$(ECO_FLOW_DIR)/clock_nets.txt \
 	    $(call lay_out,flow/eco1_report.tcl) > $$log 2>&1 || status=1; \
 	  grep "^eco report" $$log || status=1; \
-	done; done; exit $$status
+	done; done; \
+	python3 scripts/spare_usage.py --def $(ECO_FLOW_DIR)/10_final.def --owners $(ECO_FLOW_DIR)/10_final.log || status=1; \
+	exit $$status
+
+# the change's cells and rerouted nets, marked on the area around the skid buffer
+eco-picture: $(ECO_FLOW_DIR)/10_final.odb
+	FLOW_DIR=$(ECO_FLOW_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/eco1_picture.tcl > $(ECO_FLOW_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW_DIR)/picture.log; exit 1; }
+	grep "^picture" $(ECO_FLOW_DIR)/picture.log
+	convert $(ECO_FLOW_DIR)/eco1_change.png -resize 960x runs/eco1_change.png
