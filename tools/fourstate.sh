@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: tools/fourstate.sh OUTDIR [REPLACEMENT.sv ...]
+# usage: [SOURCE=DIR] tools/fourstate.sh OUTDIR [REPLACEMENT.sv ...]
 set -u
 
 out=$1
@@ -10,7 +10,8 @@ replace=""
 for file in "$@"; do
   replace="$replace --replace $file"
 done
-python3 scripts/design_files.py --extra tb/ogc_xcheck_monitor.sv $replace > "$out/files.f" || exit 1
+source=${SOURCE:-.}
+python3 scripts/design_files.py --source "$source" --extra "$source/tb/ogc_xcheck_monitor.sv" $replace > "$out/files.f" || exit 1
 
 # the core clock's period is passed last, as sign-off does
 status=0
