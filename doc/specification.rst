@@ -461,24 +461,32 @@ complement of the old beat bit ahead of the inverter that drove it. The new
 beat bit is the old one, or the count while the decode selects status beat 1.
 It takes the old bit's two loads (the skid register's data input and the
 output register's select term), and the old inverter is left without a load.
-Each bit takes one cluster of the box extractor's area, the nearest free ones
-to the skid buffer, with the carry running from cluster to cluster:
+Each bit takes one cluster of the box extractor's area, with the carry running
+from cluster to cluster. The clusters are the free ones nearest to the skid
+buffer that have a usable clock net within 250 um (see below), taken in an
+order that keeps the carry short:
 
 ===  ====================  ==========================================================
 bit  cluster               cells used
 ===  ====================  ==========================================================
-60   ``spare_b1_r2_c13``   flip-flop, XNOR (toggle), NOR (reset), NOR (count enable),
+60   ``spare_b1_r2_c11``   flip-flop, XNOR (toggle), NOR (reset), NOR (count enable),
                            AOI21 with B1 on its tie (carry), inverter (carry),
                            inverter on its tie (``RESET_B`` high), two NAND (field)
-61   ``spare_b1_r1_c13``   as bit 60 without the count enable
-62   ``spare_b1_r1_c11``   as bit 61
-63   ``spare_b1_r2_c11``   as bit 61 without the carry
+61   ``spare_b1_r1_c11``   as bit 60 without the count enable
+62   ``spare_b1_r1_c10``   as bit 61
+63   ``spare_b1_r2_c10``   as bit 61 without the carry
 ===  ====================  ==========================================================
 
 Every new flip-flop is clocked from a net behind the box extractor's root gate
 that drives flip-flop clock pins directly and had room under the fanout limit
-of 8 (``clknet_leaf_36__00817_``, ``clknet_leaf_38__00817_`` and
-``clknet_leaf_31__00817_`` twice). That clock runs in every cycle in which the
+of 8 (``clknet_leaf_31__00817_`` for bits 60 and 61, ``clknet_leaf_29__00817_``
+and ``clknet_leaf_30__00817_``). Nets that clock the output registers of the
+box stream are not used, and neither is a scan link from an output register:
+a first mapping onto the clusters beside the skid buffer (``spare_b1_r2_c13``
+and ``spare_b1_r1_c13``) took output-register leaves and a scan link from
+``out_data[48]``, which made ``m_box_tdata[48]`` and ``m_box_tdata[49]`` 80 to 90
+ps later and left the testbench's falling-edge read of ``m_box_tdata[48]``
+short in the timed power run. That clock runs in every cycle in which the
 register can change, since the root gate is open while the unit is busy and
 during reset. A net that drives only clock gates would clock the register a
 gate and a buffer ahead of the skid registers that it feeds, which would cost
@@ -487,10 +495,11 @@ tie, because the clusters hold only low ties, and the reset is synchronous in
 the data path as elsewhere in the design.
 
 The block is full scan, so each new flip-flop joins a scan chain that passes
-near its cluster, between two flip-flops that are linked directly, with the
-chain's next flip-flop on the same clock net. Only chains 6 and 7 pass within
-260 um of these clusters, so chain 7 takes bits 60 and 61 and chain 6 bits 62
-and 63:
+near its cluster, between two flip-flops that are linked directly and not
+after an output register, on the shortest such chain within 260 um. Only
+chains 5, 6 and 7 pass there, so the chains cannot all stay within one
+flip-flop of each other: chain 6 takes bits 60 and 63, chain 7 bit 61 and
+chain 5 bit 62:
 
 =====  ===========  ===========
 chain  release 1.2  release 1.3
@@ -498,9 +507,9 @@ chain  release 1.2  release 1.3
 0      1254         1254
 1-3    816          816
 4      817          817
-5      816          816
+5      816          817
 6      816          818
-7      817          819
+7      817          818
 =====  ===========  ===========
 
 The spare inputs that the change drives come off their ties, and no cell is
@@ -512,7 +521,7 @@ new wiring is spliced into the changed DEF, whose other lines stay those of
 release 1.2. TopVia1, TopMetal1, TopVia2 and TopMetal2 are held and checked
 net by net against the base before sign-off, since they carry the supply
 straps and 375 signal nets, among them the clock trunk over
-``spare_b1_r2_c11``. Metal5 and Via4 change, because ten of the touched nets
+``spare_b1_r2_c11``. Metal5 and Via4 change, because some of the touched nets
 had wires there in the base layout that the new routes replace on lower
 layers.
 

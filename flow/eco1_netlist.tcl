@@ -179,6 +179,75 @@ proc cluster_is_free {cells} {
   return 1
 }
 
+# a net that reaches an output port, directly or through buffers and delay cells
+proc drives_port {net {depth 3}} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [master_of $inst]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [drives_port [$output getNet] [expr {$depth - 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# clock nets behind the unit's root gate that drive flop clock pins, with room under the fanout limit. Nets
+# that clock output port registers are left out: a new load there makes the box stream's outputs later.
+set root_gate [find_instance "$eco_unit.u_root_gate.u_cell"]
+set clock_room [dict create]
+set port_clocks 0
+set queue [list [pin_net $root_gate GCLK]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set flops 0
+  set port_registers 0
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    set class [cell_class [$inst getMaster]]
+    if {$class eq "flop"} {
+      incr flops
+      if {[drives_port [pin_net $inst Q]]} {
+        incr port_registers
+      }
+    } elseif {[string match sg13g2_buf_* [master_of $inst]]} {
+      lappend queue [pin_net $inst X]
+    }
+  }
+  set room [expr {$eco_max_fanout - [llength [loads_of $net]]}]
+  if {$port_registers} {
+    incr port_clocks
+  } elseif {$flops > 0 && $room > 0} {
+    dict set clock_room [$net getName] [list $net $room]
+  }
+}
+puts "eco: [dict size $clock_room] clock nets of [$root_gate getName] drive flops and have room, $port_clocks clock output registers"
+
+proc nearest_clock {x y} {
+  global clock_room
+  set best ""
+  set best_distance inf
+  dict for {name entry} $clock_room {
+    lassign $entry net room
+    if {$room <= 0} continue
+    set d [distance [[driver_of $net] getInst] $x $y]
+    if {$d < $best_distance} {
+      set best $name
+      set best_distance $d
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# free clusters of the unit's area with a clock net in reach, nearest to the centre first
 set candidates {}
 dict for {cluster cells} $clusters {
   set flop ""
@@ -188,6 +257,8 @@ dict for {cluster cells} $clusters {
     }
   }
   if {$flop eq "" || [cluster_owner $flop] ne $eco_unit || ![cluster_is_free $cells]} continue
+  lassign [$flop getLocation] flop_x flop_y
+  if {[lindex [nearest_clock $flop_x $flop_y] 1] > [dbu $eco_clock_reach]} continue
   lappend candidates [list $cluster [distance $flop $centre_x $centre_y] $flop]
 }
 set candidates [lrange [lsort -real -index 1 $candidates] 0 [expr {$eco_cluster_count - 1}]]
@@ -267,29 +338,6 @@ proc nearest_net {nets x y} {
   }
   return $best
 }
-
-# clock nets behind the unit's root gate that drive flop clock pins, with room under the fanout limit
-set root_gate [find_instance "$eco_unit.u_root_gate.u_cell"]
-set clock_room [dict create]
-set queue [list [pin_net $root_gate GCLK]]
-while {[llength $queue]} {
-  set queue [lassign $queue net]
-  set flops 0
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    set class [cell_class [$inst getMaster]]
-    if {$class eq "flop"} {
-      incr flops
-    } elseif {[string match sg13g2_buf_* [master_of $inst]]} {
-      lappend queue [pin_net $inst X]
-    }
-  }
-  set room [expr {$eco_max_fanout - [llength [loads_of $net]]}]
-  if {$flops > 0 && $room > 0} {
-    dict set clock_room [$net getName] [list $net $room]
-  }
-}
-puts "eco: [dict size $clock_room] clock nets of [$root_gate getName] drive flops and have room"
 
 # scan chains in order, from each scan input through buffers, delay cells and lockup latches
 proc next_on_chain {net} {
@@ -392,17 +440,7 @@ foreach bit $eco_bits cluster_entry $order {
   lappend used $flop $high_inverter
 
   # clock from the nearest net behind the root gate with room
-  set best ""
-  set best_distance inf
-  dict for {name entry} $clock_room {
-    lassign $entry net room
-    if {$room <= 0} continue
-    set d [distance [[driver_of $net] getInst] $flop_x $flop_y]
-    if {$d < $best_distance} {
-      set best $name
-      set best_distance $d
-    }
-  }
+  lassign [nearest_clock $flop_x $flop_y] best best_distance
   if {$best eq ""} {
     error "eco: no clock net of $eco_unit has room for bit $bit"
   }
@@ -483,7 +521,7 @@ dict for {bit_index flop} $bit_flops {
       set from [lindex $flops [expr {$i - 1}]]
       set to [lindex $flops $i]
       if {[distance $to $flop_x $flop_y] > $reach} continue
-      if {[llength [loads_of [pin_net $from Q]]] >= $eco_max_fanout} continue
+      if {[llength [loads_of [pin_net $from Q]]] >= $eco_max_fanout || [drives_port [pin_net $from Q]]} continue
       lassign [$from getLocation] from_x from_y
       set detour [expr {[distance $from $flop_x $flop_y] + [distance $to $flop_x $flop_y] - [distance $to $from_x $from_y]}]
       set other_clock [expr {[pin_net $to CLK] ne $clock}]

@@ -8,6 +8,7 @@ set eco_tlast_bit 64
 # spare clusters of the box extractor's area, nearest to the skid buffer first
 set eco_cluster_count 4
 set eco_owner_tile 100.0
+set eco_clock_reach 250.0
 
 # scan chains, and the clock and fanout limits that new loads must keep
 set eco_chains {0 1 2 3 4 5 6 7}
