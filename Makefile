@@ -15,6 +15,9 @@ include scripts/ports.mk
 include scripts/handoff_notes.mk
 include scripts/unit.mk
 include scripts/formal.mk
+include scripts/eco.mk
+include scripts/eco_layout.mk
+include scripts/eco_checks.mk
 
 export FLOW_DIR NETLIST THREADS
 
@@ -108,13 +111,25 @@ check-ir-taps:
 	for variant in $(TAP_VARIANTS); do grep -A3 -E "^[A-Z]+ +ir " $(BUILD)/signoff/$$variant.log; \
 	  grep -q -E "^PASS +ir " $(BUILD)/signoff/$$variant.log || status=1; done; exit $$status
 
-# a clean rebuild to GDS, then sign-off and the project's own checks; every part runs, and any failure fails
+# a clean rebuild to GDS, the base held to release 1.2, the metal-only change on it, sign-off of both levels side
+# by side, then the project's own checks on each; every part runs, and any failure fails
 SIGNOFF_OUT = $(BUILD)/signoff/full
+ECO_SIGNOFF_OUT = $(ECO_BUILD)/signoff/full
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_BUILD)
 	$(MAKE) final
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) check-base || status=1; \
+	$(MAKE) check-base-fails || status=1; \
+	$(MAKE) eco-synth || status=1; \
+	$(MAKE) eco-layout || status=1; \
+	$(MAKE) check-held-layers-fails || status=1; \
+	$(MAKE) eco-report || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & base=$$!; \
+	signoff run $(ECO_SIGNOFF) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff/$(DESIGN)_eco1.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco1.log; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
 	$(MAKE) check-sram-enables-routed || status=1; \
@@ -132,6 +147,9 @@ signoff:
 	$(MAKE) check-ports-fails || status=1; \
 	$(MAKE) check-formal || status=1; \
 	$(MAKE) check-formal-fails || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-netlist-sequence || status=1; \
+	$(MAKE) eco-netlist-sequence-fails || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and stitching, then its checks
@@ -189,7 +207,8 @@ clean-flow:
 # landing checks: model, cases, bench with mutants, the flow through stitching, own checks
 SIGNOFF_CI = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-signoff
-ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails unit-boxer unit-boxer-fails check-formal check-formal-fails
+ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails unit-boxer unit-boxer-fails check-formal check-formal-fails \
+  eco-model eco-ci-signoff eco-early eco-bench-fails
 
 ci-model:
 	python3 -m unittest model/test_model.py
@@ -199,16 +218,26 @@ ci-model:
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
 
-# hand-off views of the final layout, written from build/flow without rebuilding it
+# hand-off views of a final layout, written from its flow folder without rebuilding it
 HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_BASE = $(BUILD)/handoff_base
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func capture shift
 HANDOFF_RECORD = $(SIGNOFF_OUT)
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc)
-.PHONY: handoff check-handoff check-handoff-fails
+.PHONY: handoff layout-views check-handoff check-handoff-fails
+
+# the release's views are those of the metal-only change, with release 1.2's abstract beside them for the check
 handoff:
+	$(MAKE) layout-views FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_RECORD=$(ECO_SIGNOFF_OUT)
+	rm -rf $(HANDOFF_BASE) && mkdir -p $(HANDOFF_BASE)
+	HANDOFF_CORNER=slow_1p08V_125C HANDOFF_DIR=$(HANDOFF_BASE) $(call lay_out,flow/handoff.tcl) > $(HANDOFF_BASE)/slow.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BASE)/slow.log; exit 1; }
+	test -s $(HANDOFF_BASE)/$(DESIGN).lef || { echo "handoff: release 1.2's abstract is missing"; exit 1; }
+
+layout-views:
 	for input in $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.gds $(FLOW_DIR)/10_final.v \
 	  $(HANDOFF_RECORD)/report.json $(HANDOFF_RECORD)/power/power.log $(HANDOFF_RECORD)/ir/VDD.log $(HANDOFF_RECORD)/ir/VSS.log; do \
 	  test -s $$input || { echo "handoff: $$input is missing or empty"; exit 1; }; done
@@ -235,7 +264,8 @@ handoff:
 	exit $$status
 
 check-handoff:
-	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(FLOW_DIR)/10_final.def
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(ECO_FLOW_DIR)/10_final.def
+	python3 scripts/compare_lef.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --reference $(HANDOFF_BASE)/$(DESIGN).lef
 	$(MAKE) handoff-timing
 	$(MAKE) handoff-timing-fails
 
@@ -243,7 +273,7 @@ check-handoff:
 check-handoff-fails:
 	rm -rf $(HANDOFF_DIR)/damaged
 	python3 tests/cases/damaged_handoff.py $(HANDOFF_DIR) $(HANDOFF_DIR)/damaged
-	python3 scripts/check_handoff.py --views $(HANDOFF_DIR)/damaged --def $(FLOW_DIR)/10_final.def \
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR)/damaged --def $(ECO_FLOW_DIR)/10_final.def \
 	  > $(HANDOFF_DIR)/damaged/check.log 2>&1; status=$$?; grep -c "handoff check: " $(HANDOFF_DIR)/damaged/check.log; \
 	tail -1 $(HANDOFF_DIR)/damaged/check.log; \
 	test $$status -ne 0 || { echo "the damaged views passed the hand-off check"; exit 1; }; \
@@ -253,3 +283,10 @@ check-handoff-fails:
 	  "at fast_1p32V_m40C, not below" "shift SDC depends on a helper"; do \
 	  grep -q "$$expected" $(HANDOFF_DIR)/damaged/check.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the hand-off check failed the damaged views as it should"
+	awk '/^  PIN m_box_tlast/ { pin = 1 } pin && /RECT/ && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' \
+	  $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_DIR)/damaged/$(DESIGN).lef
+	python3 scripts/compare_lef.py --lef $(HANDOFF_DIR)/damaged/$(DESIGN).lef --reference $(HANDOFF_BASE)/$(DESIGN).lef \
+	  > $(HANDOFF_DIR)/damaged/abstract.log 2>&1; status=$$?; cat $(HANDOFF_DIR)/damaged/abstract.log; \
+	test $$status -ne 0 || { echo "the moved pin passed the abstract check"; exit 1; }; \
+	grep -q "pin m_box_tlast differs" $(HANDOFF_DIR)/damaged/abstract.log || { echo "missed: the moved m_box_tlast"; exit 1; }; \
+	echo "the abstract check failed the moved pin as it should"

@@ -251,11 +251,29 @@ proc clock_root {net} {
   return ""
 }
 
+# A spare flop whose clock pin stays on a tie stands on no chain. Once a metal change clocks it,
+# it must be on a chain like every other flop.
+proc unused_spare {inst} {
+  global spare_prefix
+  if {![string match ${spare_prefix}* [$inst getName]]} {
+    return 0
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    return 1
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_masters [dict values [dict create {*}$scan_pairs]]
-# spare flops stand on no chain
 set flop_count 0
 foreach inst [[block] getInsts] {
-  if {[string match ${spare_prefix}* [$inst getName]]} continue
+  if {[unused_spare $inst]} continue
   if {[cell_class [$inst getMaster]] eq "flop"} {
     incr flop_count
     if {[[$inst getMaster] getName] ni $scan_masters} {

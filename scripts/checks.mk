@@ -1,5 +1,7 @@
 # checks of the targets that sign-off does not measure
 CHECKS_DIR ?= $(or $(BUILD),build)/checks
+# folder of the design.json, bench, monitors and cases that the checks read
+SOURCE ?= .
 CHECK_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHECK_LIBS = $(CHECK_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(CHECK_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -15,12 +17,13 @@ checks-fail: check-fourstate-fails check-sram-enables-fails check-gated-flops-fa
 
 # no control output unknown after reset, in a four-state simulation
 check-fourstate:
-	tools/fourstate.sh $(CHECKS_DIR)/fourstate
+	SOURCE=$(SOURCE) tools/fourstate.sh $(CHECKS_DIR)/fourstate
 
 # a skid buffer whose output register has lost its reset must fail
 check-fourstate-fails:
 	mkdir -p $(CHECKS_DIR)
-	tools/fourstate.sh $(CHECKS_DIR)/fourstate_damaged tests/cases/xcheck_skid_buffer.sv > $(CHECKS_DIR)/fourstate_damaged.log 2>&1; \
+	SOURCE=$(SOURCE) tools/fourstate.sh $(CHECKS_DIR)/fourstate_damaged $(SOURCE)/tests/cases/xcheck_skid_buffer.sv \
+	  > $(CHECKS_DIR)/fourstate_damaged.log 2>&1; \
 	status=$$?; cat $(CHECKS_DIR)/fourstate_damaged.log; \
 	test $$status -ne 0 || { echo "the damaged skid buffer passed the four-state check"; exit 1; }; \
 	grep -q "m_box_tlast" $(CHECKS_DIR)/fourstate_damaged.log || { echo "missed: m_box_tlast unknown"; exit 1; }; \
@@ -29,12 +32,13 @@ check-fourstate-fails:
 # every macro enabled only for an access and never in scan mode, over all testbench runs
 check-sram-enables:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/sram_enables.py --out $(CHECKS_DIR)/sram
+	python3 scripts/sram_enables.py --source $(SOURCE) --out $(CHECKS_DIR)/sram
 
 # a 512x64 wrapper that holds its macro enabled must fail
 check-sram-enables-fails:
 	mkdir -p $(CHECKS_DIR)
-	python3 scripts/sram_enables.py --out $(CHECKS_DIR)/sram_damaged --replace tests/cases/sram_enable_idle.sv \
+	python3 scripts/sram_enables.py --source $(SOURCE) --out $(CHECKS_DIR)/sram_damaged \
+	  --replace $(SOURCE)/tests/cases/sram_enable_idle.sv \
 	  > $(CHECKS_DIR)/sram_damaged.log 2>&1; status=$$?; grep "^sram enable check" $(CHECKS_DIR)/sram_damaged.log | tail -4; \
 	test $$status -ne 0 || { echo "the damaged wrapper passed the SRAM enable check"; exit 1; }; \
 	grep -q "enabled without an access" $(CHECKS_DIR)/sram_damaged.log || { echo "missed: enable without an access"; exit 1; }; \
@@ -43,14 +47,16 @@ check-sram-enables-fails:
 # the same at the macro pins of the routed netlist, with the RTL run's reads and writes
 SRAM_ROUTED_DEF ?= $(or $(FLOW_DIR),build/flow)/10_final.def
 check-sram-enables-routed: check-sram-enables
-	python3 scripts/sram_enables.py --def $(SRAM_ROUTED_DEF) --reference $(CHECKS_DIR)/sram/sram_enables.csv \
+	python3 scripts/sram_enables.py --source $(SOURCE) --def $(SRAM_ROUTED_DEF) \
+	  --reference $(CHECKS_DIR)/sram/sram_enables.csv \
 	  --out $(CHECKS_DIR)/sram_routed > $(CHECKS_DIR)/sram_routed.log 2>&1; status=$$?; \
 	grep "^sram enable check" $(CHECKS_DIR)/sram_routed.log | tail -20; exit $$status
 
 # that netlist with one moment slice's A_MEN tied high must fail
 check-sram-enables-routed-fails:
-	python3 tests/cases/hold_sram_enable.py $(CHECKS_DIR)/sram_routed/netlist.v $(CHECKS_DIR)/sram_held.v
-	python3 scripts/sram_enables.py --netlist $(CHECKS_DIR)/sram_held.v --reference $(CHECKS_DIR)/sram/sram_enables.csv \
+	python3 $(SOURCE)/tests/cases/hold_sram_enable.py $(CHECKS_DIR)/sram_routed/netlist.v $(CHECKS_DIR)/sram_held.v
+	python3 scripts/sram_enables.py --source $(SOURCE) --netlist $(CHECKS_DIR)/sram_held.v \
+	  --reference $(CHECKS_DIR)/sram/sram_enables.csv \
 	  --out $(CHECKS_DIR)/sram_held > $(CHECKS_DIR)/sram_held.log 2>&1; status=$$?; \
 	grep "^sram enable check" $(CHECKS_DIR)/sram_held.log | tail -3; \
 	test $$status -ne 0 || { echo "the held enable passed the SRAM enable check"; exit 1; }; \
@@ -60,7 +66,7 @@ check-sram-enables-routed-fails:
 
 # share of flip-flops behind clock gates, on a netlist or a DEF
 check-gated-flops:
-	python3 scripts/gated_flops.py $(GATED_NETLIST) $(addprefix --lib ,$(CHECK_LIBS))
+	python3 scripts/gated_flops.py $(GATED_NETLIST) $(addprefix --lib ,$(CHECK_LIBS)) --design $(SOURCE)/design.json
 
 check-gated-flops-fails:
 	python3 scripts/gated_flops.py tests/cases/gated_flops_ungated.v $(addprefix --lib ,$(CHECK_LIBS)); status=$$?; \

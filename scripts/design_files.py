@@ -21,9 +21,26 @@ def modules_in(path):
         return set(re.findall(r"^\s*module\s+(\w+)", handle.read(), re.M))
 
 
+def read_design(source):
+    with open(os.path.join(source, "design.json")) as handle:
+        return json.load(handle)
+
+
+# the design's and the bench's macros, as simulator options
+def defines(design):
+    options = []
+    for entries in (design.get("defines"), design["bench"].get("defines")):
+        if isinstance(entries, dict):
+            options += [f"+define+{name}={value}" for name, value in entries.items()]
+        elif entries:
+            options += [f"+define+{entry}" for entry in entries]
+    return options
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--source", default=".", help="folder of the design.json read")
+    parser.add_argument("--design", default="", help="a design.json elsewhere than in --source")
     parser.add_argument("--extra", action="append", default=[], help="a file added after the bench")
     parser.add_argument("--replace", action="append", default=[],
                         help="a file whose modules take the place of the RTL files that define them")
@@ -34,7 +51,7 @@ def main():
         sys.exit("design files: PDK_ROOT is not set")
     kit = os.path.join(pdk_root, "ihp-sg13g2", "libs.ref")
 
-    with open(options.design) as handle:
+    with open(options.design or os.path.join(options.source, "design.json")) as handle:
         design = json.load(handle)
     files = list(design["files"])
 
@@ -51,7 +68,8 @@ def main():
     for path in files:
         if not os.path.isfile(path):
             sys.exit(f"design files: {path} is missing")
-        print(path)
+    for line in defines(design) + files:
+        print(line)
 
 
 if __name__ == "__main__":

@@ -69,6 +69,12 @@ def is_buffer_or_inverter(cell):
     return None
 
 
+def is_tie(cell):
+    inputs = [pin for pin, direction in cell.directions.items() if direction == "input"]
+    outputs = [pin for pin, direction in cell.directions.items() if direction == "output"]
+    return not inputs and bool(outputs) and all(cell.functions.get(pin) in ("0", "1") for pin in outputs)
+
+
 def net_name(text):
     text = text.strip()
     if text.startswith("\\"):
@@ -203,12 +209,31 @@ def main():
             if cell.directions.get(pin) == "output":
                 drivers[net] = (instance, cell_name, pin)
 
-    # spare flops have their clocks tied and serve no function until a metal change connects them
-    flops = {name: entry for name, entry in instances.items() if cells[entry[0]].is_flop and not name.startswith(SPARE_PREFIX)}
-    spares = sum(1 for name, entry in instances.items() if cells[entry[0]].is_flop and name.startswith(SPARE_PREFIX))
+    # A spare flop keeps its clock pin on a tie until a metal change connects it. Once its clock pin
+    # is on any other net it is counted like every other flop.
+    def tied(net):
+        if net is None or re.fullmatch(r"\d*'[bh][01]", net):
+            return True
+        driver = drivers.get(aliases.get(net, net))
+        return driver is not None and is_tie(cells[driver[1]])
+
+    flops = {}
+    spares = used_spares = 0
+    for name, entry in instances.items():
+        cell = cells[entry[0]]
+        if not cell.is_flop:
+            continue
+        if name.startswith(SPARE_PREFIX):
+            if tied(entry[1].get(cell.clock_pin)):
+                spares += 1
+                continue
+            used_spares += 1
+        flops[name] = entry
     if not flops:
         sys.exit(f"gated flops: no flip-flop found in {options.netlist}")
     print(f"gated flops: {spares} spare flip-flops left out of the count")
+    if used_spares:
+        print(f"gated flops: {used_spares} spare flip-flops in use, counted with the others")
 
     gated = 0
     ungated = defaultdict(list)

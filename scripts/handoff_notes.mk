@@ -35,7 +35,7 @@ HOLD_TEST = workload
 HOLD_FLOW_DIR = $(or $(FLOW_DIR),build/flow)
 HOLD_SPEF ?= $(HOLD_FLOW_DIR)/10_final.spef
 HOLD_MODELS = $(NOTES_KIT)/sg13g2_sram/verilog
-HOLD_PERIOD = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+HOLD_PERIOD = $(shell python3 -c 'import json; print(json.load(open("$(SOURCE)/design.json"))["clocks"][0]["period_ns"])')
 HOLD_INPUTS = --report $(HOLD_TIMED)/$(HOLD_TEST).checks.tsv --windows $(POWER_DIR)/windows.json --test $(HOLD_TEST) \
   --models $(HOLD_MODELS)
 HOLD_MIN_SLACK ?= 0.0
@@ -43,7 +43,7 @@ check-sram-hold check-sram-hold-fails: THREADS = 4
 
 check-sram-hold:
 	rm -rf $(HOLD_DIR) && mkdir -p $(HOLD_DIR)
-	python3 scripts/sram_hold_misses.py monitor $(HOLD_INPUTS) --vcd $(HOLD_DIR)/pins.vcd --out $(HOLD_DIR)/monitor.sv \
+	python3 scripts/sram_hold_misses.py monitor $(HOLD_INPUTS) --source $(SOURCE) --vcd $(HOLD_DIR)/pins.vcd --out $(HOLD_DIR)/monitor.sv \
 	  --files $(HOLD_DIR)/files.f --timed $(HOLD_TIMED) --kit $(NOTES_KIT) --masters "$(SRAM_MASTERS)"
 	$(simulate_timed) --sources $(HOLD_DIR)/files.f --root arendal_ogc_tb \
 	  --delays arendal_ogc_tb.dut=$(HOLD_TIMED)/$(TIMED_CORNER).sdf --random-start 1 \
@@ -94,7 +94,7 @@ check-sram-hold-fails:
 	test $$status -ne 0 || { echo "a limit above the worst slack passed the SRAM hold check"; exit 1; }; \
 	test $$(grep -c "hold slack .* below" $(HOLD_DAMAGED)/limit.log) -ge 1 || { echo "missed: the pin below the limit"; exit 1; }
 	awk 'NR == 3 { sub(/\t[^\t]*$$/, "") } { print }' $(HOLD_TIMED)/$(HOLD_TEST).checks.tsv > $(HOLD_DAMAGED)/cut/checks.tsv
-	python3 scripts/sram_hold_misses.py monitor --report $(HOLD_DAMAGED)/cut/checks.tsv --windows $(POWER_DIR)/windows.json \
+	python3 scripts/sram_hold_misses.py monitor --source $(SOURCE) --report $(HOLD_DAMAGED)/cut/checks.tsv --windows $(POWER_DIR)/windows.json \
 	  --test $(HOLD_TEST) --models $(HOLD_MODELS) --vcd $(HOLD_DAMAGED)/cut/pins.vcd --out $(HOLD_DAMAGED)/cut/monitor.sv \
 	  --files $(HOLD_DAMAGED)/cut/files.f --timed $(HOLD_TIMED) --kit $(NOTES_KIT) --masters "$(SRAM_MASTERS)" \
 	  > $(HOLD_DAMAGED)/cut_log.log 2>&1; status=$$?; cat $(HOLD_DAMAGED)/cut_log.log; \

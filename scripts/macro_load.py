@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--test", default="workload")
+    parser.add_argument("--source", default=".", help="folder of the design.json whose bench runs")
     options = parser.parse_args()
 
     pdk_root = os.environ.get("PDK_ROOT")
@@ -47,14 +48,15 @@ def main():
         fail(f"{liberty} is missing")
     read_pj, write_pj = clock_energies(liberty)
 
-    with open("design.json") as handle:
+    with open(os.path.join(options.source, "design.json")) as handle:
         period = json.load(handle)["clocks"][0]["period_ns"]
 
     # testbench with the window monitor on every 512 x 64 macro
     os.makedirs(options.out, exist_ok=True)
     files = os.path.join(options.out, "files.f")
     with open(files, "w") as handle:
-        command = [sys.executable, "scripts/design_files.py", "--extra", "scripts/macro_window_monitor.sv"]
+        command = [sys.executable, "scripts/design_files.py", "--source", options.source,
+                   "--extra", "scripts/macro_window_monitor.sv"]
         if subprocess.run(command, stdout=handle).returncode != 0:
             fail("no source list")
     with open(os.path.join(options.out, "build.log"), "w") as log:

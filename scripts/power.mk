@@ -22,7 +22,7 @@ POWER_TIMED = $(if $(wildcard $(ROUTED_DEF)),--timed-simulator "$(simulate_timed
 .PHONY: check-power check-power-fails macro-load
 
 check-power:
-	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) \
+	python3 scripts/power_ratios.py --source $(SOURCE) $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) \
 	  --threads $(POWER_THREADS)
 
 # a tightened idle bound on the last run's reports, a routed layout without its parasitics, timed runs without
@@ -30,30 +30,30 @@ check-power:
 # (unknown registers at start), and a setup violation added to the last timed run's report must all fail
 POWER_TIGHT_IDLE_PCT ?= 0.5
 check-power-fails:
-	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_TIMED) --idle-max-pct $(POWER_TIGHT_IDLE_PCT) \
+	python3 scripts/power_ratios.py --source $(SOURCE) $(POWER_INPUTS) $(POWER_TIMED) --idle-max-pct $(POWER_TIGHT_IDLE_PCT) \
 	  --binning-max-pct $(BINNING_MAX_PCT) --out $(POWER_DIR) --reuse > $(POWER_DIR)/tight.log 2>&1; \
 	status=$$?; grep "^power check\|ratio" $(POWER_DIR)/tight.log; \
 	test $$status -ne 0 || { echo "the tightened idle bound passed the power check"; exit 1; }; \
 	grep -q "idle/workload is .* over the limit of $(POWER_TIGHT_IDLE_PCT)%" $(POWER_DIR)/tight.log || \
 	  { echo "missed: idle over the tightened bound"; exit 1; }
-	python3 scripts/power_ratios.py --def $(PLACED_DEF) --spef $(POWER_DIR)/absent.spef $(POWER_LIMITS) \
+	python3 scripts/power_ratios.py --source $(SOURCE) --def $(PLACED_DEF) --spef $(POWER_DIR)/absent.spef $(POWER_LIMITS) \
 	  --out $(POWER_DIR)/absent --reuse > $(POWER_DIR)/absent.log 2>&1; \
 	status=$$?; cat $(POWER_DIR)/absent.log; \
 	test $$status -ne 0 || { echo "a missing SPEF passed the power check"; exit 1; }; \
 	grep -q "extracted parasitics is missing" $(POWER_DIR)/absent.log || { echo "missed: missing SPEF"; exit 1; }
-	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
+	python3 scripts/power_ratios.py --source $(SOURCE) $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
 	  --rerun-timed --timed-out $(POWER_DIR)/timed_no_sdf --timed-sdf $(POWER_DIR)/timed_no_sdf/absent.sdf \
 	  > $(POWER_DIR)/timed_no_sdf.log 2>&1; \
 	status=$$?; tail -n 1 $(POWER_DIR)/timed_no_sdf.log; \
 	test $$status -ne 0 || { echo "a missing SDF passed the power check"; exit 1; }; \
 	grep -q "SDF of the routed layout is missing" $(POWER_DIR)/timed_no_sdf.log || { echo "missed: missing SDF"; exit 1; }
-	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
+	python3 scripts/power_ratios.py --source $(SOURCE) $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
 	  --rerun-timed --timed-out $(POWER_DIR)/timed_shifted --timed-plusarg +seed=1 > $(POWER_DIR)/timed_shifted.log 2>&1; \
 	status=$$?; tail -n 1 $(POWER_DIR)/timed_shifted.log; \
 	test $$status -ne 0 || { echo "timed runs with other windows passed the power check"; exit 1; }; \
 	grep -q "the timed run gives .*_ns .*, the zero-delay run" $(POWER_DIR)/timed_shifted.log || \
 	  { echo "missed: timed windows off the zero-delay ones"; exit 1; }
-	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
+	python3 scripts/power_ratios.py --source $(SOURCE) $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
 	  --rerun-timed --timed-out $(POWER_DIR)/timed_kit --kit-primitives > $(POWER_DIR)/timed_kit.log 2>&1; \
 	status=$$?; grep "^power check\|x on" $(POWER_DIR)/timed_kit.log; \
 	test $$status -ne 0 || { echo "timed runs starting from unknown registers passed the power check"; exit 1; }; \
@@ -63,7 +63,7 @@ check-power-fails:
 	cp $(POWER_DIR)/timed/timed.json $(POWER_DIR)/timed/*.power.log $(POWER_DIR)/timed/*.checks.tsv $(POWER_DIR)/timed_damaged/
 	printf '200000000\tarendal_ogc_tb.dut.u_boxer.entry_count[8]$$_DFFE_PP_\tsg13g2_sdfrbpq_1\t$$setup\t200000100\t200000000\t300\t100\n' \
 	  >> $(POWER_DIR)/timed_damaged/workload.checks.tsv
-	python3 scripts/power_ratios.py $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
+	python3 scripts/power_ratios.py --source $(SOURCE) $(POWER_INPUTS) $(POWER_LIMITS) $(POWER_TIMED) --out $(POWER_DIR) --reuse \
 	  --timed-out $(POWER_DIR)/timed_damaged > $(POWER_DIR)/timed_damaged.log 2>&1; \
 	status=$$?; grep "^power check" $(POWER_DIR)/timed_damaged.log; \
 	test $$status -ne 0 || { echo "a setup violation inside the workload window passed the power check"; exit 1; }; \
@@ -74,7 +74,7 @@ check-power-fails:
 
 # idle-cycle access power of the moment slices over the load window, for power.macro_mw
 macro-load:
-	python3 scripts/macro_load.py --out $(POWER_DIR)/macro
+	python3 scripts/macro_load.py --source $(SOURCE) --out $(POWER_DIR)/macro
 
 # power of every cell by unit and kind in the three windows, on the power check's window activity
 POWER_SPLIT_DIR ?= $(or $(BUILD),build)/checks/power_split
@@ -84,7 +84,7 @@ POWER_SPLIT_INPUTS = --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) --power-dir $(POW
 .PHONY: power-split power-split-fails
 
 power-split:
-	python3 scripts/power_split.py $(POWER_SPLIT_INPUTS) --out $(POWER_SPLIT_DIR) --threads $(POWER_THREADS)
+	python3 scripts/power_split.py --source $(SOURCE) $(POWER_SPLIT_INPUTS) --out $(POWER_SPLIT_DIR) --threads $(POWER_THREADS)
 
 # the idle SAIF given as the binning window's, and a damaged line in the last run's report, must both fail
 power-split-fails:
@@ -92,7 +92,7 @@ power-split-fails:
 	mkdir -p $(POWER_SPLIT_DIR)/wrong/activity $(POWER_SPLIT_DIR)/damaged
 	ln -s $(abspath $(POWER_SPLIT_ACTIVITY))/idle.saif $(POWER_SPLIT_DIR)/wrong/activity/binning.saif
 	ln -s $(abspath $(POWER_SPLIT_ACTIVITY))/power.csv $(POWER_SPLIT_DIR)/wrong/activity/power.csv
-	python3 scripts/power_split.py --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) --power-dir $(POWER_SPLIT_DIR)/wrong/activity \
+	python3 scripts/power_split.py --source $(SOURCE) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) --power-dir $(POWER_SPLIT_DIR)/wrong/activity \
 	  --windows binning --out $(POWER_SPLIT_DIR)/wrong --threads $(POWER_THREADS) > $(POWER_SPLIT_DIR)/wrong.log 2>&1; \
 	status=$$?; grep "^power split\|binning:" $(POWER_SPLIT_DIR)/wrong.log; \
 	test $$status -ne 0 || { echo "the idle SAIF passed as the binning window"; exit 1; }; \
@@ -101,7 +101,7 @@ power-split-fails:
 	cp $(POWER_SPLIT_DIR)/connectivity.txt $(POWER_SPLIT_DIR)/binning.split.log $(POWER_SPLIT_DIR)/binning.held.rpt \
 	  $(POWER_SPLIT_DIR)/damaged/
 	sed '20s/ [^ ]*$$/ and more/' $(POWER_SPLIT_DIR)/binning.cells.rpt > $(POWER_SPLIT_DIR)/damaged/binning.cells.rpt
-	python3 scripts/power_split.py $(POWER_SPLIT_INPUTS) --windows binning --out $(POWER_SPLIT_DIR)/damaged --reuse \
+	python3 scripts/power_split.py --source $(SOURCE) $(POWER_SPLIT_INPUTS) --windows binning --out $(POWER_SPLIT_DIR)/damaged --reuse \
 	  > $(POWER_SPLIT_DIR)/damaged.log 2>&1; \
 	status=$$?; cat $(POWER_SPLIT_DIR)/damaged.log; \
 	test $$status -ne 0 || { echo "a damaged report line passed the split"; exit 1; }; \

@@ -13,6 +13,8 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
+from design_files import defines, read_design
+
 RUNS = [
     ("workload", "load_start_ns", "load_end_ns"),
     ("idle", "idle_start_ns", "idle_end_ns"),
@@ -23,6 +25,10 @@ SRAM_MASTERS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_b
                 "RM_IHPSG13_1P_256x32_c2_bm_bist"]
 NUMBER = r"([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)"
 SAIF_NET = re.compile(r"^\s*\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
+
+
+# folder of the design.json whose bench runs
+SOURCE = "."
 
 
 class CheckError(Exception):
@@ -107,8 +113,8 @@ def build_simulation(netlist, out):
     cells = write_cell_models(out)
     srams = [os.path.join(kit, "sg13g2_sram", "verilog", master + ".v") for master in SRAM_MASTERS]
     srams.append(os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
-    with open("design.json") as handle:
-        bench = json.load(handle)["bench"]["files"]
+    design = read_design(SOURCE)
+    bench = design["bench"]["files"]
     sources = [netlist, cells, "scripts/clock_gate_model.v"] + srams + bench + ["scripts/power_dump.sv"]
     for path in sources:
         need_file(path, "simulation source")
@@ -117,7 +123,8 @@ def build_simulation(netlist, out):
     # zero-delay netlist simulation with unique random start values, as sign-off's own runs
     command = [need_tool("verilator"), "--binary", "--timing", "--trace-saif", "--trace-underscore",
                "-Wno-fatal", "-Wno-lint", "-j", "4", "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", "arendal_ogc_tb", "--Mdir", os.path.join(out, "obj"), "-o", "netlist_tb"] + sources
+               "--top-module", "arendal_ogc_tb", "--Mdir", os.path.join(out, "obj"), "-o", "netlist_tb"]
+    command += defines(design) + sources
     run_logged(command, os.path.join(out, "build.log"), "netlist simulation build", timeout=3600)
     return need_file(os.path.join(out, "obj", "netlist_tb"), "netlist simulation")
 
@@ -297,8 +304,8 @@ def timed_models(out, kit_primitives=False):
 
 
 def timed_sources(netlist, out, kit_primitives=False):
-    with open("design.json") as handle:
-        bench = json.load(handle)["bench"]["files"]
+    design = read_design(SOURCE)
+    bench = design["bench"]["files"]
     models = timed_models(out, kit_primitives)
     sources = [netlist] + models + bench + ["scripts/power_dump_timed.sv"]
     for path in sources:
@@ -306,7 +313,7 @@ def timed_sources(netlist, out, kit_primitives=False):
     check_models(netlist, models)
     files = os.path.join(out, "files.f")
     with open(files, "w") as handle:
-        handle.write("\n".join(os.path.abspath(path) for path in sources) + "\n")
+        handle.write("\n".join(defines(design) + [os.path.abspath(path) for path in sources]) + "\n")
     return files
 
 
@@ -590,6 +597,7 @@ def main():
     parser.add_argument("--def", dest="layout_def", required=True)
     parser.add_argument("--spef", default="", help="extracted parasitics of a routed layout")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", default=".", help="folder of the design.json whose bench runs")
     parser.add_argument("--idle-max-pct", type=float, default=15.0)
     parser.add_argument("--binning-max-pct", type=float, default=35.0)
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
@@ -608,6 +616,8 @@ def main():
     parser.add_argument("--max-hidden-pct", type=float, default=0.1,
                         help="zero-delay toggles that fall in the x time of their pins in the timed run, share of all")
     options = parser.parse_args()
+    global SOURCE
+    SOURCE = options.source
 
     results = {}
     windows = {}
@@ -617,8 +627,7 @@ def main():
         if options.spef:
             need_file(options.spef, "extracted parasitics")
         os.makedirs(options.out, exist_ok=True)
-        with open("design.json") as handle:
-            period = json.load(handle)["clocks"][0]["period_ns"]
+        period = read_design(SOURCE)["clocks"][0]["period_ns"]
         timed_out = options.timed_out or os.path.join(options.out, "timed")
 
         if options.reuse:

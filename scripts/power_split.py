@@ -3,12 +3,12 @@
 import argparse
 import concurrent.futures
 import csv
-import json
 import os
 import re
 import sys
 from collections import defaultdict
 
+from design_files import read_design
 from power_ratios import NUMBER, CheckError, need_file, need_tool, parse_power, read_saif_pins, run_logged
 
 WINDOWS = ["workload", "idle", "binning"]
@@ -31,7 +31,7 @@ def clean(name):
 
 def named_unit(name):
     if name.startswith("spare_"):
-        return "spare"
+        return None
     if name.startswith("u_ingress.g_entry["):
         return "ingress fifo"
     match = re.match(r"u_binner\.u_bank(\d)\.", name)
@@ -99,6 +99,7 @@ class Layout:
         if missing:
             raise CheckError(f"registers without cells in the connectivity: {sorted(missing)[:3]}")
         self.gates = {name for name, master in self.master.items() if re.match(r"sg13g2_s?lgcp", master)}
+        self.find_spares()
         self.trace_clocks(clocks)
         self.assign_units()
 
@@ -113,6 +114,27 @@ class Layout:
             if pin == wanted:
                 return net
         raise CheckError(f"{instance} has no pin {wanted}")
+
+    # A spare cell is in use once a metal change has connected it: a flop whose clock pin is off its
+    # tie, a gate with an input off a tie or a loaded output, a tie that feeds a cell in use. Spares
+    # in use count as the logic they joined; the others stay in the spare row.
+    def find_spares(self):
+        ties = {name for name, master in self.master.items() if master.startswith("sg13g2_tie")}
+        tie_nets = {net for name in ties for net in self.outputs(name)}
+        spares = {name for name in self.master if name.startswith("spare_")}
+        self.spares = set()
+        for name in spares - ties:
+            if name in self.clock_pin:
+                net = next((net for pin, _, net in self.pins[name] if pin == self.clock_pin[name]), None)
+                unused = net is None or net in tie_nets
+            else:
+                unused = all(net in tie_nets for _, net in self.inputs(name)) and \
+                    not any(self.loads[net] for net in self.outputs(name))
+            if unused:
+                self.spares.add(name)
+        for name in spares & ties:
+            if all(load in self.spares for net in self.outputs(name) for load, _ in self.loads[net]):
+                self.spares.add(name)
 
     # clock network from each clock port through buffers, inverters, delay cells and gates
     def trace_clocks(self, clocks):
@@ -153,8 +175,7 @@ class Layout:
                     else:
                         raise CheckError(f"clock {clock} reaches {instance or 'port'}/{pin}, "
                                          f"neither a clock pin nor a buffer, gate or antenna diode")
-        # spare flops have their clocks tied low
-        unclocked = {flop for flop in self.flops - set(self.flop_parent) if named_unit(flop) != "spare"}
+        unclocked = self.flops - set(self.flop_parent) - self.spares
         if unclocked:
             raise CheckError(f"{len(unclocked)} registers not reached from the clock ports, "
                              f"such as {sorted(unclocked)[0]}")
@@ -178,7 +199,12 @@ class Layout:
         self.rule = {}
         unit_index = {unit: index for index, unit in enumerate(UNITS)}
         for name in self.master:
-            if name in self.flops or name in self.block or named_unit(name) == "spare":
+            if name in self.spares:
+                self.unit[name], self.rule[name] = "spare", "name"
+            elif name in self.flops and name.startswith("spare_"):
+                gate = self.named_gate_above(name)
+                self.unit[name], self.rule[name] = (named_unit(gate), "gate above") if gate else ("top", "spare in use")
+            elif name in self.flops or name in self.block:
                 self.unit[name] = named_unit(name) or "top"
                 self.rule[name] = "name"
 
@@ -603,6 +629,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--power-dir", required=True, help="window SAIFs and power.csv of the power check")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", default=".", help="folder of the design.json that names the clocks")
     parser.add_argument("--windows", nargs="+", default=WINDOWS, choices=WINDOWS)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--top", type=int, default=10)
@@ -613,8 +640,7 @@ def main():
         layout_def = need_file(options.layout_def, "layout DEF")
         spef = need_file(options.spef, "extracted parasitics")
         os.makedirs(options.out, exist_ok=True)
-        with open("design.json") as handle:
-            clocks = [clock["port"] for clock in json.load(handle)["clocks"]]
+        clocks = [clock["port"] for clock in read_design(options.source)["clocks"]]
         connectivity = os.path.join(options.out, "connectivity.txt")
 
         if not options.reuse:
@@ -627,7 +653,7 @@ def main():
                     job.result()
 
         layout = Layout(connectivity, clocks)
-        interface = {flop for flop in layout.flops if named_unit(flop) != "spare" and layout.sram_interface(flop)}
+        interface = {flop for flop in layout.flops if flop not in layout.spares and layout.sram_interface(flop)}
         results = {window: read_window(window, options.out, options.power_dir, layout) for window in options.windows}
         saifs = {window: read_saif_pins(os.path.join(options.power_dir, f"{window}.saif"))
                  for window in options.windows if window == "binning"}

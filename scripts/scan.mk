@@ -12,8 +12,8 @@ scan_netlist = mkdir -p $(1) && SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$(1)/netlist.v
 scan_shift = python3 scripts/scan_shift.py $(1)/netlist.v --record $(SCAN_RECORD) --out $(1)/sim \
   $(addprefix --lib ,$(SCAN_LIBS)) --simulator "$(simulate_netlist)"
 
-.PHONY: check-scan check-scan-fails
-check-scan check-scan-fails: THREADS = 4
+.PHONY: check-scan check-scan-fails check-scan-spare-fails
+check-scan check-scan-fails check-scan-spare-fails: THREADS = 4
 
 check-scan:
 	@test -n "$(SCAN_ODB)" || { echo "scan shift check: FAIL, no stitched database in $(FLOW_DIR)"; exit 1; }
@@ -35,3 +35,15 @@ check-scan-fails:
 	for chain in 0 4; do \
 	  grep -q "^scan chain $$chain: .* as recorded" $(SCAN_DIR)/damaged/check.log || { echo "chain $$chain should have passed"; exit 1; }; \
 	done; echo "the scan shift check failed the damaged chains as it should"
+
+# an unused spare flop, clocked and stitched in front of chain 0 where the record does not count it, must fail
+check-scan-spare-fails:
+	@test -n "$(SCAN_ODB)" || { echo "scan shift check: FAIL, no stitched database in $(FLOW_DIR)"; exit 1; }
+	$(call scan_netlist,$(SCAN_DIR)/spare,tests/cases/spare_on_chain.tcl)
+	$(call scan_shift,$(SCAN_DIR)/spare) > $(SCAN_DIR)/spare/check.log 2>&1; status=$$?; \
+	grep "FAIL scan\|in use" $(SCAN_DIR)/spare/check.log; \
+	test $$status -ne 0 || { echo "the uncounted spare flop passed the scan shift check"; exit 1; }; \
+	for expected in "FAIL scan chain 0: too long" "FAIL scan: the netlist holds [0-9]* scan flops, the chains" \
+	  "spare flops in use are counted"; do \
+	  grep -q "$$expected" $(SCAN_DIR)/spare/check.log || { echo "missed: $$expected"; exit 1; }; \
+	done; echo "the scan shift check failed the uncounted spare flop as it should"

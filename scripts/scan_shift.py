@@ -217,14 +217,37 @@ def read_netlist(path):
         raise ValueError(f"{path} holds no module {TOP}")
     ports = re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\w+)\s*;", header.group(2), re.M)
     masters = {}
-    spares = {}
-    for master, instance in re.findall(r"^\s*([A-Za-z]\w*)\s+\\?(\S+)\s*\(", text, re.M):
+    instances = []
+    for master, instance, body in re.findall(r"^\s*([A-Za-z]\w*)\s+\\?(\S+)\s*\((.*?)\);", text, re.M | re.S):
         if master in ("module", "input", "output", "inout", "wire", "assign"):
             continue
         masters[master] = masters.get(master, 0) + 1
-        if instance.startswith(SPARE_PREFIX):
-            spares[master] = spares.get(master, 0) + 1
-    return ports, masters, spares
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+        instances.append((master, instance, pins))
+    return ports, masters, instances
+
+
+def is_tie(cell):
+    inputs = [port for port in cell.ports if port[1] != "output"]
+    outputs = cell.outputs()
+    return not inputs and bool(outputs) and all(port[3].attributes.get("function") in ("0", "1") for port in outputs)
+
+
+# A spare flop whose clock pin stays on a tie stands on no chain. One that a metal change has
+# clocked counts like every other flop, and so must be on a chain.
+def unused_spares(instances, cells):
+    ties = set()
+    for master, _, pins in instances:
+        if is_tie(cells[master]):
+            ties |= {pins[port[0]] for port in cells[master].outputs() if port[0] in pins}
+    unused = {}
+    for master, instance, pins in instances:
+        if not instance.startswith(SPARE_PREFIX) or not cells[master].group.find("ff"):
+            continue
+        clock = pins.get(expression(cells[master].group.find("ff")[0].attributes["clocked_on"]))
+        if clock is None or clock in ties or re.fullmatch(r"\d*'[bh][01]", clock):
+            unused[master] = unused.get(master, 0) + 1
+    return unused
 
 
 def read_record(path):
@@ -336,7 +359,7 @@ def main():
     chains = len(expected)
 
     # ports
-    ports, masters, spares = read_netlist(options.netlist)
+    ports, masters, instances = read_netlist(options.netlist)
     widths = {name: int(high) + 1 if high else 1 for _, high, _, name in ports}
     for needed in ("clk_core", "clk_fe", "rst_core_n", "rst_fe_n", "scan_mode", "scan_en", "scan_in", "scan_out"):
         if needed not in widths:
@@ -355,9 +378,11 @@ def main():
     missing = sorted(set(masters) - set(cells))
     if missing:
         sys.exit(f"scan shift check: FAIL, no Liberty view for {', '.join(missing)}")
-    # spare flops have their clocks tied and stand on no chain
+    spares = unused_spares(instances, cells)
     flops = {master: count - spares.get(master, 0) for master, count in masters.items() if cells[master].group.find("ff")}
-    spare_flops = sum(count for master, count in spares.items() if cells[master].group.find("ff"))
+    spare_flops = sum(spares.values())
+    used_spares = sum(1 for master, instance, _ in instances
+                      if instance.startswith(SPARE_PREFIX) and cells[master].group.find("ff")) - spare_flops
     scan_flops = sum(count for master, count in flops.items() if "SCD" in {port[0] for port in cells[master].ports})
     plain_flops = sum(flops.values()) - scan_flops
     with open(os.path.join(options.out, "cells.v"), "w") as handle:
@@ -410,6 +435,8 @@ def main():
     counted = True
     total = sum(expected.values())
     print(f"scan: {spare_flops} spare flops, on no chain, are left out of the count")
+    if used_spares:
+        print(f"scan: {used_spares} spare flops in use are counted with the others")
     if total != scan_flops:
         print(f"FAIL scan: the netlist holds {scan_flops} scan flops, the chains {total}")
         counted = False

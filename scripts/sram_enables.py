@@ -2,13 +2,13 @@
 
 import argparse
 import csv
-import json
 import os
 import re
 import subprocess
 import sys
 
 import power_ratios
+from design_files import defines, read_design
 
 MONITOR = re.compile(r"^sram-monitor: (\S+?)\s*\.u_sram_monitor accesses (\d+) enabled (\d+) "
                      r"idle_enabled (\d+) scan_enabled (\d+) reads (\d+) writes (\d+) unknown (\d+) "
@@ -30,9 +30,13 @@ def macro_name(path):
     return path.split(".", 1)[1] if path.startswith("arendal_ogc_tb.") else path
 
 
-def build_rtl(out, replacements):
+def monitor(source):
+    return os.path.join(source, "tb", "ogc_sram_monitor.sv")
+
+
+def build_rtl(out, source, replacements):
     files = os.path.join(out, "files.f")
-    command = [sys.executable, "scripts/design_files.py", "--extra", "tb/ogc_sram_monitor.sv"]
+    command = [sys.executable, "scripts/design_files.py", "--source", source, "--extra", monitor(source)]
     for replacement in replacements:
         command += ["--replace", replacement]
     with open(files, "w") as handle:
@@ -43,21 +47,20 @@ def build_rtl(out, replacements):
     return build(out, ["-DFUNCTIONAL"], sources)
 
 
-def build_netlist(out, netlist):
+def build_netlist(out, source, netlist):
     kit, _ = power_ratios.kit_paths()
     cells = power_ratios.write_cell_models(out)
     srams = [os.path.join(kit, "sg13g2_sram", "verilog", master + ".v") for master in power_ratios.SRAM_MASTERS]
     srams.append(os.path.join(kit, "sg13g2_sram", "verilog", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
-    with open("design.json") as handle:
-        bench = json.load(handle)["bench"]["files"]
+    design = read_design(source)
     power_ratios.check_models(netlist, [cells, "scripts/clock_gate_model.v"] + srams)
-    sources = [netlist, cells, "scripts/clock_gate_model.v"] + srams + bench + ["tb/ogc_sram_monitor.sv"]
-    return build(out, ["--x-initial", "unique", "--x-assign", "unique", "-Wno-lint"], sources)
+    sources = [netlist, cells, "scripts/clock_gate_model.v"] + srams + design["bench"]["files"] + [monitor(source)]
+    return build(out, ["--x-initial", "unique", "--x-assign", "unique", "-Wno-lint"] + defines(design), sources)
 
 
 def build(out, flags, sources):
     for path in sources:
-        if not os.path.isfile(path):
+        if not path.startswith("+define+") and not os.path.isfile(path):
             sys.exit(f"sram enable check: {path} is missing")
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", "4"] + flags + \
         ["--top-module", "arendal_ogc_tb", "--Mdir", os.path.join(out, "obj"), "-o", "arendal_ogc_tb"] + sources
@@ -84,6 +87,7 @@ def read_reference(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
+    parser.add_argument("--source", default=".", help="folder of the design.json, bench and monitor")
     parser.add_argument("--replace", action="append", default=[], help="an RTL file replaced for a damaged run")
     parser.add_argument("--def", dest="layout_def", help="run on the netlist of this layout")
     parser.add_argument("--netlist", help="run on this netlist")
@@ -93,8 +97,7 @@ def main():
     options = parser.parse_args()
 
     os.makedirs(options.out, exist_ok=True)
-    with open("design.json") as handle:
-        design = json.load(handle)
+    design = read_design(options.source)
     period = design["clocks"][0]["period_ns"]
 
     reference = read_reference(options.reference) if options.reference else None
@@ -103,13 +106,13 @@ def main():
             netlist = power_ratios.write_netlist(power_ratios.need_file(options.layout_def, "layout DEF"),
                                                  options.out, options.threads)
             source = f"netlist of {options.layout_def}"
-            binary = build_netlist(options.out, netlist)
+            binary = build_netlist(options.out, options.source, netlist)
         elif options.netlist:
             source = f"netlist {options.netlist}"
-            binary = build_netlist(options.out, power_ratios.need_file(options.netlist, "netlist"))
+            binary = build_netlist(options.out, options.source, power_ratios.need_file(options.netlist, "netlist"))
         else:
             source = "RTL"
-            binary = build_rtl(options.out, options.replace)
+            binary = build_rtl(options.out, options.source, options.replace)
     except power_ratios.CheckError as error:
         sys.exit(f"sram enable check: FAIL, {error}")
     random_start = [] if source == "RTL" else ["+verilator+rand+reset+2"]

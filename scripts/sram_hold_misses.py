@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from design_files import defines, read_design
+
 SCOPE = "arendal_ogc_tb.dut"
 HEADER = ["time_ps", "instance", "cell", "check", "reference_ps", "event_ps", "limit_ps", "short_ps"]
 HOLD_HEADER = ["corner", "pin", "edge", "slack_ns", "hold_ns", "startpoint"]
@@ -95,8 +97,8 @@ def monitor(options):
     Path(options.out).write_text("\n".join(lines))
 
     # sources of the power check's timed run, with this module added
-    with open("design.json") as handle:
-        bench = json.load(handle)["bench"]["files"]
+    design = read_design(options.source)
+    bench = design["bench"]["files"]
     kit = Path(options.kit)
     timed = Path(options.timed)
     sources = [timed / "netlist.v", kit / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v", timed / "sg13g2_udp.v"]
@@ -105,7 +107,7 @@ def monitor(options):
     sources += [Path(path) for path in bench] + [Path("scripts/power_dump_timed.sv"), Path(options.out)]
     for path in sources:
         need(path, "timed simulation source")
-    Path(options.files).write_text("\n".join(str(path.resolve()) for path in sources) + "\n")
+    Path(options.files).write_text("\n".join(defines(design) + [str(path.resolve()) for path in sources]) + "\n")
     print(f"sram hold: {len(misses)} misses on {len(cells)} macros, {len(signals)} pins dumped to {options.vcd}")
     return 0
 
@@ -359,6 +361,7 @@ def main():
     step.add_argument("--timed", required=True, help="folder of the power check's timed run")
     step.add_argument("--kit", required=True, help="the kit's libs.ref")
     step.add_argument("--masters", required=True, help="SRAM masters of the layout")
+    step.add_argument("--source", default=".", help="folder of the design.json whose bench runs")
 
     step = commands.add_parser("pins", parents=[common], help="name the pin of every miss from the dump")
     step.add_argument("--rerun-report", required=True, help="timing-check report of the run that dumped the pins")

@@ -1,26 +1,45 @@
-# flops of one chain in shift order, through any buffers between them
+# flops of one chain in shift order
 proc chain_flops {chain} {
   set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
   set flops {}
   while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        set next [$inst findITerm Q]
-        lappend flops $inst
-        break
-      }
-      if {[string match *buf* [[$inst getMaster] getName]] || [string match *dlygate* [[$inst getMaster] getName]]} {
-        set next [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
-      }
-    }
-    if {$next eq "" || [$next getNet] eq "NULL"} break
-    set net [$next getNet]
-    if {[llength [$net getBTerms]]} break
+    set flop [next_flop $net]
+    if {$flop eq ""} break
+    lappend flops $flop
+    set net [[$flop findITerm Q] getNet]
+    if {$net eq "NULL"} break
   }
   return $flops
+}
+
+# the flop whose scan input the net reaches through buffers, delay cells and the inverter pairs of
+# the routed layout's repairs; the nearest one is taken, since only a chain link ends at a scan input
+proc next_flop {net} {
+  set level [list $net]
+  set seen [dict create]
+  while {[llength $level]} {
+    set following {}
+    foreach net $level {
+      if {[dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return $inst
+        }
+        if {[regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} {
+          foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+              lappend following [$term getNet]
+            }
+          }
+        }
+      }
+    }
+    set level $following
+  }
+  return ""
 }
 
 proc scan_input {flop} {
