@@ -46,8 +46,8 @@ arendal_ogc_eco1,hold_slack_ns,0.067695
 arendal_ogc_eco1,labeling_cycles,15610
 arendal_ogc_eco1,max_delays_ns,8.695
 arendal_ogc_eco1,period_ns,8.695
-arendal_ogc_eco1,power_mw,78.2119
-arendal_ogc_eco1,setup_slack_ns,0.582283
+arendal_ogc_eco1,power_mw,78.213
+arendal_ogc_eco1,setup_slack_ns,0.512242
 arendal_ogc_eco1,synth_cells,27479
 arendal_ogc_eco1,timed_endpoints,45547
-arendal_ogc_eco1,wire_length_um,3.38979e+06
+arendal_ogc_eco1,wire_length_um,3.38995e+06
