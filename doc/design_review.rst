@@ -204,11 +204,12 @@ follows.
               so an RTL and a layout that disagree (the      routed netlist is an own check,       gate-level sequence run and its
               count stepping in ``STATUS_FIRST``, say)       which fails on release 1.2's netlist  failing case on release 1.2's
               would pass them.                               (sequence number 0 where 1 is due).   netlist
-33  low       The integration notes still gave release       Rewritten from the release 1.3 run:   the integration notes (Scan,
-              1.2's scan chains (1 to 7 hold 816 or 817, 84  chains 6 and 7 hold 818 and 819, 80   Clock-to-output)
-              spares off the chains) and clock-to-output     spare flops stay off the chains, and
-              (``m_box_tdata[49]`` 4.177 ns at slow, now     the table comes from the change's
-              4.265 ns, and ``m_box_tdata[48]`` 4.527, now   hand-off views.
-              4.607, from the later leaf and the new scan
-              load).
+33  low       The integration notes still gave release       The mapping leaves the output         the integration notes (Scan,
+              1.2's scan chains (1 to 7 hold 816 or 817, 84  registers' clock nets and Q nets      Clock-to-output); ``make check-
+              spares off the chains) and clock-to-output,    alone, and the notes are rewritten    power``'s timed run on the
+              and the first mapping made                     from the release 1.3 run (chains 5    change's layout
+              ``m_box_tdata[49]`` 4.265 ns at slow (4.177    to 7 hold 817, 818 and 818, 80 spare
+              before) and ``m_box_tdata[48]`` 4.607          flops stay off the chains).
+              (4.527), from a later output-register leaf
+              and a scan link from ``out_data[48]``.
 ==  ========  =============================================  ====================================  ==================================

@@ -5,24 +5,55 @@ Arendal-OGC is one flat hard block, ``arendal_ogc``, in IHP SG13G2. It takes
 lidar points on a 64-bit AXI4-Stream from the front-end on the west side and
 sends oriented boxes on a second 64-bit AXI4-Stream to the fabric on the east
 side. The die is 2,746.08 x 1,829.52 um. The block contains 14 SRAM macros and
-about 37,800 standard cells, 1,428 of them spare cells. It uses Metal1 to TopMetal1, and TopMetal2 is left
+about 37,800 standard cells, 1,428 of them spare cells, 31 of which carry the
+release 1.3 change. It uses Metal1 to TopMetal1, and TopMetal2 is left
 to the chip. What the ports do is given in the interface document (Arendal-OGC
 interface), and the floorplan and clocking in the specification (Arendal-OGC
 specification).
 
-Figures in this document come from the release run of release 1.2, ``make
+Figures in this document come from the release run of release 1.3, ``make
 signoff``, ``make handoff`` and ``make check-handoff`` on a fresh clone of
-commit 6b97e73, unless they are marked as read from the hand-off views of that
-run.
-That run gives SIGNOFF PASS, and the project's own checks pass on the same
-layout.
+commit 5ea15ad, unless they are marked as read from the hand-off views of that
+run. That run gives SIGNOFF PASS for release 1.2's base layout and for the
+change on it, and the project's own checks pass on both layouts.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change on the base layers of release 1.2. Status
+beat 1 bits 63:60 carry the status record's sequence number (Arendal-OGC
+interface, Box stream), where release 1.2 sends 0. Nothing else at the ports
+changes: pins, abstract, port budgets, latencies and throughput are those of
+release 1.2.
+
+The change uses 31 spare cells of four clusters in the box extractor's area
+(Arendal-OGC specification, Late change 1):
+
+======================  ===  =====================================================
+cluster                 bit  cells used
+======================  ===  =====================================================
+``spare_b1_r2_c11``     60   flip-flop, XNOR, two NOR, AOI21, two inverters, two NAND
+``spare_b1_r1_c11``     61   flip-flop, XNOR, NOR, AOI21, two inverters, two NAND
+``spare_b1_r1_c10``     62   flip-flop, XNOR, NOR, AOI21, two inverters, two NAND
+``spare_b1_r2_c10``     63   flip-flop, XNOR, NOR, inverter, two NAND
+======================  ===  =====================================================
+
+No cell was added, removed, moved or resized. The masks of Metal1 to Metal5 and
+Via1 to Via4 changed, because the 73 nets whose pins changed were routed again
+on Metal2 to Metal4 and some of them had Metal5 wires before. GatPoly, Activ and
+the other base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged,
+and sign-off's frozen check shows them so. Release 1.2 can be rebuilt from the
+same commit: ``make final`` writes its layout into ``build/flow``, and the
+change's layout is ``build/eco1/flow``.
 
 Views
 -----
 
-``make handoff`` writes the views of the final layout into ``build/handoff/``.
-It reads the routed database, GDS and netlist of ``make final`` and the
-recorded sign-off run, and rebuilds neither. It fails when an input or a view
+``make handoff`` writes the views of the release 1.3 layout into
+``build/handoff/``. It reads the change's routed database, GDS and netlist
+(``build/eco1/flow``) and the change's sign-off run, and rebuilds neither. It
+also writes release 1.2's abstract into ``build/handoff_base/``, against which
+``make check-handoff`` holds the new abstract's size and pins. It fails when an input or a view
 is missing or empty, or when the GDS or DEF differ from those that the
 sign-off record judged.
 
@@ -74,7 +105,7 @@ create both clocks on their ports, hold port delays and source nothing.
 (``tests/cases/damaged_handoff.py``) and passes only if the check fails on each
 planted fault.
 
-Clock-to-output by interface, read from the release 1.2 timing models at the
+Clock-to-output by interface, read from the release 1.3 timing models at the
 least load and input slew of their tables (``make handoff-timing``). The
 slowest figure is the late arc, the fastest the early one.
 
@@ -82,15 +113,18 @@ slowest figure is the late arc, the fastest the early one.
 interface     corner           slowest (ns)  port                 fastest (ns)  port
 ============  ===============  ============  ===================  ============  ===================
 point stream  slow_1p08V_125C  4.133         ``s_pt_tready``      4.049         ``s_pt_tready``
-box stream    slow_1p08V_125C  4.177         ``m_box_tdata[42]``  3.684         ``m_box_tdata[49]``
+box stream    slow_1p08V_125C  4.181         ``m_box_tdata[42]``  3.685         ``m_box_tdata[49]``
 scan          slow_1p08V_125C  4.589         ``scan_out[7]``      3.816         ``scan_out[6]``
 point stream  typ_1p20V_25C    2.589         ``s_pt_tready``      2.545         ``s_pt_tready``
-box stream    typ_1p20V_25C    2.636         ``m_box_tdata[42]``  2.327         ``m_box_tdata[49]``
-scan          typ_1p20V_25C    2.910         ``scan_out[7]``      2.409         ``scan_out[6]``
+box stream    typ_1p20V_25C    2.639         ``m_box_tdata[42]``  2.327         ``m_box_tdata[49]``
+scan          typ_1p20V_25C    2.910         ``scan_out[7]``      2.408         ``scan_out[6]``
 point stream  fast_1p32V_m40C  1.713         ``s_pt_tready``      1.676         ``s_pt_tready``
-box stream    fast_1p32V_m40C  1.756         ``m_box_tdata[42]``  1.550         ``m_box_tdata[49]``
+box stream    fast_1p32V_m40C  1.757         ``m_box_tdata[42]``  1.550         ``m_box_tdata[49]``
 scan          fast_1p32V_m40C  1.921         ``scan_out[7]``      1.596         ``scan_out[6]``
 ============  ===============  ============  ===================  ============  ===================
+
+The change moved the box stream by at most 4 ps against release 1.2, because
+it leaves the output registers' clock nets and outputs alone.
 
 The scan outputs are the slowest because each chain ends on a register far
 from the south edge (chain 7 in the north-east corner, about 3.1 mm of wire
@@ -204,9 +238,9 @@ included.
 ==========  ===============  ===============  ==================
 window      zero-delay       with delays      share of full load
 ==========  ===============  ===============  ==================
-full load   14.495 mW        15.286 mW
-idle        0.608 mW         0.614 mW         4.19% / 4.02%
-binning     4.078 mW         4.401 mW         28.14% / 28.79%
+full load   14.496 mW        15.287 mW
+idle        0.608 mW         0.615 mW         4.19% / 4.02%
+binning     4.078 mW         4.402 mW         28.14% / 28.79%
 ==========  ===============  ===============  ==================
 
 A supply budget for partial load can take the figures with delays, which are
@@ -308,14 +342,19 @@ streams and on the frames in the block is given in the interface document
 Scan
 ----
 
-Every flip-flop but the 84 spares is a scan flip-flop. Chain 0 holds the clk_fe flip-flops, and
-chains 1 to 7 hold the clk_core flip-flops, so no chain mixes clocks.
+Every flip-flop but the 80 unused spares is a scan flip-flop, the four
+spare flip-flops of release 1.3 included. Chain 0 holds the clk_fe flip-flops,
+and chains 1 to 7 hold the clk_core flip-flops, so no chain mixes clocks.
 
 ======  ==============  ===============  =========  ===========
 chain   input           output           clock      flip-flops
 ======  ==============  ===============  =========  ===========
 0       ``scan_in[0]``  ``scan_out[0]``  clk_fe     1,254
-1 to 7  ``scan_in[k]``  ``scan_out[k]``  clk_core   816 or 817
+1 to 3  ``scan_in[k]``  ``scan_out[k]``  clk_core   816
+4       ``scan_in[4]``  ``scan_out[4]``  clk_core   817
+5       ``scan_in[5]``  ``scan_out[5]``  clk_core   817
+6       ``scan_in[6]``  ``scan_out[6]``  clk_core   818
+7       ``scan_in[7]``  ``scan_out[7]``  clk_core   818
 ======  ==============  ===============  =========  ===========
 
 ==========  ==============  ============  =================================
@@ -354,9 +393,9 @@ cell                  a cluster   in all
 ``sg13g2_tielo``      4           336
 ====================  ==========  =========
 
-The 1,428 cells take 17,222 um2. Every input is tied low and every output is
-open; the flip-flop's clock and reset are tied low too, so it holds 0 and sits
-on no scan chain. The clusters stand in rows at the y below and at 14 columns,
+The 1,428 cells take 17,222 um2. In an unused cluster every input is tied low
+and every output is open; the flip-flop's clock and reset are tied low too, so
+it holds 0 and sits on no scan chain. The clusters stand in rows at the y below and at 14 columns,
 x 89, 283, 477, 671, 865, 1,059, 1,253, 1,447, 1,641, 1,835, 2,030, 2,222,
 2,416 and 2,610 um (the flip-flop's lower left corner, rounded to 1 um). In
 band B rows 1 and 2 the clusters of column 4 and 5 stand beside the
@@ -377,7 +416,22 @@ By unit, the areas hold 11 clusters of the ingress, 36 of the binner and its
 slices, 15 of the labeler, 14 of the moment accumulator and 8 of the box
 extractor, so each unit has at least eight flip-flops and 96 gates within
 about 200 um of its logic. The cells are FIRM in the final database and
-dont_touch apart from the flip-flops.
+dont_touch apart from the flip-flops. After release 1.3 these remain
+(``make eco-report``):
+
+=================  ========  =======  ==========  =================================================
+unit               clusters  in use   cells left  left by kind
+=================  ========  =======  ==========  =================================================
+ingress            11        0        143         11 flip-flops, 132 gates
+binner             36        0        468         36 flip-flops, 432 gates
+labeler            15        0        195         15 flip-flops, 180 gates
+moments            14        0        182         14 flip-flops, 168 gates
+box extractor      8         4        73          4 flip-flops, 9 inverters, 8 buf_1, 8 buf_4,
+                                                  8 nand2, 11 nor2, 5 a21oi, 8 o21ai, 4 xnor2,
+                                                  8 mux2
+=================  ========  =======  ==========  =================================================
+
+The used clusters keep their unused cells on their ties.
 
 What the chip provides
 ----------------------

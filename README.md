@@ -11,62 +11,70 @@ macros on a 2,746 x 1,830 um die.
 
 ![routed layout](runs/routed.png)
 
-*The routed layout of the release 1.2 run (`make picture` on that run's build folder); the placed layout is `runs/placed.png`.*
+*The routed layout of the base (`make picture` in the release 1.3 run; release 1.3 keeps its base layers and changes 73 nets' wiring), the placed layout is `runs/placed.png`, and `runs/eco1_change.png` marks the change's 31 spare cells and 73 rerouted nets around the box extractor (`make eco-picture`, same run).*
 
-This commit is **release 1.2**, and the design is **signed off**: on a clean
-rebuild the `signoff` command gives SIGNOFF PASS on the routed GDS at every
-corner and mode, and every one of the project's own checks passes. The
-release run ran at commit 6b97e73; the commits after it change documents,
-pictures and run records only. Release 1.2 is the base for metal-only
-changes: 84 clusters of spare cells (one scan flip-flop and twelve gates each,
-1,428 cells with their ties) stand on a 194 um grid over band B and the
-channels, and the stream registers stand at their pins, the farthest 84.2 um
-away (`runs/release_1_2.rst`).
+This commit is **release 1.3**, and the design is **signed off**: a metal-only
+change on the base layers of release 1.2 puts the status record's sequence
+number into status beat 1 bits 63:60. On a clean rebuild, `make signoff`
+rebuilds release 1.2's layout from the frozen design and holds its final DEF
+to release 1.2's digest, applies the change's patch (`eco/eco1.patch`) to a
+copy of the sources, maps the change onto 31 spare cells of the base by
+script and routes only the touched nets, and the `signoff` command gives
+SIGNOFF PASS for both levels, `arendal_ogc` (release 1.2's layout) and
+`arendal_ogc_eco1` (the change, with its frozen check: no cell added, moved
+or resized, TopVia1 to TopMetal2 unchanged). Every one of the project's own
+checks passes on both layouts. The release run ran at commit 5ea15ad; the
+commits after it change documents and run records only (`runs/release_1_3.rst`).
 
-Earlier releases are kept with their run records: release 1.1 is commit
-2fd32ff (`git checkout 2fd32ff && make signoff`, `runs/release_1_1.rst`), and
-release 1.0 is commit 6ffe470 (`git checkout 6ffe470 && make signoff`,
-`runs/release_1_0.rst`).
+Earlier releases are kept with their run records: release 1.2 is commit
+6b97e73 (`git checkout 6b97e73 && make signoff`, `runs/release_1_2.rst`; the
+same layout is also `build/flow` of any later `make signoff`), release 1.1 is
+commit 2fd32ff (`git checkout 2fd32ff && make signoff`,
+`runs/release_1_1.rst`), and release 1.0 is commit 6ffe470 (`git checkout
+6ffe470 && make signoff`, `runs/release_1_0.rst`).
 
 ## Targets
 
-Every figure comes from the release run (`runs/release_1_2.rst`): `make
-signoff` with `THREADS=8` on a fresh clone of commit 6b97e73, then `make
-handoff` and `make check-handoff`. The sign-off run matched
-`runs/signoff.csv`.
+Every figure comes from the release run (`runs/release_1_3.rst`): `make
+signoff` with `THREADS=8` on a fresh clone of commit 5ea15ad, then `make
+handoff` and `make check-handoff`. Both sign-off runs matched
+`runs/signoff.csv`. Figures are those of the release 1.3 layout; the base
+level's are release 1.2's where they differ.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off, every mode (func, capture, shift) and corner | SIGNOFF PASS | SIGNOFF PASS, 30 checks, the kit's extra DRC rules included | `signoff run` |
-| setup slack | met | +0.548 ns | sign-off, worst of all modes and corners |
+| sign-off of the base and of the change, every mode and corner | SIGNOFF PASS | SIGNOFF PASS for `arendal_ogc` (30 checks) and `arendal_ogc_eco1` (31 checks, frozen included), the kit's extra DRC rules included | `signoff run` |
+| the rebuilt base is release 1.2's | final DEF as released | sha256 18c705f1...a5bf0, as release 1.2 | `make check-base` |
+| metal-only change | base layers, ports, pins, outline kept | 0 cells added, removed, moved or resized; 73 nets rerouted; TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged | sign-off frozen, `make check-held-layers` |
+| setup slack | met | +0.512 ns (base +0.548) | sign-off, worst of all modes and corners |
 | hold slack | met | +0.068 ns | sign-off |
+| worst slack through the change, setup / hold | met | +1.845 / +0.606 ns at slow, +5.739 / +0.215 ns at fast | `make eco-report` |
 | die area, frozen at RTL freeze | 5,024,010 um2 at most | 5,024,008 um2 (2,746.08 x 1,829.52 um) | sign-off goal |
 | clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.700 / 2.634 ns (slow) | `make check-clocks` |
 | clock skew, clk_core / clk_fe | 0.6 ns at most | 0.362 / 0.039 ns (slow) | `make check-clocks` |
-| idle standard-cell power, zero-delay / with delays | 15% of full load at most | 4.19% / 4.02% (0.608 / 0.614 of 14.495 / 15.286 mW) | `make check-power`, routed netlist |
-| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 28.14% / 28.79% (4.078 / 4.401 mW) | `make check-power`, routed netlist |
-| full-load standard-cell power, zero-delay / with delays | 16.22 mW at most since release 1.1 | 14.495 / 15.286 mW (1.1: 14.888 / 15.720) | `make check-power` |
-| flip-flops behind clock gates | 90% at least | 99.45% (6,930 of 6,968; the 84 spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
+| idle standard-cell power, zero-delay / with delays | 15% of full load at most | 4.19% / 4.02% (0.608 / 0.615 of 14.496 / 15.287 mW) | `make check-power`, routed netlist |
+| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 28.14% / 28.79% (4.078 / 4.402 mW) | `make check-power`, routed netlist |
+| full-load standard-cell power, zero-delay / with delays | 16.22 mW at most since release 1.1 | 14.496 / 15.287 mW (1.2: 14.495 / 15.286) | `make check-power` |
+| flip-flops behind clock gates | 90% at least | 99.45% (6,934 of 6,972, the change's four flip-flops included; the 80 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
 | SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist, whose reads and writes equal the RTL's | `make check-sram-enables`, `make check-sram-enables-routed` |
 | static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.46% worst (0.367% at full load, limit 1.6%) | sign-off ir, ten pins per rail |
 | the same with five taps per rail in all | 2% per rail | 0.82% worst (0.657% at full load) | `make check-ir-taps`, both phases |
 | stream registers within 100 um of their pins | every stream port | farthest 84.2 um (`m_box_tready`); the fe root gate's enable, 1,396 um, is the stated exception | `make check-ports` |
-| spare cells for metal-only changes | about 2% of cell area, every unit | 84 clusters, 1,428 cells, 17,222 um2 (2.2%); 8 to 36 clusters a unit | placement stage report |
+| scan chains | every flip-flop on a chain | 6,972 flip-flops shifted through 8 chains (chains 5 to 7 hold 817, 818 and 818) | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
 | stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
-| cells | about 31,000, ceiling 62,000 | 37,827 in the final layout with clock tree, hold buffers and 1,428 spare cells | flow, final stage |
-| coverage, lines / branches | 90% / 90% | 99.50% / 99.13% | sign-off |
-| mutants caught | 85%, 70% in control | 96.7% (29 of 30), 100% in control (20 of 20, 18 of 20 by the design's bench alone) | sign-off |
+| cells | about 31,000, ceiling 62,000 | 37,827 in the final layout with clock tree, hold buffers and 1,428 spare cells, 31 of them in use | flow, final stage |
+| coverage, lines / branches | 90% / 90% | 99.50% / 99.13% (patched copy) | sign-off |
+| mutants caught | 85%, 70% in control | 96.7% (29 of 30), 100% in control (20 of 20), on the patched copy | sign-off |
 
 Power ratios are standard-cell power at the slow corner on the routed netlist
 with extracted parasitics. The zero-delay activity leaves glitches out; the
 activity with delays simulates the routed netlist with the slow corner's
-delays from the extracted layout, and adds about 10% to the toggles in the
-binning and full-load windows. Full load adds each moment macro's idle-cycle
-access power for the IR check (Arendal-OGC specification, Power). The
-five-tap figure feeds each rail at its five positions only, alternating
+delays from the extracted layout. Full load adds each moment macro's
+idle-cycle access power for the IR check (Arendal-OGC specification, Power).
+The five-tap figure feeds each rail at its five positions only, alternating
 between the north and south edges, in both phases (`doc/integration.rst`,
 Supply).
 
@@ -74,15 +82,24 @@ Supply).
 
 Closed:
 - Specification, interface and design review table (`doc/`), with the cases
-  of both plan reviews and of the reviews of release 1.1's gating and release
-  1.2's base layers.
+  of both plan reviews, of the reviews of release 1.1's gating and release
+  1.2's base layers, and of the late-change procedure and the release 1.3
+  change.
+- Release 1.3's metal-only change: the patch (`eco/eco1.patch`: RTL, model,
+  bench and cases), the patched copy, its synthesis and function sign-off
+  (make and CI), the change stage on the base's final database
+  (`flow/eco1_*.tcl`: netlist edit on spares by query, routing of the touched
+  nets with every other net held, splice), the held-layer and base-digest
+  checks, gate-level runs of the sequence test on the change's netlist, and
+  every own check on the change's layout (`make eco-checks`).
 - Bit-exact reference model and its generated cases.
 - RTL of all five units at full size, frozen with the outline
   (`runs/rtl_freeze.rst`); after freeze, one change for binning power in
   release 1.0, the explicit gates of release 1.1, and in release 1.2 a box
   extractor and skid buffer whose ready input reaches only the output
   registers.
-- Top-level testbench with twelve runs and the extra run `last_point`,
+- Top-level testbench with twelve runs and the extra runs `last_point` and,
+  in the patched copy, `sequence`,
   coverage and mutants at their bars; a unit bench of the box extractor
   (`make unit-boxer`) and a proof that the labeler's cell-queue count stays
   below 4 (`make check-formal`).
@@ -91,10 +108,11 @@ Closed:
   trees with the unit gates held on the centre line and the port registers
   near the neighbors' 3.0 ns, routing, ECO, GDS, and a whole sign-off run that
   passes, the kit's extra DRC rules included.
-- Hand-off views (`make handoff`: GDS, LEF, Liberty and SPEF per corner,
-  netlist, SDC per mode, power and IR reports), their check and the
+- Hand-off views of the release 1.3 layout (`make handoff`: GDS, LEF, Liberty
+  and SPEF per corner, netlist, SDC per mode, power and IR reports), their
+  check, the abstract held to release 1.2's size and pins, and the
   clock-to-output table by interface (`make check-handoff`), and integration
-  notes (`doc/integration.rst`) with pins, spare cells and timing.
+  notes (`doc/integration.rst`) with the change, pins, spare cells and timing.
 - Own checks: clock insertion and skew, gated-flop share, SRAM enables on
   the RTL and on the routed netlist, unknown control outputs after reset, scan
   shift through all eight chains, power ratios from zero-delay and timed
@@ -106,6 +124,12 @@ Closed:
   variants of its configuration (`signoff/taps/`).
 
 Open and known weaknesses:
+- The chains near the change's clusters (5, 6 and 7) hold 817, 818 and 818
+  flops against 816 on chains 1 to 3, so they are not all within one
+  flip-flop of each other. Metal5 and Via4 changed with the touched nets that
+  had wires there. The sequence run is an extra run, which sign-off does not
+  count under its release bars; no mutant of its draw fell into the new logic,
+  and 15 written by hand were all caught.
 - The binner's `pipe_empty` mutant and a grid slice's word-gate mutant are
   caught only by the extra run `last_point`, which sign-off counts in this run
   but not under its release bars (`--release`), because the design's own bench
@@ -126,7 +150,7 @@ Open and known weaknesses:
 - The layout repairs port hold against the fast corner's neighbor arrival at
   both corners, because one session can't give a virtual clock a latency per
   corner; the delay cells this puts on `m_box_tready` make it the worst setup
-  path (+0.548 ns).
+  path (+0.548 ns in the base, +0.512 ns in the change's layout).
 - The port check's slacks come from the kit's Liberty (revision 0.1.4) and
   read 0.03 to 0.2 ns below sign-off's, which reads the platform's copy.
 - The kit's density rules were not run, because the block has no metal fill;
@@ -138,7 +162,7 @@ Open and known weaknesses:
 
 ## Building and testing
 
-Test command (run by `.ci/run`, about 5 minutes on 4 cores):
+Test command (run by `.ci/run`, about 8 minutes):
 
     make ci
 
@@ -148,16 +172,22 @@ lock,design,bench,coverage,mutants`, synthesizes and lays the design out
 through scan stitching with its floorplan and design checks, proves the
 stitched netlist equal to the RTL, runs `signoff --early` on the placed DEF,
 and runs the own checks, the scan shift check, the box extractor's unit bench
-and the labeler queue proof, each also on its damaged input.
+and the labeler queue proof, each also on its damaged input. For the change it
+writes the patched copy, runs its model's self-checks, `signoff run
+signoff/arendal_ogc_eco1.toml --only lock,design,bench,coverage,mutants` on
+the copy's design and bench, `--early` on the copy's synthesized netlist, and
+the sequence run on two damaged box extractors.
 
-`make signoff` rebuilds everything from synthesis to GDS (under a minute),
-runs the whole sign-off (about 25 minutes, most of it the extra DRC rules)
-and every own check, about 50 minutes in all on 8 threads. Other targets:
+`make signoff` rebuilds the base from synthesis to GDS (under a minute),
+checks it against release 1.2, makes the change (under a minute), runs both
+sign-offs side by side (about 30 minutes, most of it the extra DRC rules) and
+every own check on both layouts, about 90 minutes (5,220 s) in all on 8 threads. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `unit-boxer`,
-`check-formal`.
+`check-formal`, `eco-source`, `eco-synth`, `eco-layout`, `eco-report`,
+`eco-checks`, `eco-picture`, `check-base`, `check-held-layers`.
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
@@ -173,9 +203,10 @@ KLayout, Verilator, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `tb/` | top-level testbench and the own checks' monitors |
 | `model/` | reference model, its self-checks, the case generator |
 | `tests/` | generated cases and damaged inputs of the checks (`cases/`), unit benches (`unit/`) |
+| `eco/` | the metal-only change as a patch to the frozen design |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | layout stages and their checks |
 | `scripts/` | own checks |
 | `tools/` | everything tied to the team's tools |
-| `signoff/` | sign-off configuration, its five-tap IR variants (`taps/`), locked limits |
+| `signoff/` | sign-off configurations of the base and the change, the five-tap IR variants (`taps/`), locked limits |
 | `runs/` | run table, run records, layout pictures |
