@@ -292,8 +292,9 @@ clk_fe flip-flops and chains 1 to 7 the clk_core flip-flops, balanced and
 stitched by location after a first global placement. No chain ends on a
 synchronizer's first stage, and no lockup latch is needed because no chain
 mixes the clocks. ``scan_en`` has its own buffer tree. In shift and capture
-mode ``scan_mode`` opens every clock gate and switches every SRAM off. The spare
-flip-flops are on no chain (see Spare cells).
+mode ``scan_mode`` opens every clock gate and switches every SRAM off. Unused
+spare flip-flops are on no chain (see Spare cells). The four that release 1.3
+uses join chains 5, 6 and 7 (see Late change 1).
 
 Floorplan
 ---------
