@@ -273,13 +273,26 @@ binner's root gate, so that the branches out to the banks lie behind them and
 run only while their bank is addressed. The tree is built from
 ``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``.
 
-The testbench drives inputs and reads outputs at the falling edge of their
-clock. In the slow timing model of release 1.2 the slowest box output
-(``m_box_tdata[42]``, 4.177 ns at the least load) lies 0.17 ns inside
-clk_core's half period of 4.3475 ns, and ``s_pt_tready`` (4.133 ns) 0.87 ns
-inside clk_fe's 5.0 ns. The timed power runs simulate the routed netlist with
-the slow corner's delays and must end with the bench's pass line, so an output
-that moved past the read point would fail them.
+The testbench drives every input at the falling edge of its clock and reads
+every output at the latest time that the interface allows. That time is the
+neighbor's next rising edge, 3.0 ns after the port's at the slow corner, less
+the output delay. The box stream (``m_box_tvalid``, ``m_box_tdata``,
+``m_box_tlast``) is therefore read 1.3 ns before the next rising edge of
+clk_core, and ``s_pt_tready`` 1.0 ns before the next rising edge of clk_fe.
+A read belongs to the rising edge that follows it, so the testbench judges a
+transfer on the values read before that edge and the inputs driven at the
+falling edge before it. The falling edge lies inside every input budget at
+both clk_core periods (8.695 ns and 8.0 ns). It is not used for outputs,
+because the box stream's clock-to-output in release 1.3's slow timing model
+at the least load (3.69 ns for ``m_box_tdata[49]`` to 4.18 ns for
+``m_box_tdata[42]``, from the port's edge) leaves only 0.17 ns to the half
+period at 8.695 ns and straddles it at 8.0 ns. The timed power runs simulate
+the routed netlist with the slow corner's delays and must end with the
+testbench's pass line, so an output that arrives after the neighbor's edge
+less its output delay fails them. The output budgets of the constraints are
+counted from the block's own mean arrival (about 2.5 ns at slow) and are
+therefore 0.5 ns stricter than the read point. Sign-off's setup check holds
+them, and the testbench is not a timing check.
 
 Only clk_core and clk_fe reach flip-flops. Each is registered at its port by
 an ungated flip-flop (``rst_n`` in the top, the clk_fe copy in the ingress).

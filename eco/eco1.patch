@@ -127,7 +127,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
  module arendal_ogc_tb;
  
    import ogc_tb_pkg::*;
-@@ -126,6 +132,8 @@ module arendal_ogc_tb;
+@@ -132,6 +138,8 @@ module arendal_ogc_tb;
    int rec_label_cycles [RECORDS];
    int rec_bin_cycles [RECORDS];
    int rec_merges [RECORDS];
@@ -136,7 +136,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
  
    entry_t play_queue [$];
    int expect_queue [$];
-@@ -204,6 +212,12 @@ module arendal_ogc_tb;
+@@ -213,6 +221,12 @@ module arendal_ogc_tb;
    int flushed_frames = 0;
    int flushed_position = 0;
  
@@ -149,7 +149,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
    // frames built in the bench, each object a single cell
    localparam int BUILT_CELLS = 8;
    int built_cells = 0;
-@@ -345,7 +359,7 @@ module arendal_ogc_tb;
+@@ -344,7 +358,7 @@ module arendal_ogc_tb;
      fe_reset_step();
  
      // next beat
@@ -158,7 +158,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
        head_loaded = 1'b1;
        gap_count = play_queue[0].gap;
      end
-@@ -370,6 +384,9 @@ module arendal_ogc_tb;
+@@ -395,6 +409,9 @@ module arendal_ogc_tb;
      data = head.line[63:0];
      accepted_beats = accepted_beats + 1;
      last_progress_edge = core_edges;
@@ -168,7 +168,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
      if (frame < 0) begin
        return;
      end
-@@ -490,6 +507,8 @@ module arendal_ogc_tb;
+@@ -515,6 +532,8 @@ module arendal_ogc_tb;
      rst_core_n = 1'b1;
      core_reset_on = 1'b0;
      core_released_once = 1'b1;
@@ -177,7 +177,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
      if (inject_active && fe_released_once) begin
        inject_active = 1'b0;
      end
-@@ -605,6 +624,7 @@ module arendal_ogc_tb;
+@@ -636,6 +655,7 @@ module arendal_ogc_tb;
      expect_queue.delete();
      out_position = 0;
      previous_done = -1;
@@ -185,7 +185,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
    endtask
  
    task automatic check_beat(input logic [63:0] data, input logic last);
-@@ -633,8 +653,19 @@ module arendal_ogc_tb;
+@@ -664,8 +684,19 @@ module arendal_ogc_tb;
        end
      end else if (expected_last) begin
        mask = ~STATUS1_TIMING;
@@ -205,7 +205,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
      if ((data & mask) !== (expected & mask) || last !== expected_last) begin
        fail($sformatf("%s frame %0d beat %0d (case beat %0d): got %h tlast %b, expected %h tlast %b, compared bits %h",
                       case_name, case_frame, out_position, index, data, last,
-@@ -646,6 +677,8 @@ module arendal_ogc_tb;
+@@ -677,6 +708,8 @@ module arendal_ogc_tb;
      end
      out_position = out_position + 1;
      if (expected_last) begin
@@ -214,7 +214,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
        check_timing(frame, status0_seen, data);
        rec_done[frame] = 1'b1;
        rec_done_edge[frame] = core_edges;
-@@ -767,7 +800,7 @@ module arendal_ogc_tb;
+@@ -798,7 +831,7 @@ module arendal_ogc_tb;
      logic [63:0] data;
  
      case_name = name;
@@ -223,7 +223,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
      for (int i = 0; i < IN_DEPTH; i++) begin
        case_in[i] = LINE_UNSET;
      end
-@@ -836,6 +869,10 @@ module arendal_ogc_tb;
+@@ -867,6 +900,10 @@ module arendal_ogc_tb;
        if (int'(data[23:10]) != info_occupied[f] - info_labeled[f] || status_merges(data) != info_merges[f]) begin
          fail($sformatf("%s frame %0d: status record and info file disagree", name, f));
        end
@@ -234,7 +234,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
        if (2 * boxes + 2 != last_out[f] - first_out[f] + 1) begin
          fail($sformatf("%s frame %0d: %0d boxes in %0d beats", name, f, boxes, last_out[f] - first_out[f] + 1));
        end
-@@ -920,6 +957,8 @@ module arendal_ogc_tb;
+@@ -951,6 +988,8 @@ module arendal_ogc_tb;
      rec_label_cycles[frame] = 0;
      rec_bin_cycles[frame] = 0;
      rec_merges[frame] = 0;
@@ -243,7 +243,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
      return frame;
    endfunction
  
-@@ -1052,9 +1091,12 @@ module arendal_ogc_tb;
+@@ -1083,9 +1122,12 @@ module arendal_ogc_tb;
  
    task automatic play_case(input string name, input int gap_mode);
      int frame;
@@ -256,7 +256,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
      end
      push_trailing(gap_mode);
    endtask
-@@ -1381,6 +1423,88 @@ module arendal_ogc_tb;
+@@ -1412,6 +1454,88 @@ module arendal_ogc_tb;
      play_built(0);
    endtask
  
@@ -345,7 +345,7 @@ diff --git a/tb/arendal_ogc_tb.sv b/tb/arendal_ogc_tb.sv
    // figures of the workload run
    task automatic workload_figures();
      int frame;
-@@ -1440,6 +1564,10 @@ module arendal_ogc_tb;
+@@ -1471,6 +1595,10 @@ module arendal_ogc_tb;
          run_last_point();
          finish_run();
        end
