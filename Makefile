@@ -140,6 +140,7 @@ signoff:
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-power || status=1; \
 	$(MAKE) check-power-fails || status=1; \
+	$(MAKE) check-read-point-fails || status=1; \
 	$(MAKE) check-sram-hold || status=1; \
 	$(MAKE) check-sram-hold-fails || status=1; \
 	$(MAKE) power-split || status=1; \

@@ -27,7 +27,7 @@ ECO_CHECKS = check-clocks check-clocks-fails \
   check-sram-enables-routed check-sram-enables-routed-fails \
   check-antenna-strict eco-ir-taps \
   check-scan check-scan-fails check-scan-spare-fails \
-  check-power check-power-fails check-sram-hold check-sram-hold-fails power-split power-split-fails \
+  check-power check-power-fails check-read-point-fails power-at-period check-sram-hold check-sram-hold-fails power-split power-split-fails \
   check-ports check-ports-fails \
   layout-views handoff-timing handoff-timing-fails
 

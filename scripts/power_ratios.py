@@ -609,6 +609,7 @@ def main():
     parser.add_argument("--timed-sdf", default="", help="an SDF to simulate in place of the one written")
     parser.add_argument("--timed-out", default="", help="folder of the timed activity, OUT/timed by default")
     parser.add_argument("--timed-plusarg", action="append", default=[], help="a plusarg of the timed runs only")
+    parser.add_argument("--period-ns", type=float, default=0.0, help="clk_core period of every run, design.json's by default")
     parser.add_argument("--rerun-timed", action="store_true", help="with --reuse, redo the timed activity")
     parser.add_argument("--kit-primitives", action="store_true", help="the kit's flop primitive as it is, x at start")
     parser.add_argument("--max-x-pct", type=float, default=0.1,
@@ -627,7 +628,7 @@ def main():
         if options.spef:
             need_file(options.spef, "extracted parasitics")
         os.makedirs(options.out, exist_ok=True)
-        period = read_design(SOURCE)["clocks"][0]["period_ns"]
+        period = options.period_ns or read_design(SOURCE)["clocks"][0]["period_ns"]
         timed_out = options.timed_out or os.path.join(options.out, "timed")
 
         if options.reuse:
@@ -678,7 +679,7 @@ def main():
     kinds = {result["parasitics"] for result in results.values()}
     source = "routed netlist with extracted parasitics" if kinds == {"extracted"} else \
         "placed netlist with estimated parasitics (estimate)"
-    print(f"power check: standard cells at slow 1.08 V 125 C, {source}, {layout_def}")
+    print(f"power check: standard cells at slow 1.08 V 125 C, {source}, {layout_def}, clk_core {period} ns")
     print(f"  {'activity':<10} {'run':<9} {'window_ns':>21} {'internal_mw':>12} {'switching_mw':>13} "
           f"{'leakage_mw':>11} {'total_mw':>9} {'annotated':>10}")
     print_table("zero-delay", results, windows)
