@@ -213,3 +213,55 @@ follows.
               (4.527), from a later output-register leaf
               and a scan link from ``out_data[48]``.
 ==  ========  =============================================  ====================================  ==================================
+
+Review of the testbench read point (speed grade 125 MHz)
+--------------------------------------------------------
+
+The plan for the 125 MHz speed grade moves the testbench's output reads off
+the falling edge before the testbench is locked for that grade (case 34). A
+fresh reviewer then read the testbench change against the specification and
+the interface document, compared the old and the new testbench's logs over
+every run at 8.695 ns, ran every run at 8.0 ns, and ran a copy of the top
+whose outputs were delayed by a set time. The reviewer found cases 35 to 37
+and no check made weaker, no beat left uncompared and no output read at
+another time than its read point. Every check that moved into the read
+processes is judged against the same edge's reset and handshake as before.
+The logs are the same except that ``reset_both`` runs 189 clk_core cycles
+longer, because its wait for ``s_pt_tready`` now takes the value read 1.0 ns
+before the clk_fe edge. The count of clk_fe cycles with ``s_pt_tvalid`` held
+and ``s_pt_tready`` low now pairs both for the same coming edge, where it
+paired the edge just passed with the next one before; the ``backpressure``
+run prints the same count.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+34  high      The testbench read outputs at the falling      Outputs are read at the neighbor's    ``make check-power`` (timed runs
+              edge of clk_core. The box stream's             next edge less the output delay, 1.3  at 8.695 ns) on both layouts,
+              clock-to-output at slow (3.69 ns for           ns before the next clk_core edge for  ``make power-at-period`` (timed
+              ``m_box_tdata[49]`` to 4.18 ns for             the box stream and 1.0 ns before the  runs at 8.0 ns) on the change's
+              ``m_box_tdata[42]`` at the least load, from    next clk_fe edge for                  layout, ``make
+              the port's edge) straddles the 4.0 ns half     ``s_pt_tready``. Inputs are still     check-read-point-fails``
+              period at 8.0 ns, so a timed run would read    driven at the falling edge. The
+              some beats a cycle late and fail. At 8.695 ns  change's patch carries the same
+              only 0.17 ns was left, and release 1.3's       bench.
+              first mapping failed there without a timing
+              fault.
+35  high      After the read-point change the bench hunks    The patch's bench hunks are written   ``make eco-source`` in ``make ci``
+              of ``eco/eco1.patch`` landed one line off, so  again against the new bench.          and ``make signoff``; ``make
+              ``make eco-source``, which refuses any                                               eco-bench-fails``
+              offset, stopped every target of the change in
+              ``make ci`` and ``make signoff``.
+36  medium    The read point counts from the neighbor's      The read point stays at the           sign-off ``slack`` (output setup
+              edge at 3.0 ns, but the constraints count the  neighbor's edge, the latest time at   in every mode and corner); ``make
+              output budgets from the block's own mean       which the neighbor can take an        check-read-point-fails``
+              arrival (2.50 ns at slow). A box output that   output, as the plan sets it. The
+              arrives 6.5 ns after the edge at 8.0 ns, 0.3   specification says that the
+              ns past its budget, passes the bench, and the  constraints' budgets are 0.5 ns
+              specification said that an output past its     stricter and that sign-off's setup
+              budget fails the timed runs.                   check holds them, not the testbench.
+37  low       The specification's clock-to-output figures    The condition is stated again.        the specification (Clocks)
+              for the box stream had lost their condition,
+              the least load of the timing model's tables.
+              At the constraints' load they are larger.
+==  ========  =============================================  ====================================  ==================================

@@ -35,6 +35,8 @@ eco1, first mapping     a0f11ea + eco/eco1.patch  10_final  +0.582  0.00    +0.0
 eco1, recording         a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
 release_1_3, base       a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.068  \-        0           775,894
 release_1_3, eco1       a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
+bench_read_point, base  a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.068  \-        0           775,894
+bench_read_point, eco1  a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The record of a run that decided something is ``runs/NAME.rst``.

@@ -13,7 +13,7 @@ macros on a 2,746 x 1,830 um die.
 
 *The routed layout of the base (`make picture` in the release 1.3 run; release 1.3 keeps its base layers and changes 73 nets' wiring), the placed layout is `runs/placed.png`, and `runs/eco1_change.png` marks the change's 31 spare cells and 73 rerouted nets around the box extractor (`make eco-picture`, same run).*
 
-This commit is **release 1.3**, and the design is **signed off**: a metal-only
+The design is **release 1.3**, and it is **signed off**: a metal-only
 change on the base layers of release 1.2 puts the status record's sequence
 number into status beat 1 bits 63:60. On a clean rebuild, `make signoff`
 rebuilds release 1.2's layout from the frozen design and holds its final DEF
@@ -23,8 +23,18 @@ script and routes only the touched nets, and the `signoff` command gives
 SIGNOFF PASS for both levels, `arendal_ogc` (release 1.2's layout) and
 `arendal_ogc_eco1` (the change, with its frozen check: no cell added, moved
 or resized, TopVia1 to TopMetal2 unchanged). Every one of the project's own
-checks passes on both layouts. The release run ran at commit 5ea15ad; the
-commits after it change documents and run records only (`runs/release_1_3.rst`).
+checks passes on both layouts.
+
+The layout is release 1.3's, and the testbench changed at commit 0f33042: it
+reads each output at the latest time that the interface allows (the box
+stream 1.3 ns before the next rising edge of clk_core, `s_pt_tready` 1.0 ns
+before the next rising edge of clk_fe) instead of at the falling edge, so that
+the timed runs also hold at a clk_core period of 8.0 ns. `make signoff` from
+a fresh clone of commit 00fc1e9 gave SIGNOFF PASS for both levels with both
+final DEFs at release 1.3's digests, and every own check passed
+(`runs/bench_read_point.rst`). The commits after it change documents and run
+records only. Release 1.3's own run was at commit 5ea15ad
+(`runs/release_1_3.rst`).
 
 Earlier releases are kept with their run records: release 1.2 is commit
 6b97e73 (`git checkout 6b97e73 && make signoff`, `runs/release_1_2.rst`; the
@@ -35,11 +45,13 @@ commit 2fd32ff (`git checkout 2fd32ff && make signoff`,
 
 ## Targets
 
-Every figure comes from the release run (`runs/release_1_3.rst`): `make
-signoff` with `THREADS=8` on a fresh clone of commit 5ea15ad, then `make
-handoff` and `make check-handoff`. Both sign-off runs matched
-`runs/signoff.csv`. Figures are those of the release 1.3 layout; the base
-level's are release 1.2's where they differ.
+Every figure comes from `make signoff` with `THREADS=8` on a fresh clone of
+commit 00fc1e9, then `make handoff` and `make check-handoff`
+(`runs/bench_read_point.rst`). Its layouts are release 1.3's byte for byte,
+and its figures equal those of release 1.3's run at 5ea15ad
+(`runs/release_1_3.rst`). Both sign-off runs matched `runs/signoff.csv`.
+Figures are those of the release 1.3 layout; the base level's are release
+1.2's where they differ.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -63,6 +75,8 @@ level's are release 1.2's where they differ.
 | scan chains | every flip-flop on a chain | 6,972 flip-flops shifted through 8 chains (chains 5 to 7 hold 817, 818 and 818) | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
 | stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
+| testbench read point in the timed runs | box stream 1.3 ns, `s_pt_tready` 1.0 ns before the next rising edge | the timed workload run fails with `m_box_tdata[42]` 3.6 ns later and passes with 2.6 ns later (past the falling edge), on both layouts | `make check-read-point-fails` |
+| power ratios at clk_core 8.0 ns, for information, zero-delay / with delays | 15% idle, 31.5% binning | idle 3.91% / 3.75%, binning 27.74% / 28.40% of 15.708 / 16.570 mW, bench passing | `make power-at-period`, the change's routed netlist timed at 8.695 ns |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
 | cells | about 31,000, ceiling 62,000 | 37,827 in the final layout with clock tree, hold buffers and 1,428 spare cells, 31 of them in use | flow, final stage |
@@ -122,6 +136,10 @@ Closed:
   antenna reading; each is shown failing on a damaged input.
 - IR with five taps per rail in all, judged by sign-off's ir check on two
   variants of its configuration (`signoff/taps/`).
+- The testbench's read point: outputs are read at the neighbor's next edge
+  less the output delay, inputs are still driven at the falling edge, the
+  timed power runs pass at 8.695 ns on both layouts and at 8.0 ns on the
+  change's, and a box output made later than the read point fails them.
 
 Open and known weaknesses:
 - The chains near the change's clusters (5, 6 and 7) hold 817, 818 and 818
@@ -151,6 +169,11 @@ Open and known weaknesses:
   both corners, because one session can't give a virtual clock a latency per
   corner; the delay cells this puts on `m_box_tready` make it the worst setup
   path (+0.548 ns in the base, +0.512 ns in the change's layout).
+- The testbench reads outputs at the neighbor's edge (3.0 ns at slow) less
+  the output delay, 0.5 ns later than the constraints' output budgets, which
+  count from the block's own mean arrival; sign-off's setup check holds those
+  budgets, and the timed runs catch only an output past the read point. The
+  read-point case covers the box stream only.
 - The port check's slacks come from the kit's Liberty (revision 0.1.4) and
   read 0.03 to 0.2 ns below sign-off's, which reads the platform's copy.
 - The kit's density rules were not run, because the block has no metal fill;
@@ -181,11 +204,12 @@ the sequence run on two damaged box extractors.
 `make signoff` rebuilds the base from synthesis to GDS (under a minute),
 checks it against release 1.2, makes the change (under a minute), runs both
 sign-offs side by side (about 30 minutes, most of it the extra DRC rules) and
-every own check on both layouts, about 90 minutes (5,220 s) in all on 8 threads. Other targets:
+every own check on both layouts, about 105 minutes (6,250 s at 00fc1e9) in all on 8 threads. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
-`check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `unit-boxer`,
+`check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
+`check-read-point-fails`, `unit-boxer`,
 `check-formal`, `eco-source`, `eco-synth`, `eco-layout`, `eco-report`,
 `eco-checks`, `eco-picture`, `check-base`, `check-held-layers`.
 
