@@ -156,10 +156,10 @@ def box_beats(box):
     return [(0, beat0), (0, beat1)]
 
 
-def status_beats(stats):
+def status_beats(stats, sequence):
     # timing fields (label_cycles, label_start, bin_cycles) stay 0, the testbench masks them
     beat0 = stats.boxes | stats.unlabeled << 10 | stats.merges << 24
-    beat1 = min(stats.dropped, 0xFFFF) << 44
+    beat1 = min(stats.dropped, 0xFFFF) << 44 | (sequence & 0xF) << 60
     return [(0, beat0), (1, beat1)]
 
 
@@ -170,6 +170,8 @@ class OgcModel:
         self.registers = Registers()
         self.trig = [None] * 256
         self.frames = []
+        # status records sent since the core reset, which a new model stands for
+        self.sequence = 0
         self._open_frame()
 
     def _open_frame(self):
@@ -315,7 +317,8 @@ class OgcModel:
             if entry.n >= self.registers.box_min:
                 out += box_beats(make_box(label, entry))
                 stats.boxes += 1
-        out += status_beats(stats)
+        out += status_beats(stats, self.sequence)
+        self.sequence = (self.sequence + 1) & 0xF
         self.frames.append(stats)
         self._open_frame()
         return out

@@ -112,7 +112,7 @@ class Frames(unittest.TestCase):
         beats += [(0, config_beat(ADDR_RANGE_MIN, 1000)), (0, point_beat(10, 0, 0)),
                   (1, point_beat(1000 + 64 * 64, 0, 0))]
         model, out = run(beats)
-        self.assertEqual(out, [(0, 0), (1, 0), (0, 0), (1, 2 << 44)])
+        self.assertEqual(out, [(0, 0), (1, 0), (0, 0), (1, 2 << 44 | 1 << 60)])
 
     def test_label_exhaustion(self):
         points = [(r, c) for r in range(0, 64, 2) for c in range(0, 128, 2)]
@@ -124,6 +124,31 @@ class Frames(unittest.TestCase):
         self.assertEqual(stats.boxes, 512)
         self.assertEqual(box_fields(*[beat for _, beat in out[2 * 448:2 * 448 + 2]])["n"], 3)
         self.assertEqual(out[-2:], [(0, 512 | 1536 << 10), (1, 0)])
+
+
+class Sequence(unittest.TestCase):
+    def test_wraps_after_fifteen(self):
+        model, out = run(trig_load() + [(0, end_beat())] * 18)
+        self.assertEqual(len(out), 36)
+        self.assertEqual([beat >> 60 for _, beat in out[1::2]], list(range(16)) + [0, 1])
+        self.assertEqual([beat for _, beat in out[0::2]], [0] * 18)
+        self.assertEqual([tlast for tlast, _ in out], [0, 1] * 18)
+
+    def test_counts_records_of_every_kind(self):
+        beats = trig_load() + cells([(3, 5)]) + [(0, end_beat())]
+        beats += [(0, config_beat(ADDR_RANGE_MIN, 1000)), (1, point_beat(10, 0, 0))]
+        beats += [(1, config_beat(ADDR_RANGE_MIN, 0))] + cells([(7, 9), (9, 40)])
+        model, out = run(beats)
+        records = [beat for tlast, beat in out if tlast]
+        self.assertEqual([beat >> 60 for beat in records], [0, 1, 2, 3])
+        self.assertEqual(records[2] & ~(0xF << 60), 1 << 44)
+        self.assertEqual(len(out), 2 * 3 + 2 * 4)
+
+    def test_fresh_model_starts_at_zero(self):
+        first, _ = run(trig_load() + [(0, end_beat())] * 5)
+        self.assertEqual(first.sequence, 5)
+        second, out = run(trig_load() + [(0, end_beat())])
+        self.assertEqual(out[1], (1, 0))
 
 
 if __name__ == "__main__":
