@@ -21,6 +21,10 @@ include scripts/eco_checks.mk
 
 export FLOW_DIR NETLIST THREADS
 
+# the layout is built against the 125 MHz grade; each sign-off mode sets its own grade's period
+LAYOUT_PERIOD_NS = 8.0
+export CORE_PERIOD_NS = $(LAYOUT_PERIOD_NS)
+
 .PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
 
 synth: $(NETLIST)

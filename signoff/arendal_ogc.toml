@@ -31,14 +31,17 @@ uncertainty_ns = [0.05, 0.3]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_NS = "8.695" }
 
 # eight grid banks and four moment slices
 [[macro]]
@@ -74,12 +77,13 @@ scheme = "qualified"
 from = ["u_ingress.g_entry*"]
 reason = "FIFO words, read only once the synchronized write Gray pointer shows them written"
 
-# the design's bench holds the twelve runs that signoff allows, so the frame-end run of the same bench stands here
+# the design's bench holds the twelve runs that signoff allows, so the frame-end and sequence number runs of
+# the same bench stand here
 [[extra_bench]]
 top = "arendal_ogc_tb"
 files = ["tb/ogc_tb_pkg.sv", "tb/arendal_ogc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=last_point"]
+plusargs = ["+test=last_point", "+test=sequence"]
 
 # flag bits that no beat type uses
 [[allow]]
