@@ -15,9 +15,8 @@ include scripts/ports.mk
 include scripts/handoff_notes.mk
 include scripts/unit.mk
 include scripts/formal.mk
-include scripts/eco.mk
-include scripts/eco_layout.mk
-include scripts/eco_checks.mk
+include scripts/sequence.mk
+include scripts/late_change.mk
 
 export FLOW_DIR NETLIST THREADS
 
@@ -111,25 +110,16 @@ check-ir-taps:
 	for variant in $(TAP_VARIANTS); do grep -A3 -E "^[A-Z]+ +ir " $(BUILD)/signoff/$$variant.log; \
 	  grep -q -E "^PASS +ir " $(BUILD)/signoff/$$variant.log || status=1; done; exit $$status
 
-# a clean rebuild to GDS, the base held to release 1.2, the metal-only change on it, sign-off of both levels side
-# by side, then the project's own checks on each; every part runs, and any failure fails
+# a clean rebuild to GDS, sign-off, then the project's own checks; every part runs, and any failure fails
 SIGNOFF_OUT = $(BUILD)/signoff/full
-ECO_SIGNOFF_OUT = $(ECO_BUILD)/signoff/full
+SEQUENCE_PERIODS = $(SEQUENCE_PERIOD)
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(ECO_BUILD)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 	$(MAKE) final
 	status=0; \
-	$(MAKE) check-base || status=1; \
-	$(MAKE) check-base-fails || status=1; \
-	$(MAKE) eco-synth || status=1; \
-	$(MAKE) eco-layout || status=1; \
-	$(MAKE) check-held-layers-fails || status=1; \
-	$(MAKE) eco-report || status=1; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & base=$$!; \
-	signoff run $(ECO_SIGNOFF) -D build=$(BUILD) --out $(ECO_SIGNOFF_OUT) > $(BUILD)/signoff/$(DESIGN)_eco1.log 2>&1 & eco=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; \
-	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco1.log; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/$(DESIGN).log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/$(DESIGN).log; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
 	$(MAKE) check-sram-enables-routed || status=1; \
@@ -148,9 +138,10 @@ signoff:
 	$(MAKE) check-ports-fails || status=1; \
 	$(MAKE) check-formal || status=1; \
 	$(MAKE) check-formal-fails || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-netlist-sequence || status=1; \
-	$(MAKE) eco-netlist-sequence-fails || status=1; \
+	$(MAKE) netlist-sequence || status=1; \
+	$(MAKE) netlist-sequence-fails || status=1; \
+	$(MAKE) check-base-fails || status=1; \
+	$(MAKE) check-held-layers-fails || status=1; \
 	exit $$status
 
 # CI: the flow through global placement and stitching, then its checks
@@ -209,7 +200,7 @@ clean-flow:
 SIGNOFF_CI = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-signoff
 ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails unit-boxer unit-boxer-fails check-formal check-formal-fails \
-  eco-model eco-ci-signoff eco-early eco-bench-fails
+  bench-sequence-fails
 
 ci-model:
 	python3 -m unittest model/test_model.py
@@ -221,7 +212,6 @@ ci-signoff:
 
 # hand-off views of a final layout, written from its flow folder without rebuilding it
 HANDOFF_DIR = $(BUILD)/handoff
-HANDOFF_BASE = $(BUILD)/handoff_base
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func capture shift
 HANDOFF_RECORD = $(SIGNOFF_OUT)
@@ -230,13 +220,7 @@ HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc)
 .PHONY: handoff layout-views check-handoff check-handoff-fails
 
-# the release's views are those of the metal-only change, with release 1.2's abstract beside them for the check
-handoff:
-	$(MAKE) layout-views FLOW_DIR=$(ECO_FLOW_DIR) HANDOFF_RECORD=$(ECO_SIGNOFF_OUT)
-	rm -rf $(HANDOFF_BASE) && mkdir -p $(HANDOFF_BASE)
-	HANDOFF_CORNER=slow_1p08V_125C HANDOFF_DIR=$(HANDOFF_BASE) $(call lay_out,flow/handoff.tcl) > $(HANDOFF_BASE)/slow.log 2>&1 \
-	  || { tail -20 $(HANDOFF_BASE)/slow.log; exit 1; }
-	test -s $(HANDOFF_BASE)/$(DESIGN).lef || { echo "handoff: release 1.2's abstract is missing"; exit 1; }
+handoff: layout-views
 
 layout-views:
 	for input in $(FLOW_DIR)/10_final.odb $(FLOW_DIR)/10_final.def $(FLOW_DIR)/10_final.gds $(FLOW_DIR)/10_final.v \
@@ -265,8 +249,7 @@ layout-views:
 	exit $$status
 
 check-handoff:
-	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(ECO_FLOW_DIR)/10_final.def
-	python3 scripts/compare_lef.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --reference $(HANDOFF_BASE)/$(DESIGN).lef
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR) --def $(FLOW_DIR)/10_final.def
 	$(MAKE) handoff-timing
 	$(MAKE) handoff-timing-fails
 
@@ -274,7 +257,7 @@ check-handoff:
 check-handoff-fails:
 	rm -rf $(HANDOFF_DIR)/damaged
 	python3 tests/cases/damaged_handoff.py $(HANDOFF_DIR) $(HANDOFF_DIR)/damaged
-	python3 scripts/check_handoff.py --views $(HANDOFF_DIR)/damaged --def $(ECO_FLOW_DIR)/10_final.def \
+	python3 scripts/check_handoff.py --views $(HANDOFF_DIR)/damaged --def $(FLOW_DIR)/10_final.def \
 	  > $(HANDOFF_DIR)/damaged/check.log 2>&1; status=$$?; grep -c "handoff check: " $(HANDOFF_DIR)/damaged/check.log; \
 	tail -1 $(HANDOFF_DIR)/damaged/check.log; \
 	test $$status -ne 0 || { echo "the damaged views passed the hand-off check"; exit 1; }; \
@@ -284,10 +267,3 @@ check-handoff-fails:
 	  "at fast_1p32V_m40C, not below" "shift SDC depends on a helper"; do \
 	  grep -q "$$expected" $(HANDOFF_DIR)/damaged/check.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the hand-off check failed the damaged views as it should"
-	awk '/^  PIN m_box_tlast/ { pin = 1 } pin && /RECT/ && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' \
-	  $(HANDOFF_DIR)/$(DESIGN).lef > $(HANDOFF_DIR)/damaged/$(DESIGN).lef
-	python3 scripts/compare_lef.py --lef $(HANDOFF_DIR)/damaged/$(DESIGN).lef --reference $(HANDOFF_BASE)/$(DESIGN).lef \
-	  > $(HANDOFF_DIR)/damaged/abstract.log 2>&1; status=$$?; cat $(HANDOFF_DIR)/damaged/abstract.log; \
-	test $$status -ne 0 || { echo "the moved pin passed the abstract check"; exit 1; }; \
-	grep -q "pin m_box_tlast differs" $(HANDOFF_DIR)/damaged/abstract.log || { echo "missed: the moved m_box_tlast"; exit 1; }; \
-	echo "the abstract check failed the moved pin as it should"

@@ -15,7 +15,10 @@ Figures in this document come from the release run of release 1.3, ``make
 signoff``, ``make handoff`` and ``make check-handoff`` on a fresh clone of
 commit 5ea15ad, unless they are marked as read from the hand-off views of that
 run. That run gives SIGNOFF PASS for release 1.2's base layout and for the
-change on it, and the project's own checks pass on both layouts.
+change on it, and the project's own checks pass on both layouts. Release 1.3
+is rebuilt at that commit. The sources of later commits hold the sequence
+number in the RTL and build a new base layout (release 2.0), whose figures
+replace these once its release run is made.
 
 Release 1.3
 -----------
@@ -24,36 +27,17 @@ Release 1.3 is a metal-only change on the base layers of release 1.2. Status
 beat 1 bits 63:60 carry the status record's sequence number (Arendal-OGC
 interface, Box stream), where release 1.2 sends 0. Nothing else at the ports
 changes: pins, abstract, port budgets, latencies and throughput are those of
-release 1.2.
-
-The change uses 31 spare cells of four clusters in the box extractor's area
-(Arendal-OGC specification, Late change 1):
-
-======================  ===  =====================================================
-cluster                 bit  cells used
-======================  ===  =====================================================
-``spare_b1_r2_c11``     60   flip-flop, XNOR, two NOR, AOI21, two inverters, two NAND
-``spare_b1_r1_c11``     61   flip-flop, XNOR, NOR, AOI21, two inverters, two NAND
-``spare_b1_r1_c10``     62   flip-flop, XNOR, NOR, AOI21, two inverters, two NAND
-``spare_b1_r2_c10``     63   flip-flop, XNOR, NOR, inverter, two NAND
-======================  ===  =====================================================
-
-No cell was added, removed, moved or resized. The masks of Metal1 to Metal5 and
-Via1 to Via4 changed, because the 73 nets whose pins changed were routed again
-on Metal2 to Metal4 and some of them had Metal5 wires before. GatPoly, Activ and
-the other base layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged,
-and sign-off's frozen check shows them so. Release 1.2 can be rebuilt from the
-same commit: ``make final`` writes its layout into ``build/flow``, and the
-change's layout is ``build/eco1/flow``.
+release 1.2. The change uses 31 spare cells of four clusters in the box
+extractor's area (``spare_b1_r2_c11``, ``spare_b1_r1_c11``, ``spare_b1_r1_c10``
+and ``spare_b1_r2_c10``). No cell was added, removed, moved or resized, and
+TopVia1 to TopMetal2 are unchanged.
 
 Views
 -----
 
-``make handoff`` writes the views of the release 1.3 layout into
-``build/handoff/``. It reads the change's routed database, GDS and netlist
-(``build/eco1/flow``) and the change's sign-off run, and rebuilds neither. It
-also writes release 1.2's abstract into ``build/handoff_base/``, against which
-``make check-handoff`` holds the new abstract's size and pins. It fails when an input or a view
+``make handoff`` writes the views of the final layout into ``build/handoff/``.
+It reads the routed database, GDS and netlist (``build/flow``) and the
+sign-off run, and rebuilds neither. It fails when an input or a view
 is missing or empty, or when the GDS or DEF differ from those that the
 sign-off record judged.
 

@@ -268,8 +268,8 @@ The sequence number is 0 in the first status record after ``rst_core_n`` is
 released and one more in every following status record, wrapping from 15 to 0.
 A status record that a core reset cuts off does not count, since the reset
 clears the number. ``rst_fe_n`` alone leaves it unchanged, as it leaves the box
-stream. The field was added in release 1.3 by a metal-only change. The base
-layout of release 1.2 sends 0 there.
+stream. The field is sent from release 1.3 on. Releases 1.0 to 1.2 send 0
+there.
 
 Resets
 ------

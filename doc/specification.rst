@@ -306,8 +306,7 @@ stitched by location after a first global placement. No chain ends on a
 synchronizer's first stage, and no lockup latch is needed because no chain
 mixes the clocks. ``scan_en`` has its own buffer tree. In shift and capture
 mode ``scan_mode`` opens every clock gate and switches every SRAM off. Unused
-spare flip-flops are on no chain (see Spare cells). The four that release 1.3
-uses join chains 5, 6 and 7 (see Late change 1).
+spare flip-flops are on no chain (see Spare cells).
 
 Floorplan
 ---------
@@ -448,96 +447,35 @@ power split                 unused spares are a unit of their own, ``spare``;
 power ratios, full load     included, as standard cells
 ==========================  =====================================================
 
-Late change 1: status record sequence number
---------------------------------------------
-
-Release 1.3 adds the status record's sequence number (Arendal-OGC interface,
-Box stream) as a metal-only change on the base layers of release 1.2. The base
-design (RTL, constraints, layout stages, synthesis script and GDS merge) stays
-as it is, so that make rebuilds release 1.2's layout exactly, and its final DEF
-is held to release 1.2's digest. The RTL change and the reference model, bench
-and case files that follow it are a patch in ``eco/eco1.patch``, which make
-applies to a copy in the build folder. The change has its own sign-off level,
-``arendal_ogc_eco1``, on the layout that the change stage writes.
+Status record sequence number
+-----------------------------
 
 The box extractor holds a 4-bit register ``status_sequence``. The registered
 core reset clears it, and it counts up by one when the skid buffer takes the
 second status beat, so a status record that a core reset cuts off before its
-second beat is taken does not count. It reaches status beat 1 bits 63:60 in
-place of the constant 0. The front-end reset does not reach the box extractor.
+second beat is taken does not count. It is sent in status beat 1 bits 63:60.
+The front-end reset does not reach the box extractor. Release 1.3 added the
+field as a metal-only change on release 1.2's layout. From release 2.0 on it is
+part of the RTL and of the base layout.
 
-The change stage edits the base's final database by script and finds every
-object by query. It reuses four kinds of existing nets: the decode of status
-beat 1 (the skid buffer input that becomes ``m_box_tlast``) and its complement,
-the skid buffer's valid, the complement of the registered core reset from the
-nearest reset buffer with room for a load, and, for each field bit, the
-complement of the old beat bit ahead of the inverter that drove it. The new
-beat bit is the old one, or the count while the decode selects status beat 1.
-It takes the old bit's two loads (the skid register's data input and the
-output register's select term), and the old inverter is left without a load.
-Each bit takes one cluster of the box extractor's area, with the carry running
-from cluster to cluster. The clusters are the free ones nearest to the skid
-buffer that have a usable clock net within 250 um (see below), taken in an
-order that keeps the carry short:
+Late changes
+------------
 
-===  ====================  ==========================================================
-bit  cluster               cells used
-===  ====================  ==========================================================
-60   ``spare_b1_r2_c11``   flip-flop, XNOR (toggle), NOR (reset), NOR (count enable),
-                           AOI21 with B1 on its tie (carry), inverter (carry),
-                           inverter on its tie (``RESET_B`` high), two NAND (field)
-61   ``spare_b1_r1_c11``   as bit 60 without the count enable
-62   ``spare_b1_r1_c10``   as bit 61
-63   ``spare_b1_r2_c10``   as bit 61 without the carry
-===  ====================  ==========================================================
-
-Every new flip-flop is clocked from a net behind the box extractor's root gate
-that drives flip-flop clock pins directly and had room under the fanout limit
-of 8 (``clknet_leaf_31__00817_`` for bits 60 and 61, ``clknet_leaf_29__00817_``
-and ``clknet_leaf_30__00817_``). Nets that clock the output registers of the
-box stream are not used, and neither is a scan link from an output register:
-a first mapping onto the clusters beside the skid buffer (``spare_b1_r2_c13``
-and ``spare_b1_r1_c13``) took output-register leaves and a scan link from
-``out_data[48]``, which made ``m_box_tdata[48]`` and ``m_box_tdata[49]`` 80 to 90
-ps later and left the testbench's falling-edge read of ``m_box_tdata[48]``
-short in the timed power run. That clock runs in every cycle in which the
-register can change, since the root gate is open while the unit is busy and
-during reset. A net that drives only clock gates would clock the register a
-gate and a buffer ahead of the skid registers that it feeds, which would cost
-hold margin. ``RESET_B`` is held high by an inverter whose input stays on its
-tie, because the clusters hold only low ties, and the reset is synchronous in
-the data path as elsewhere in the design.
-
-The block is full scan, so each new flip-flop joins a scan chain that passes
-near its cluster, between two flip-flops that are linked directly and not
-after an output register, on the shortest such chain within 260 um. Only
-chains 5, 6 and 7 pass there, so the chains cannot all stay within one
-flip-flop of each other: chain 6 takes bits 60 and 63, chain 7 bit 61 and
-chain 5 bit 62:
-
-=====  ===========  ===========
-chain  release 1.2  release 1.3
-=====  ===========  ===========
-0      1254         1254
-1-3    816          816
-4      817          817
-5      816          817
-6      816          818
-7      817          818
-=====  ===========  ===========
-
-The spare inputs that the change drives come off their ties, and no cell is
-added, removed, moved or resized, fill and antenna diodes included. The
-touched nets (every net whose pins change) lose their wires and are routed
-again on Metal2 to Metal4 in a scratch session, in which every other net is
-held as special wiring so that the router can neither move nor rip it. Their
-new wiring is spliced into the changed DEF, whose other lines stay those of
-release 1.2. TopVia1, TopMetal1, TopVia2 and TopMetal2 are held and checked
-net by net against the base before sign-off, since they carry the supply
-straps and 375 signal nets, among them the clock trunk over
-``spare_b1_r2_c11``. Metal5 and Via4 change, because some of the touched nets
-had wires there in the base layout that the new routes replace on lower
-layers.
+A functional change after a release goes in as a metal-only change on the spare
+cells of the released base. The base's sources stay as they are, so that make
+rebuilds the base exactly, and ``make check-base`` holds the rebuilt final DEF to
+the released digest, which is recorded from the commit after the release run.
+The change's netlist edit is a script of its own that finds every object by
+query and maps the changed logic onto spare clusters (release 1.3's is
+``flow/eco1_netlist.tcl``, which runs at that release's commit). The nets whose
+pins change lose their wires and are routed again in a scratch session, in
+which every other net is held as special wiring so that the router can neither
+move nor rip it, and their new wiring is spliced into the changed DEF.
+TopVia1, TopMetal1, TopVia2 and TopMetal2 carry the supply straps and the clock
+trunk, so ``make check-held-layers`` compares them with the base net by net
+before sign-off. The change gets a sign-off level of its own, with a [frozen]
+table. ``make late-change`` runs these steps with the change's netlist edit and
+settings.
 
 Power
 -----

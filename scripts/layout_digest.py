@@ -11,7 +11,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--sha256", required=True, help="the release's digest")
+    parser.add_argument("--release", required=True, help="the release whose final DEF the digest is")
     options = parser.parse_args()
+
+    if not options.sha256:
+        sys.exit(f"base check: FAIL, no final DEF digest of release {options.release} is recorded")
 
     if not os.path.isfile(options.def_file):
         sys.exit(f"base check: FAIL, {options.def_file} is missing")
@@ -21,8 +25,8 @@ def main():
             digest.update(block)
     found = digest.hexdigest()
     if found != options.sha256:
-        sys.exit(f"base check: FAIL, {options.def_file} has sha256 {found}, so it is not release 1.2's ({options.sha256})")
-    print(f"base check: PASS, {options.def_file} has release 1.2's sha256 {found}")
+        sys.exit(f"base check: FAIL, {options.def_file} has sha256 {found}, so it is not release {options.release}'s ({options.sha256})")
+    print(f"base check: PASS, {options.def_file} has release {options.release}'s sha256 {found}")
 
 
 if __name__ == "__main__":

@@ -13,39 +13,26 @@ macros on a 2,746 x 1,830 um die.
 
 *The routed layout of the base (`make picture` in the release 1.3 run; release 1.3 keeps its base layers and changes 73 nets' wiring), the placed layout is `runs/placed.png`, and `runs/eco1_change.png` marks the change's 31 spare cells and 73 rerouted nets around the box extractor (`make eco-picture`, same run).*
 
-The design is **release 1.3**, and it is **signed off**: a metal-only
-change on the base layers of release 1.2 puts the status record's sequence
-number into status beat 1 bits 63:60. On a clean rebuild, `make signoff`
-rebuilds release 1.2's layout from the frozen design and holds its final DEF
-to release 1.2's digest, applies the change's patch (`eco/eco1.patch`) to a
-copy of the sources, maps the change onto 31 spare cells of the base by
-script and routes only the touched nets, and the `signoff` command gives
-SIGNOFF PASS for both levels, `arendal_ogc` (release 1.2's layout) and
-`arendal_ogc_eco1` (the change, with its frozen check: no cell added, moved
-or resized, TopVia1 to TopMetal2 unchanged). Every one of the project's own
-checks passes on both layouts.
+The last signed-off design is **release 1.3**. Its sources are kept at
+their commits, and from release 1.3's successor on the status record's
+sequence number (status beat 1 bits 63:60), which release 1.3 added as a
+metal-only change on release 1.2's layout, is part of the RTL, the model, the
+testbench and the cases. These sources build a new base layout, release 2.0,
+which is not signed off yet: the figures below are release 1.3's.
 
-The layout is release 1.3's, and the testbench changed at commit 0f33042: it
-reads each output at the latest time that the interface allows (the box
-stream 1.3 ns before the next rising edge of clk_core, `s_pt_tready` 1.0 ns
-before the next rising edge of clk_fe) instead of at the falling edge, so that
-the timed runs also hold at a clk_core period of 8.0 ns. `make signoff` from
-a fresh clone of commit 00fc1e9 gave SIGNOFF PASS for both levels with both
-final DEFs at release 1.3's digests, and every own check passed
-(`runs/bench_read_point.rst`). The commits after it change documents and run
-records only. Release 1.3's own run was at commit 5ea15ad
-(`runs/release_1_3.rst`).
+Releases are rebuilt at their commits, each with its run record:
 
-Earlier releases are kept with their run records: release 1.2 is commit
-6b97e73 (`git checkout 6b97e73 && make signoff`, `runs/release_1_2.rst`; the
-same layout is also `build/flow` of any later `make signoff`), release 1.1 is
-commit 2fd32ff (`git checkout 2fd32ff && make signoff`,
-`runs/release_1_1.rst`), and release 1.0 is commit 6ffe470 (`git checkout
-6ffe470 && make signoff`, `runs/release_1_0.rst`).
+| release | commit | command | record |
+|---|---|---|---|
+| 1.3 (release run) | 5ea15ad | `git checkout 5ea15ad && make signoff` | `runs/release_1_3.rst` |
+| 1.3, testbench read point | 00fc1e9 | `git checkout 00fc1e9 && make signoff` | `runs/bench_read_point.rst` |
+| 1.2 | 6b97e73 | `git checkout 6b97e73 && make signoff` | `runs/release_1_2.rst` |
+| 1.1 | 2fd32ff | `git checkout 2fd32ff && make signoff` | `runs/release_1_1.rst` |
+| 1.0 | 6ffe470 | `git checkout 6ffe470 && make signoff` | `runs/release_1_0.rst` |
 
 ## Targets
 
-Every figure comes from `make signoff` with `THREADS=8` on a fresh clone of
+These are release 1.3's figures. Every one comes from `make signoff` with `THREADS=8` on a fresh clone of
 commit 00fc1e9, then `make handoff` and `make check-handoff`
 (`runs/bench_read_point.rst`). Its layouts are release 1.3's byte for byte,
 and its figures equal those of release 1.3's run at 5ea15ad
@@ -99,13 +86,14 @@ Closed:
   of both plan reviews, of the reviews of release 1.1's gating and release
   1.2's base layers, and of the late-change procedure and the release 1.3
   change.
-- Release 1.3's metal-only change: the patch (`eco/eco1.patch`: RTL, model,
-  bench and cases), the patched copy, its synthesis and function sign-off
-  (make and CI), the change stage on the base's final database
-  (`flow/eco1_*.tcl`: netlist edit on spares by query, routing of the touched
-  nets with every other net held, splice), the held-layer and base-digest
-  checks, gate-level runs of the sequence test on the change's netlist, and
-  every own check on the change's layout (`make eco-checks`).
+- Release 1.3's metal-only change, signed off at its commits. Its RTL, model,
+  testbench and case changes are folded into the sources, and the sequence
+  number is base function. The late-change procedure stays for the next
+  change on the new base (`scripts/late_change.mk`, `flow/eco1_*.tcl`:
+  netlist edit on spares by query, routing of the touched nets with every
+  other net held, splice, held-layer and base-digest checks); the digest
+  check fails on a damaged DEF, and holds release 2.0's final DEF once that
+  is released.
 - Bit-exact reference model and its generated cases.
 - RTL of all five units at full size, frozen with the outline
   (`runs/rtl_freeze.rst`); after freeze, one change for binning power in
@@ -142,6 +130,9 @@ Closed:
   change's, and a box output made later than the read point fails them.
 
 Open and known weaknesses:
+- Release 2.0 (a new base layout, with a 125 MHz grade) is not built to
+  sign-off yet; the table above gives release 1.3's figures, which the
+  current sources do not rebuild.
 - The chains near the change's clusters (5, 6 and 7) hold 817, 818 and 818
   flops against 816 on chains 1 to 3, so they are not all within one
   flip-flop of each other. Metal5 and Via4 changed with the touched nets that
@@ -194,24 +185,22 @@ It runs the model's self-checks, checks that `tests/cases/` is what
 lock,design,bench,coverage,mutants`, synthesizes and lays the design out
 through scan stitching with its floorplan and design checks, proves the
 stitched netlist equal to the RTL, runs `signoff --early` on the placed DEF,
-and runs the own checks, the scan shift check, the box extractor's unit bench
-and the labeler queue proof, each also on its damaged input. For the change it
-writes the patched copy, runs its model's self-checks, `signoff run
-signoff/arendal_ogc_eco1.toml --only lock,design,bench,coverage,mutants` on
-the copy's design and bench, `--early` on the copy's synthesized netlist, and
-the sequence run on two damaged box extractors.
+and runs the own checks, the scan shift check, the box extractor's unit bench,
+the labeler queue proof and the sequence run on two damaged box extractors,
+each also on its damaged input.
 
-`make signoff` rebuilds the base from synthesis to GDS (under a minute),
-checks it against release 1.2, makes the change (under a minute), runs both
-sign-offs side by side (about 30 minutes, most of it the extra DRC rules) and
-every own check on both layouts, about 105 minutes (6,250 s at 00fc1e9) in all on 8 threads. Other targets:
+`make signoff` rebuilds the design from synthesis to GDS, runs the `signoff`
+command and every own check on the final layout, among them the sequence,
+core-reset and both-reset runs on the routed netlist, and the failing cases of
+the late-change procedure's base-digest and held-layer checks. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
-`check-read-point-fails`, `unit-boxer`,
-`check-formal`, `eco-source`, `eco-synth`, `eco-layout`, `eco-report`,
-`eco-checks`, `eco-picture`, `check-base`, `check-held-layers`.
+`check-read-point-fails`, `unit-boxer`, `check-formal`, `netlist-sequence`,
+and for a late change on the released base `check-base`, `late-change`,
+`check-held-layers` and `eco-report` (Arendal-OGC specification, Late
+changes).
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
@@ -227,10 +216,9 @@ KLayout, Verilator, Python 3 and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `tb/` | top-level testbench and the own checks' monitors |
 | `model/` | reference model, its self-checks, the case generator |
 | `tests/` | generated cases and damaged inputs of the checks (`cases/`), unit benches (`unit/`) |
-| `eco/` | the metal-only change as a patch to the frozen design |
 | `constraints/` | SDC by mode and interface |
 | `flow/` | layout stages and their checks |
 | `scripts/` | own checks |
 | `tools/` | everything tied to the team's tools |
-| `signoff/` | sign-off configurations of the base and the change, the five-tap IR variants (`taps/`), locked limits |
+| `signoff/` | sign-off configurations, the five-tap IR variants (`taps/`), locked limits |
 | `runs/` | run table, run records, layout pictures |
