@@ -114,16 +114,20 @@ check-ir-taps:
 	for variant in $(TAP_VARIANTS); do grep -A3 -E "^[A-Z]+ +ir " $(BUILD)/signoff/$$variant.log; \
 	  grep -q -E "^PASS +ir " $(BUILD)/signoff/$$variant.log || status=1; done; exit $$status
 
-# a clean rebuild to GDS, sign-off, then the project's own checks; every part runs, and any failure fails
+# a clean rebuild to GDS, sign-off of both speed grades side by side on the same layout, then the project's
+# own checks; every part runs, and any failure fails
 SIGNOFF_OUT = $(BUILD)/signoff/full
-SEQUENCE_PERIODS = $(SEQUENCE_PERIOD)
+SIGNOFF_OUT_125 = $(BUILD)/signoff/full_125
+SEQUENCE_PERIODS = $(SEQUENCE_PERIOD) $(LAYOUT_PERIOD_NS)
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
 	$(MAKE) final
 	status=0; \
 	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/$(DESIGN).log 2>&1 || status=1; \
-	cat $(BUILD)/signoff/$(DESIGN).log; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/$(DESIGN).log 2>&1 & slow=$$!; \
+	signoff run signoff/$(DESIGN)_125.toml -D build=$(BUILD) --out $(SIGNOFF_OUT_125) > $(BUILD)/signoff/$(DESIGN)_125.log 2>&1 & fast=$$!; \
+	wait $$slow || status=1; wait $$fast || status=1; \
+	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_125.log; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
 	$(MAKE) check-sram-enables-routed || status=1; \
@@ -134,6 +138,7 @@ signoff:
 	$(MAKE) check-scan || status=1; \
 	$(MAKE) check-power || status=1; \
 	$(MAKE) check-power-fails || status=1; \
+	$(MAKE) power-at-period POWER_PERIOD_NS=$(LAYOUT_PERIOD_NS) || status=1; \
 	$(MAKE) check-read-point-fails || status=1; \
 	$(MAKE) check-sram-hold || status=1; \
 	$(MAKE) check-sram-hold-fails || status=1; \
@@ -186,7 +191,8 @@ equivalence: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 
 EARLY_DEF ?= $(FLOW_DIR)/5_scan_stitch.def
 early:
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+	signoff run signoff/$(DESIGN)_125.toml --early $(EARLY_DEF) --out $(BUILD)/signoff/early_125
 
 picture: $(FLOW_DIR)/10_final.odb
 	PICTURE_STAGE=6_place QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/picture.log; exit 1; }
@@ -211,17 +217,37 @@ ci-model:
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases || { echo "tests/cases differ from what model/gen_cases.py writes"; exit 1; }
 
+# coverage and mutants do not depend on the clock period, so the 125 MHz level runs its bench alone
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
+	signoff run signoff/$(DESIGN)_125.toml --only lock,design,bench --out $(SIGNOFF_CI)_125
+	$(MAKE) check-grade-design
+
+# the grade's design description is the block's with clk_core at 8.0 ns; one with another file list must fail
+.PHONY: check-grade-design
+check-grade-design:
+	python3 scripts/grade_design.py --grade design_125.json --period-ns $(LAYOUT_PERIOD_NS)
+	mkdir -p $(BUILD)/checks/grade
+	python3 -c 'import json; d = json.load(open("design_125.json")); d["files"].pop(); \
+	  json.dump(d, open("$(BUILD)/checks/grade/design_125.json", "w"), indent=2)'
+	python3 scripts/grade_design.py --grade $(BUILD)/checks/grade/design_125.json --period-ns $(LAYOUT_PERIOD_NS) \
+	  > $(BUILD)/checks/grade/damaged.log 2>&1; status=$$?; cat $(BUILD)/checks/grade/damaged.log; \
+	test $$status -ne 0 || { echo "a grade description without the top passed the grade check"; exit 1; }; \
+	grep -q "differs from design.json at clk_core 8.0 ns in: files" $(BUILD)/checks/grade/damaged.log || \
+	  { echo "missed: the file list"; exit 1; }; \
+	echo "the grade check failed the damaged description as it should"
 
 # hand-off views of a final layout, written from its flow folder without rebuilding it
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func capture shift
-HANDOFF_RECORD = $(SIGNOFF_OUT)
+# each speed grade's sign-off level and clk_core period
+HANDOFF_GRADES = $(DESIGN):8.695 $(DESIGN)_125:$(LAYOUT_PERIOD_NS)
+# power and IR reports of the 125 MHz run, the higher of the two grades
+HANDOFF_RECORD = $(SIGNOFF_OUT_125)
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(DESIGN).$(mode).sdc)
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(firstword $(subst :, ,$(grade))).$(mode).sdc))
 .PHONY: handoff layout-views check-handoff check-handoff-fails
 
 handoff: layout-views
@@ -236,10 +262,10 @@ layout-views:
 	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call lay_out,flow/handoff.tcl) > $(HANDOFF_DIR)/logs/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/logs/$$corner.log; exit 1; }; \
 	done
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_MODE=$$mode HANDOFF_CORNER=slow_1p08V_125C HANDOFF_DIR=$(HANDOFF_DIR) $(call lay_out,flow/handoff.tcl) \
-	    > $(HANDOFF_DIR)/logs/$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$$mode.log; exit 1; }; \
-	done
+	for grade in $(HANDOFF_GRADES); do for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_LEVEL=$${grade%%:*} CORE_PERIOD_NS=$${grade#*:} HANDOFF_MODE=$$mode HANDOFF_CORNER=slow_1p08V_125C HANDOFF_DIR=$(HANDOFF_DIR) \
+	    $(call lay_out,flow/handoff.tcl) > $(HANDOFF_DIR)/logs/$${grade%%:*}_$$mode.log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$${grade%%:*}_$$mode.log; exit 1; }; \
+	done; done
 	rm -rf $(HANDOFF_DIR)/work
 	cp $(FLOW_DIR)/10_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(FLOW_DIR)/10_final.v $(HANDOFF_DIR)/$(DESIGN).v
@@ -268,6 +294,7 @@ check-handoff-fails:
 	for expected in "LEF size 2746.08 x 1833.3 differs" "m_box_tlast: layer Metal4, layout Metal3" \
 	  "s_pt_tready is on the east edge, layout on the west" "typ_1p20V_25C Liberty lacks port rst_fe_n" \
 	  "typ_1p20V_25C Liberty has no clock pin clk_fe" "typ_1p20V_25C Liberty pin s_pt_tready is input, layout output" \
-	  "at fast_1p32V_m40C, not below" "shift SDC depends on a helper"; do \
+	  "at fast_1p32V_m40C, not below" "arendal_ogc shift SDC depends on a helper" \
+	  "arendal_ogc_125 func SDC has clk_core at 8.6950 ns, not 8.0"; do \
 	  grep -q "$$expected" $(HANDOFF_DIR)/damaged/check.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the hand-off check failed the damaged views as it should"

@@ -66,8 +66,10 @@ if {[info exists ::env(HANDOFF_MODE)]} {
       set_propagated_clock $clock
     }
   }
-  write_sdc -digits 4 $handoff_dir/$design.$mode.sdc
-  puts "handoff: wrote $design.$mode.sdc at $corner"
+  # one set of constraints for each speed grade, named after its sign-off level
+  set level [expr {[info exists ::env(HANDOFF_LEVEL)] ? $::env(HANDOFF_LEVEL) : $design}]
+  write_sdc -digits 4 $handoff_dir/$level.$mode.sdc
+  puts "handoff: wrote $level.$mode.sdc at $corner, clk_core at $::env(CORE_PERIOD_NS) ns"
   exit
 }
 

@@ -7,6 +7,9 @@ from pathlib import Path
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = ["func", "capture", "shift"]
 CLOCKS = ["clk_core", "clk_fe"]
+# sign-off level and clk_core period of each speed grade; shift runs at the tester period in both
+GRADES = [("arendal_ogc", 8.695), ("arendal_ogc_125", 8.0)]
+SHIFT_PERIOD = 40.0
 TOLERANCE = 0.001
 
 
@@ -172,16 +175,22 @@ def check(views, layout_def):
     worst = {corner: max(clock_to_output[corner].values(), default=0.0) for corner in CORNERS}
     print("handoff check: slowest clock-to-output at the least load " + ", ".join(f"{worst[c]:.3f} ns at {c}" for c in CORNERS))
 
-    for mode in MODES:
-        text = (views / f"{design}.{mode}.sdc").read_text()
-        for line in text.splitlines():
-            if re.match(r"\s*source\b", line) or "at_mean_arrival" in line:
-                faults.append(f"{mode} SDC depends on a helper: {line.strip()}")
-        for clock in CLOCKS:
-            if not re.search(rf"create_clock -name {clock} .*get_ports \{{{clock}\}}", text):
-                faults.append(f"{mode} SDC does not create {clock} on its port")
-        if not re.search(r"set_(input|output)_delay", text):
-            faults.append(f"{mode} SDC has no port budget")
+    # each speed grade's constraints, named after its sign-off level
+    for level, period in GRADES:
+        for mode in MODES:
+            text = (views / f"{level}.{mode}.sdc").read_text()
+            for line in text.splitlines():
+                if re.match(r"\s*source\b", line) or "at_mean_arrival" in line:
+                    faults.append(f"{level} {mode} SDC depends on a helper: {line.strip()}")
+            for clock in CLOCKS:
+                if not re.search(rf"create_clock -name {clock} .*get_ports \{{{clock}\}}", text):
+                    faults.append(f"{level} {mode} SDC does not create {clock} on its port")
+            if not re.search(r"set_(input|output)_delay", text):
+                faults.append(f"{level} {mode} SDC has no port budget")
+            found = re.search(r"create_clock -name clk_core -period ([0-9.]+)", text)
+            wanted = SHIFT_PERIOD if mode == "shift" else period
+            if found and abs(float(found.group(1)) - wanted) > 1e-6:
+                faults.append(f"{level} {mode} SDC has clk_core at {found.group(1)} ns, not {wanted}")
 
     for fault in faults:
         print(f"handoff check: {fault}")
