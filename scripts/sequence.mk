@@ -58,7 +58,7 @@ netlist-sequence:
 	$(call sequence_netlist_setup,$(SEQUENCE_NETLIST),$(SEQUENCE_DIR)/netlist)
 	status=0; for period in $(SEQUENCE_PERIODS); do for test in $(SEQUENCE_TESTS); do \
 	  log=$(SEQUENCE_DIR)/netlist/$${test}_$$period.log; \
-	  $(call sequence_netlist_run,$(SEQUENCE_DIR)/netlist,$$test,$$period); code=$$?; \
+	  $(call sequence_netlist_run,$(SEQUENCE_DIR)/netlist,$${test},$${period}); code=$$?; \
 	  if $(call sequence_netlist_passed,$$log); then echo "netlist $$test at $$period ns: $$(grep "^run $$test:" $$log | tail -n 1)"; \
 	  else grep -m 3 -i -E "error|fatal|BENCH FAIL" $$log; echo "netlist $$test at $$period ns: FAIL (exit $$code), see $$log"; status=1; fi; \
 	done; done; test $$status -eq 0 && echo "netlist: $(SEQUENCE_TESTS) pass on $(SEQUENCE_NETLIST) at $(SEQUENCE_PERIODS) ns"
