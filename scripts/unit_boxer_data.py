@@ -37,6 +37,7 @@ class UnitFrames:
         self.entries = []
         self.expected = []
         self.first_beat = [0]
+        self.sequence = 0
 
     def close(self, points, box_min, ready_percent, reset_after=0):
         case = self.case
@@ -58,6 +59,10 @@ class UnitFrames:
         (last0, status0), (last1, status1) = beats[-2:]
         status0 |= label_cycles << 38 | abandoned << 56
         status1 |= label_start | bin_cycles << 24
+
+        # the bench's own core reset restarts the sequence number, which the model's run never sees
+        status1 = status1 & ~(0xF << 60) | self.sequence << 60
+        self.sequence = 0 if reset_after else (self.sequence + 1) % 16
         beats = beats[:-2] + [(last0, status0), (last1, status1)]
 
         setup = (field(box_min, 16, "box_min") | field(stats.labels, 10, "label_count") << 16
