@@ -1,5 +1,6 @@
-include = "signoff/arendal_ogc.toml"
-name = "arendal_ogc-five_taps_a"
+# the 125 MHz level, whose full-load power is the higher of the two grades on the same layout
+include = "signoff/arendal_ogc_125.toml"
+name = "arendal_ogc_125-five_taps_a"
 
 # five feed points per rail in all, alternating between the edges: VDD from the south at the outer and centre taps, VSS from the north
 [power]
