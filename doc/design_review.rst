@@ -265,3 +265,40 @@ run prints the same count.
               the least load of the timing model's tables.
               At the constraints' load they are larger.
 ==  ========  =============================================  ====================================  ==================================
+
+Review of the 125 MHz speed grade (release 2.0)
+-----------------------------------------------
+
+The plan for a second speed grade, clk_core at 125 MHz on a new base layout
+signed off at both grades on one GDS, was read with its limits against the
+requirements, the release 1.3 records and the timing of the release 1.3 layout
+read at 8.0 ns. The SRAM read, moment loop, port, crossing and scan budgets
+were recomputed at 8.0 ns and found as planned. The cases below were fixed in
+the plan before work on the grade began.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+38  high      The bench read outputs at the falling edge     The read point moved to the           cases 34 to 37 above
+              of clk_core, which the box stream's            neighbor's next edge less the output
+              clock-to-output at slow straddles at 8.0 ns.   delay before the bench was locked
+                                                             for the grade.
+39  high      The chip grid's IR share in the integration    The integration notes give the        ``make check-ir-taps`` and
+              notes came from the 115 MHz drop. At 125 MHz   chip's share from the 125 MHz         sign-off ``ir`` of
+              the five-tap drop at 1.25 times full load      figures for both grades; the          ``arendal_ogc_125``
+              rises to about 0.89%, so a chip grid built to  five-tap variants include the 125
+              1.18% gives 2.07%.                             MHz level.
+40  high      The lock held release 1.2's RTL, constraints,  The lock of the 1.2 base is lifted;    ``signoff run --only lock`` of
+              layout stages and design description, so      it holds the two block limits files   both levels in ``make ci``
+              folding the change in or setting 8.0 ns        and the testbench.
+              fails the lock check at every level.
+41  high      With ``design.json`` (8.695 ns) the grade's    The grade's configuration names       ``make check-grade-design`` in
+              sign-off runs its bench, gate-level runs and   ``design_125.json``, equal to the     ``make ci``; the 125 MHz level's
+              power window at 115 MHz, and its idle-cycle    block's but for clk_core at 8.0 ns,   record (period_ns, power window,
+              macro power of 4.6 mW is a 115 MHz figure.     and adds 5.0 mW of macro power.       full-load power)
+42  high      ``make signoff`` held the final DEF to         The change's level, patch and         ``make signoff`` from a clean
+              release 1.2's digest and applied the change's  digest check left ``make signoff``;   clone; ``make check-base-fails``
+              patch to sources that already hold it, so the  the digest check holds release 2.0's
+              first clean rebuild fails before either grade  final DEF from the commit after the
+              is judged.                                     release run.
+==  ========  =============================================  ====================================  ==================================

@@ -4,8 +4,8 @@ Arendal-OGC specification
 Arendal-OGC bins one lidar revolution into a polar occupancy grid, labels the
 connected occupied cells in one pass, accumulates the moments of every label
 and sends one oriented box per object. It is one flat block, ``arendal_ogc``,
-in IHP SG13G2, with the core at 115 MHz and the point input on the front-end's
-100 MHz clock. What is seen at the ports is given in the interface document
+in IHP SG13G2, with the core at 115 MHz or, in the faster speed grade, 125 MHz,
+and the point input on the front-end's 100 MHz clock. What is seen at the ports is given in the interface document
 (Arendal-OGC interface); this document gives the implementation.
 
 Units
@@ -239,7 +239,8 @@ Clocks, resets and modes
 ============  ======================  ============================================
 clock         period                  sinks
 ============  ======================  ============================================
-clk_core      8.695 ns (115 MHz)      everything but the FIFO write side
+clk_core      8.695 ns (115 MHz) or     everything but the FIFO write side
+              8.0 ns (125 MHz)
 clk_fe        10.0 ns (100 MHz)       FIFO write side and the point stream ports
 shift         40 ns on both ports     scan chains
 ============  ======================  ============================================
@@ -247,10 +248,22 @@ shift         40 ns on both ports     scan chains
 ==========  ==============  ============  =================================
 mode        ``scan_mode``   ``scan_en``   clocks
 ==========  ==============  ============  =================================
-func        0               0             8.695 ns and 10 ns
-capture     1               0             8.695 ns and 10 ns
+func        0               0             8.695 or 8.0 ns, and 10 ns
+capture     1               0             8.695 or 8.0 ns, and 10 ns
 shift       1               1             40 ns on both
 ==========  ==============  ============  =================================
+
+The block has two speed grades on one layout and one GDS: 115 MHz, sign-off
+level ``arendal_ogc``, and 125 MHz, level ``arendal_ogc_125``. They differ in
+the clk_core period alone. The constraints of both are the same mode files,
+which take the period from ``CORE_PERIOD_NS`` (``constraints/period.sdc``):
+the clock, the neighbor's virtual clock, the bound on the crossings (one
+clk_core period) and the half-period budgets of the scan ports follow it. Each
+level's sign-off configuration sets it for every mode, and the 125 MHz level
+names its own design description (``design_125.json``), so that its testbench,
+gate-level runs and power window run at 8.0 ns. The layout is synthesized,
+placed, routed and repaired against 8.0 ns, and the 115 MHz grade differs from
+it only in setup margin and in power.
 
 The neighbors' clock trees are built to 3.0 ns, and both streams cross to
 them without retiming. The port registers' clock arrival is therefore built
@@ -524,6 +537,13 @@ RM_IHPSG13_1P_512x64_c2_bm_bist, so the value is the figure of one slice:
 This adds 18.4 mW to the four moment slices as defined, and another 36.8 mW to
 the eight grid banks, which are not idle-charged by the definition. The
 overstatement on the banks errs on the safe side for the IR check.
+
+At 125 MHz the same idle cycles fall in a window of 16,528 x 8.0 ns =
+132.224 us, so each slice adds 9,944 x 66.28 pJ / 132.224 us = 4.98 mW, and the
+125 MHz level sets ``macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 5.0``. Every
+dynamic figure of that grade rises by 8.695 / 8.0, and the idle and binning
+ratios hold at both grades in both activities (``make check-power`` at 8.695
+ns, ``make power-at-period`` at 8.0 ns).
 
 The counts come from ``make macro-load``, a register-transfer-level run of the
 workload at commit d1b292a with a window monitor on every 512 x 64 macro.
