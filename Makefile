@@ -55,6 +55,8 @@ $(eval $(call stage,8_route,$(FLOW_DIR)/7_cts.odb,route))
 $(eval $(call stage,9_eco,$(FLOW_DIR)/8_route.odb,eco))
 $(eval $(call stage,10_final,$(FLOW_DIR)/9_eco.odb,final))
 
+$(FLOW_DIR)/7_cts.odb: flow/read_registers.tcl
+
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
 final: $(FLOW_DIR)/10_final.gds
