@@ -25,7 +25,7 @@ export FLOW_DIR NETLIST THREADS
 LAYOUT_PERIOD_NS = 8.0
 export CORE_PERIOD_NS = $(LAYOUT_PERIOD_NS)
 
-.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
+.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-macro-clocks-fails check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_power_grid.odb
@@ -72,7 +72,8 @@ $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.odb scripts/def_to_gds.py
 	  -rd lefs="$(LAYOUT_LEFS)" -rd cells="$(CELL_LAYOUTS)" > $(FLOW_DIR)/10_final_gds.log 2>&1 || { tail -5 $(FLOW_DIR)/10_final_gds.log; exit 1; }
 	grep "^def_to_gds" $(FLOW_DIR)/10_final_gds.log
 
-# clock insertion, skew and, where the constraints limit it, clock slew on the routed layout
+# clock insertion, skew, macro clocks against their read registers and, where the constraints limit it, clock slew
+# on the routed layout
 CLOCK_MODES = func capture shift
 CLOCK_CORNERS = slow fast
 check-clocks: $(FLOW_DIR)/10_final.odb
@@ -89,6 +90,16 @@ check-clocks-fails: $(FLOW_DIR)/10_final.odb
 	for expected in "insertion 1.1.* is over 1.0 ns" "skew 0.1.* is over 0.1 ns" "over 0.050 ns in func at fast"; do \
 	  grep -q "$$expected" $(FLOW_DIR)/check_clocks_damaged.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the clock check failed the tightened limits as it should"
+
+# a macro clocked after its read registers, and a read register away from its pin, must fail
+check-macro-clocks-fails: $(FLOW_DIR)/10_final.odb
+	CHECK_MODE=func CHECK_CORNER=fast DAMAGE=tests/cases/late_macro_clock.tcl $(call lay_out,flow/check_clocks.tcl) \
+	  > $(FLOW_DIR)/check_clocks_late_macro.log 2>&1; status=$$?; grep "^clock check: .*u_bank7.u_sram" $(FLOW_DIR)/check_clocks_late_macro.log; \
+	test $$status -ne 0 || { echo "the late macro clock passed the clock check"; exit 1; }; \
+	for expected in "u_binner.u_bank7.u_sram.u_macro is clocked .* after its read register" \
+	  "a read register of u_binner.u_bank7.u_sram.u_macro stands 2[0-9][0-9].* um from its pin"; do \
+	  grep -q "$$expected" $(FLOW_DIR)/check_clocks_late_macro.log || { echo "missed: $$expected"; exit 1; }; \
+	done; echo "the clock check failed the late macro clock and the moved read register as it should"
 
 # the stricter reading of the kit's antenna deck over the whole GDS, macro pins included
 ANTENNA_DIR = $(BUILD)/checks/antenna
@@ -137,6 +148,7 @@ signoff:
 	wait $$base || status=1; wait $$eco || status=1; \
 	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_eco1.log; \
 	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-macro-clocks-fails || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
 	$(MAKE) check-sram-enables-routed || status=1; \
 	$(MAKE) check-sram-enables-routed-fails || status=1; \

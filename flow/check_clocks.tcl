@@ -111,6 +111,107 @@ foreach clock [all_clocks] {
   }
 }
 
+# macro clocks against their read registers. A macro clocked after a register that captures its read
+# data takes that time from the read, which is the longest path of the block, so it fails here.
+set register_clocks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clocks [[[ord::get_db_block] findInst [get_full_name [$pin instance]]] getName] $pin
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# registers behind each read pin, through buffers and inverters only
+proc read_registers {macro} {
+  global register_clocks
+  set found {}
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin_name [[$iterm getMTerm] getName]
+    set front [list [list [$iterm getNet] 0]]
+    while {[llength $front]} {
+      set front [lassign $front next]
+      lassign $next net depth
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $register_clocks [$inst getName]]} {
+          lappend found [list $pin_name [centre [$iterm getBBox]] $inst $depth]
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend front [list [$output getNet] [expr {$depth + 1}]]
+            }
+          }
+        } else {
+          lappend found [list $pin_name [centre [$iterm getBBox]] $inst logic]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach macro [[ord::get_db_block] getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set name [$macro getName]
+  set macro_times [arrivals [get_pins $name/A_CLK]]
+  if {![dict size $macro_times]} {
+    puts "clock check: macro $name has no clock in $mode at $corner"
+    incr faults
+    continue
+  }
+  set clock [lindex [dict keys $macro_times] 0]
+  set macro_time [lindex [dict get $macro_times $clock] 0]
+  set worst ""
+  set buffered 0
+  set farthest 0
+  set registers 0
+  foreach entry [read_registers $macro] {
+    lassign $entry pin_name location inst depth
+    if {$depth eq "logic"} {
+      puts "clock check: read pin $name/$pin_name reaches [$inst getName] ([[$inst getMaster] getName]), not a register"
+      incr faults
+      continue
+    }
+    incr registers
+    if {$depth > 0} {
+      incr buffered
+    }
+    lassign $location pin_x pin_y
+    lassign [centre [$inst getBBox]] register_x register_y
+    set distance [expr {abs($register_x - $pin_x) + abs($register_y - $pin_y)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+    }
+    set register_clock [dict get $register_clocks [$inst getName]]
+    set times [arrivals $register_clock]
+    if {![dict exists $times $clock]} continue
+    set margin [expr {[lindex [dict get $times $clock] 0] - $macro_time}]
+    if {$worst eq "" || $margin < [lindex $worst 0]} {
+      set worst [list $margin [get_full_name [$register_clock instance]]]
+    }
+  }
+  if {$worst eq ""} {
+    puts "clock check: macro $name has no read register on $clock in $mode at $corner"
+    incr faults
+    continue
+  }
+  puts [format "clock check: macro %s clocked at %.3f ns, margin to its read registers %+.3f ns at %s, %d registers, %d behind buffers, farthest %.1f um from its pin, in %s at %s" \
+    $name $macro_time {*}$worst $registers $buffered [expr {$farthest / double([[ord::get_db_block] getDbUnitsPerMicron])}] $mode $corner]
+  if {[lindex $worst 0] < 0} {
+    puts [format "clock check: macro %s is clocked %.3f ns after its read register %s in %s at %s" $name [expr {-[lindex $worst 0]}] [lindex $worst 1] $mode $corner]
+    incr faults
+  }
+  if {$farthest > $read_register_reach * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    puts [format "clock check: a read register of %s stands %.1f um from its pin, over %.1f um" \
+      $name [expr {$farthest / double([[ord::get_db_block] getDbUnitsPerMicron])}] $read_register_reach]
+    incr faults
+  }
+}
+
 # clock slew, where the constraints limit it
 set slew_limit ""
 foreach file $sdc_files {
