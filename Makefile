@@ -25,7 +25,7 @@ export FLOW_DIR NETLIST THREADS
 LAYOUT_PERIOD_NS = 8.0
 export CORE_PERIOD_NS = $(LAYOUT_PERIOD_NS)
 
-.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-macro-clocks-fails check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
+.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-macro-clocks-fails report-paths check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_power_grid.odb
@@ -90,6 +90,16 @@ check-clocks-fails: $(FLOW_DIR)/10_final.odb
 	for expected in "insertion 1.1.* is over 1.0 ns" "skew 0.1.* is over 0.1 ns" "over 0.050 ns in func at fast"; do \
 	  grep -q "$$expected" $(FLOW_DIR)/check_clocks_damaged.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the clock check failed the tightened limits as it should"
+
+# the stream inputs at both corners, and the worst register to register paths of the final layout at slow with
+# what limits each
+report-paths: $(FLOW_DIR)/10_final.odb
+	for corner in slow fast; do \
+	  PATHS_CORNER=$$corner $(call lay_out,flow/report_worst_paths.tcl) > $(FLOW_DIR)/worst_paths_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/worst_paths_$$corner.log; exit 1; }; \
+	  grep "^stream input" $(FLOW_DIR)/worst_paths_$$corner.log || exit 1; \
+	done
+	grep "^worst paths" $(FLOW_DIR)/worst_paths_slow.log
 
 # a macro clocked after its read registers, and a read register away from its pin, must fail
 check-macro-clocks-fails: $(FLOW_DIR)/10_final.odb
