@@ -37,6 +37,11 @@ release_1_3, base       a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.0
 release_1_3, eco1       a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
 bench_read_point, base  a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.068  \-        0           775,894
 bench_read_point, eco1  a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
+timing_8ns, before      5d960f2, AZ_COLS 96       10_final  +0.176  0.00    +0.081  \-        not run     796,108
+timing_8ns, after       ceae242, AZ_COLS 96       10_final  +0.668  0.00    +0.078  \-        not run     783,347
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
+
+The ``timing_8ns`` rows give sign-off's figures at the 125 MHz level (clk_core
+8.0 ns), whose layout is built at that period.
 
 The record of a run that decided something is ``runs/NAME.rst``.

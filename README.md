@@ -165,10 +165,12 @@ Open and known weaknesses:
   reported as missed (10,306 times, on enables only), and `make
   check-sram-hold` shows the layout's Liberty hold slack positive at every
   such pin. Full load adds an estimate of the moment macros' idle-cycle power.
-- The layout repairs port hold against the fast corner's neighbor arrival at
-  both corners, because one session can't give a virtual clock a latency per
-  corner; the delay cells this puts on `m_box_tready` make it the worst setup
-  path (+0.548 ns in the base, +0.512 ns in the change's layout).
+- Release 1.3's layout repairs port hold against the fast corner's neighbor
+  arrival at both corners, and the delay cells this puts on `m_box_tready`
+  make it the worst setup path (+0.548 ns in the base, +0.512 ns in the
+  change's layout). The layout at 8.0 ns repairs each corner against its own
+  neighbor arrival and places the SRAM read registers against their pins
+  (`runs/timing_8ns.rst`).
 - The testbench reads outputs at the neighbor's edge (3.0 ns at slow) less
   the output delay, 0.5 ns later than the constraints' output budgets, which
   count from the block's own mean arrival; sign-off's setup check holds those
@@ -209,7 +211,7 @@ every own check on both layouts, about 105 minutes (6,250 s at 00fc1e9) in all o
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
-`check-read-point-fails`, `unit-boxer`,
+`check-read-point-fails`, `check-macro-clocks-fails`, `report-paths`, `unit-boxer`,
 `check-formal`, `eco-source`, `eco-synth`, `eco-layout`, `eco-report`,
 `eco-checks`, `eco-picture`, `check-base`, `check-held-layers`.
 
