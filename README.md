@@ -156,10 +156,12 @@ Open and known weaknesses:
   reported as missed (10,306 times, on enables only), and `make
   check-sram-hold` shows the layout's Liberty hold slack positive at every
   such pin. Full load adds an estimate of the moment macros' idle-cycle power.
-- The layout repairs port hold against the fast corner's neighbor arrival at
-  both corners, because one session can't give a virtual clock a latency per
-  corner; the delay cells this puts on `m_box_tready` make it the worst setup
-  path (+0.548 ns in the base, +0.512 ns in the change's layout).
+- Release 1.3's layout repairs port hold against the fast corner's neighbor
+  arrival at both corners, and the delay cells this puts on `m_box_tready`
+  make it the worst setup path (+0.548 ns in the base, +0.512 ns in the
+  change's layout). The layout at 8.0 ns repairs each corner against its own
+  neighbor arrival and places the SRAM read registers against their pins
+  (`runs/timing_8ns.rst`).
 - The testbench reads outputs at the neighbor's edge (3.0 ns at slow) less
   the output delay, 0.5 ns later than the constraints' output budgets, which
   count from the block's own mean arrival; sign-off's setup check holds those
@@ -197,10 +199,10 @@ the late-change procedure's base-digest and held-layer checks. Other targets:
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
-`check-read-point-fails`, `unit-boxer`, `check-formal`, `netlist-sequence`,
-and for a late change on the released base `check-base`, `late-change`,
-`check-held-layers` and `eco-report` (Arendal-OGC specification, Late
-changes).
+`check-read-point-fails`, `check-macro-clocks-fails`, `report-paths`,
+`unit-boxer`, `check-formal`, `netlist-sequence`, and for a late change on the
+released base `check-base`, `late-change`, `check-held-layers` and
+`eco-report` (Arendal-OGC specification, Late changes).
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
 SIGNOFF PASS is signed off), the synthesis, layout, simulation and equivalence
