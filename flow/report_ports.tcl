@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/cell_classes.tcl
 set corner $::env(PORTS_CORNER)
 set record_file $::env(PORTS_RECORD)
 
@@ -133,6 +134,191 @@ proc worst_slack {from to side} {
   return [expr {$worst eq "" ? "untimed" : [format %.4f $worst]}]
 }
 
+# routed wire from a stream pin to each register or gate that it reaches, through buffers and logic. Each net
+# counts from its driver to the load on the path, along its wire; an endpoint reached on several paths takes the
+# longest. The router writes every segment as a path of its own, so segments join where their ends meet.
+proc wire_graph {net} {
+  set graph [dict create]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $graph
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT]} {
+      set layer [[$decoder getLayer] getName]
+      set previous ""
+    } elseif {$op in [list $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_VWIRE]} {
+      error "net [$net getName]: a wire branches by junction, which the wire trace does not read"
+    } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      set node $x,$y,$layer
+      dict lappend graph $node
+      if {$previous ne ""} {
+        lassign [split $previous ,] x0 y0
+        set length [expr {abs($x - $x0) + abs($y - $y0)}]
+        dict lappend graph $node [list $previous $length]
+        dict lappend graph $previous [list $node $length]
+      }
+      set previous $node
+    } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      set via [expr {$op == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+      set bottom [[$via getBottomLayer] getName]
+      set top [[$via getTopLayer] getName]
+      lassign [split $previous ,] x y
+      set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      set node $x,$y,$layer
+      dict lappend graph $node [list $previous 0]
+      dict lappend graph $previous [list $node 0]
+      set previous $node
+    }
+  }
+  return $graph
+}
+
+# the wire node nearest a pin's box, and the gap to it
+proc attach {graph box} {
+  set best ""
+  foreach node [dict keys $graph] {
+    lassign [split $node ,] x y
+    set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $node
+      set best_gap $gap
+    }
+  }
+  return [list $best $best_gap]
+}
+
+# length along the wire from the driver of a net to each of its loads, in um, by load name
+proc load_wires {net} {
+  global load_wire_cache
+  if {[info exists load_wire_cache($net)]} {
+    return $load_wire_cache($net)
+  }
+  set graph [wire_graph $net]
+  set ends {}
+  set source ""
+  foreach term [$net getBTerms] {
+    set role [expr {[$term getIoType] eq "INPUT" ? "driver" : "load"}]
+    lappend ends [list $role [$term getName] [$term getBBox]]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set role driver
+    } elseif {[$iterm isInputSignal]} {
+      set role load
+    } else {
+      continue
+    }
+    lappend ends [list $role [pin_name $iterm] [$iterm getBBox]]
+  }
+  set lengths [dict create]
+  if {[llength $ends] < 2} {
+    set load_wire_cache($net) $lengths
+    return $lengths
+  }
+  if {![dict size $graph]} {
+    error "net [$net getName] has no routed wire"
+  }
+
+  set distance [dict create]
+  set queue {}
+  foreach end $ends {
+    lassign $end role name box
+    if {$role ne "driver"} continue
+    lassign [attach $graph $box] node gap
+    dict set distance $node $gap
+    lappend queue $node
+  }
+  if {![llength $queue]} {
+    error "net [$net getName] has no driver"
+  }
+  while {[llength $queue]} {
+    set node [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set here [dict get $distance $node]
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      set through [expr {$here + $length}]
+      if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+        dict set distance $next $through
+        lappend queue $next
+      }
+    }
+  }
+  foreach end $ends {
+    lassign $end role name box
+    if {$role ne "load"} continue
+    lassign [attach $graph $box] node gap
+    if {![dict exists $distance $node]} {
+      error "net [$net getName]: the wire to $name is not joined to its driver"
+    }
+    dict set lengths $name [microns [expr {[dict get $distance $node] + $gap}]]
+  }
+  set load_wire_cache($net) $lengths
+  return $lengths
+}
+
+proc pin_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+proc note_wire {pin length} {
+  global wires
+  if {![dict exists $wires $pin] || [dict get $wires $pin] < $length} {
+    dict set wires $pin $length
+  }
+}
+
+proc wire_ahead {net length depth} {
+  if {$depth > 20} {
+    error "the logic behind [$net getName] is deeper than 20 cells"
+  }
+  set lengths [load_wires $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set through [expr {$length + [dict get $lengths [pin_name $iterm]]}]
+    set inst [$iterm getInst]
+    if {[cell_class [$inst getMaster]] in {flop clock_gate macro}} {
+      note_wire [pin_name $iterm] $through
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        wire_ahead [$output getNet] $through [expr {$depth + 1}]
+      }
+    }
+  }
+}
+
+proc wire_behind {net load length depth} {
+  if {$depth > 20} {
+    error "the logic ahead of [$net getName] is deeper than 20 cells"
+  }
+  set through [expr {$length + [dict get [load_wires $net] $load]}]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set class [cell_class [$inst getMaster]]
+    if {$class in {flop clock_gate macro}} {
+      note_wire [pin_name $iterm] $through
+      continue
+    }
+    if {$class eq "tie"} continue
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+        wire_behind [$input getNet] [pin_name $input] $through [expr {$depth + 1}]
+      }
+    }
+  }
+}
+
 # each stream port, the cells on its pin net, and the registers behind them
 set port_count 0
 set reach_count 0
@@ -180,6 +366,18 @@ foreach port $ports {
     }
     emit reach $name [get_full_name $pin] $kind {*}$location {*}$timing {*}[arrival [clock_pin $pin $kind]]
     incr reach_count
+  }
+
+  set wires [dict create]
+  if {$net ne "NULL"} {
+    if {$direction eq "input"} {
+      wire_ahead $net 0.0 0
+    } else {
+      wire_behind $net $name 0.0 0
+    }
+  }
+  dict for {pin length} $wires {
+    emit wire $name $pin [format %.1f $length]
   }
 }
 emit end $port_count $reach_count

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Stream port table: the registers that each stream port reaches, their distance from its pin and their slack."""
+"""Stream port table: the registers that each stream port reaches, their distance and routed wire from its pin,
+and their slack."""
 
 import argparse
 import fnmatch
@@ -30,7 +31,8 @@ def slack(text, path, line_number):
 def read_record(path, corner):
     if not os.path.isfile(path):
         raise RecordError(f"{path} is missing")
-    record = {"read": [], "unannotated": None, "drivers": [], "die": None, "ports": {}, "cells": {}, "reach": {}}
+    record = {"read": [], "unannotated": None, "drivers": [], "die": None, "ports": {}, "cells": {}, "reach": {},
+              "wire": {}}
     ended = None
     with open(path) as handle:
         for line_number, line in enumerate(handle, 1):
@@ -56,6 +58,7 @@ def read_record(path, corner):
                                          "y": number(y, path, line_number)}
                 record["reach"][name] = {}
                 record["cells"][name] = []
+                record["wire"][name] = {}
             elif key == "cell" and len(values) == 5 and values[1] in ("driver", "load") and values[0] in record["ports"]:
                 port, role, instance, x, y = values
                 record["cells"][port].append((role, instance, number(x, path, line_number), number(y, path, line_number)))
@@ -66,6 +69,9 @@ def read_record(path, corner):
                     "setup": slack(setup, path, line_number), "hold": slack(hold, path, line_number),
                     "clock": None if clock == "-" else clock,
                     "arrival": None if arrival == "-" else number(arrival, path, line_number)}
+            elif key == "wire" and len(values) == 3 and values[0] in record["ports"]:
+                port, pin, length = values
+                record["wire"][port][instance_of(pin)] = (pin, number(length, path, line_number))
             elif key == "end" and len(values) == 2 and all(value.isdigit() for value in values):
                 ended = [int(value) for value in values]
             else:
@@ -128,6 +134,10 @@ def worst(values):
     return min(timed) if timed else None
 
 
+def wire(entry):
+    return "-" if entry["wire"] is None else f"{entry['wire']:.1f}"
+
+
 def span(arrival):
     if arrival is None:
         return "-"
@@ -157,6 +167,8 @@ def main():
     parser.add_argument("--fast", required=True, help="record of the fast corner's session")
     parser.add_argument("--stream", required=True, help="port patterns, as the sessions were given them")
     parser.add_argument("--limit", type=float, required=True, help="farthest register from a stream pin, um")
+    parser.add_argument("--wire-limit", type=float, required=True,
+                        help="longest routed wire from a stream pin to a register, um")
     parser.add_argument("--out", required=True, help="reStructuredText table")
     arguments = parser.parse_args()
 
@@ -187,6 +199,7 @@ def main():
     rows = []
     summaries = []
     over = {}
+    wire_over = {}
     excepted = []
     used = set()
     patterns = arguments.stream.split()
@@ -211,25 +224,38 @@ def main():
         if port in slow["drivers"] and port not in unread:
             faults.append(f"{port} has no parasitics in {dict(slow['read'])['spef']}")
 
+        wires = slow["wire"][port]
+        reached_instances = {instance_of(pin) for pin in registers}
+        for instance, (pin, _) in wires.items():
+            if instance not in reached_instances:
+                faults.append(f"{port}: the routed wire reaches {pin}, which timing does not")
         entries = []
         for pin, info in registers.items():
             other = fast["reach"].get(port, {}).get(pin, {})
             distance = math.hypot(info["x"] - pin_info["x"], info["y"] - pin_info["y"])
-            entry = {"pin": pin, "kind": info["kind"], "distance": distance,
+            length = wires.get(instance_of(pin), (None, None))[1]
+            entry = {"pin": pin, "kind": info["kind"], "distance": distance, "wire": length,
                      "setup_slow": info["setup"], "hold_slow": info["hold"],
                      "setup_fast": other.get("setup"), "hold_fast": other.get("hold"),
                      "clock": info["clock"], "arrival": info["arrival"]}
             if info["arrival"] is None:
                 faults.append(f"{port}: no clock arrival at {pin}")
+            if length is None:
+                faults.append(f"{port}: no routed wire measured to {pin}")
             entries.append(entry)
-            if distance <= arguments.limit:
+            far = distance > arguments.limit
+            long = length is not None and length > arguments.wire_limit
+            if not far and not long:
                 continue
             listed = [words for words in exceptions if words[0] == port and within(instance_of(pin), words[1])]
             if listed:
                 used.add(tuple(listed[0][:2]))
                 excepted.append((port, entry, listed[0][2]))
-            else:
+                continue
+            if far:
                 over.setdefault(port, []).append(entry)
+            if long:
+                wire_over.setdefault(port, []).append(entry)
         entries.sort(key=lambda entry: -entry["distance"])
         rows.extend((port, entry) for entry in entries)
 
@@ -237,11 +263,13 @@ def main():
         cells = [math.hypot(x - pin_info["x"], y - pin_info["y"])
                  for cell_role, _, x, y in slow["cells"][port] if cell_role == role]
         arrivals = [entry["arrival"] for entry in entries if entry["arrival"] is not None]
+        measured = [entry for entry in entries if entry["wire"] is not None]
         summaries.append({
             "port": port, "direction": pin_info["direction"], "x": pin_info["x"], "y": pin_info["y"],
             "edge": edge(pin_info["x"], pin_info["y"], slow["die"]),
             "first": min(cells) if cells else None, "count": len(entries),
             "farthest": entries[0] if entries else None,
+            "longest": max(measured, key=lambda entry: entry["wire"]) if measured else None,
             "setup_slow": worst(entry["setup_slow"] for entry in entries),
             "setup_fast": worst(entry["setup_fast"] for entry in entries),
             "hold_slow": worst(entry["hold_slow"] for entry in entries),
@@ -250,7 +278,8 @@ def main():
 
     for words in exceptions:
         if tuple(words[:2]) not in used:
-            faults.append(f"the exception {words[0]} to {words[1]} matches no register beyond {arguments.limit:g} um")
+            faults.append(f"the exception {words[0]} to {words[1]} matches no register beyond {arguments.limit:g} um "
+                          f"or over {arguments.wire_limit:g} um of wire")
     reach_faults = []
     for port, entries in over.items():
         entries.sort(key=lambda entry: -entry["distance"])
@@ -258,21 +287,34 @@ def main():
     if over:
         faults.append(f"{len(over)} ports reach {len(reach_faults)} registers beyond {arguments.limit:g} um "
                       "without an exception")
-    count = len(faults) - bool(over) + len(over)
+    wire_faults = []
+    for port, entries in wire_over.items():
+        entries.sort(key=lambda entry: -entry["wire"])
+        wire_faults.extend((port, entry) for entry in entries)
+    if wire_over:
+        faults.append(f"{len(wire_over)} ports reach {len(wire_faults)} registers over {arguments.wire_limit:g} um "
+                      "of routed wire without an exception")
+    count = len(faults) - bool(over) + len(over) - bool(wire_over) + len(wire_over)
 
     # summary
     for summary in summaries:
         plural = "" if summary["count"] == 1 else "s"
         text = f"port check: {summary['port']} {summary['direction']}, {summary['count']} register{plural}"
         if summary["farthest"] is not None:
-            text += (f", farthest {summary['farthest']['distance']:.1f} um, setup {ns(summary['setup_slow'])} / "
+            text += f", farthest {summary['farthest']['distance']:.1f} um"
+            if summary["longest"] is not None:
+                text += f", wire {summary['longest']['wire']:.1f} um"
+            text += (f", setup {ns(summary['setup_slow'])} / "
                      f"{ns(summary['setup_fast'])} ns, hold {ns(summary['hold_slow'])} / {ns(summary['hold_fast'])} ns "
                      f"at slow / fast, arrival {span(summary['arrival'])} ns")
         if summary["port"] in over:
             text += f"; {len(over[summary['port']])} beyond {arguments.limit:g} um"
+        if summary["port"] in wire_over:
+            text += f"; {len(wire_over[summary['port']])} over {arguments.wire_limit:g} um of wire"
         print(text)
     for port, entry, reason in excepted:
-        print(f"port check: excepted {port} to {entry['pin']} at {entry['distance']:.1f} um, setup "
+        print(f"port check: excepted {port} to {entry['pin']} at {entry['distance']:.1f} um, wire {wire(entry)} um, "
+              f"setup "
               f"{ns(entry['setup_slow'])} / {ns(entry['setup_fast'])} ns, hold {ns(entry['hold_slow'])} / "
               f"{ns(entry['hold_fast'])} ns at slow / fast: {reason}")
     for port, reason in unread.items():
@@ -284,16 +326,16 @@ def main():
     for fault in faults:
         print(f"port check: {fault}")
 
-    write_table(arguments, records, summaries, rows, excepted, unread, reach_faults, faults, count)
+    write_table(arguments, records, summaries, rows, excepted, unread, reach_faults, wire_faults, faults, count)
     if faults:
         print(f"port check: {count} faults, table in {arguments.out}")
         return 1
-    print(f"port check: every stream port reaches its registers within {arguments.limit:g} um or by exception, "
-          f"table in {arguments.out}")
+    print(f"port check: every stream port reaches its registers within {arguments.limit:g} um and "
+          f"{arguments.wire_limit:g} um of routed wire, or by exception, table in {arguments.out}")
     return 0
 
 
-def write_table(arguments, records, summaries, rows, excepted, unread, reach_faults, faults, count):
+def write_table(arguments, records, summaries, rows, excepted, unread, reach_faults, wire_faults, faults, count):
     slow, fast = records["slow"], records["fast"]
     read = {corner: dict(records[corner]["read"]) for corner in CORNERS}
     lines = ["Stream port reach", "=================", ""]
@@ -302,8 +344,9 @@ def write_table(arguments, records, summaries, rows, excepted, unread, reach_fau
         f"{arguments.limit:g} um of its pin, and every stream output must come from a register as close. "
         "A register is reached through buffers and gates alone, and a clock gate enable counts as a register "
         "of its own kind. Distances are straight lines between the pin's centre and the cell's centre, "
-        "in um. Slack is in ns, in func mode, and the clock arrival is the slow corner's, in ns, midway "
-        "between early and late.",
+        f"in um. The wire is the routed length of every net from the pin to the register, at most "
+        f"{arguments.wire_limit:g} um, in um. Slack is in ns, in func mode, and the clock arrival is the slow "
+        "corner's, in ns, midway between early and late.",
         f"This file is written by ``scripts/port_table.py`` from the sessions of ``flow/report_ports.tcl`` on "
         f"``{read['slow']['database']}``, with the parasitics ``{read['slow']['spef']}`` and "
         f"``{read['fast']['spef']}``. The slow session found {slow['unannotated']} drivers without parasitics "
@@ -312,7 +355,7 @@ def write_table(arguments, records, summaries, rows, excepted, unread, reach_fau
         lines += textwrap.wrap(paragraph, 100, break_long_words=False, break_on_hyphens=False) + [""]
 
     lines += ["Ports", "-----", ""]
-    header = ["port", "dir", "edge", "pin x", "pin y", "first cell", "registers", "farthest",
+    header = ["port", "dir", "edge", "pin x", "pin y", "first cell", "registers", "farthest", "wire",
               "setup slow", "setup fast", "hold slow", "hold fast", "arrival"]
     body = []
     for summary in summaries:
@@ -320,6 +363,7 @@ def write_table(arguments, records, summaries, rows, excepted, unread, reach_fau
                      summary["edge"], f"{summary['x']:.2f}", f"{summary['y']:.2f}",
                      "-" if summary["first"] is None else f"{summary['first']:.1f}", str(summary["count"]),
                      "-" if summary["farthest"] is None else f"{summary['farthest']['distance']:.1f}",
+                     "-" if summary["longest"] is None else f"{summary['longest']['wire']:.1f}",
                      ns(summary["setup_slow"]), ns(summary["setup_fast"]), ns(summary["hold_slow"]),
                      ns(summary["hold_fast"]), span(summary["arrival"])])
     lines += table(header, body) + [""]
@@ -327,11 +371,11 @@ def write_table(arguments, records, summaries, rows, excepted, unread, reach_fau
 
     lines += ["Exceptions", "----------", ""]
     if excepted:
-        body = [[literal(port), literal(entry["pin"]), f"{entry['distance']:.1f}", ns(entry["setup_slow"]),
-                 ns(entry["setup_fast"]), ns(entry["hold_slow"]), ns(entry["hold_fast"]), reason]
-                for port, entry, reason in excepted]
-        lines += table(["port", "register", "distance", "setup slow", "setup fast", "hold slow", "hold fast",
-                        "reason"], body) + [""]
+        body = [[literal(port), literal(entry["pin"]), f"{entry['distance']:.1f}", wire(entry),
+                 ns(entry["setup_slow"]), ns(entry["setup_fast"]), ns(entry["hold_slow"]), ns(entry["hold_fast"]),
+                 reason] for port, entry, reason in excepted]
+        lines += table(["port", "register", "distance", "wire", "setup slow", "setup fast", "hold slow",
+                        "hold fast", "reason"], body) + [""]
     else:
         lines += ["No register beyond the limit is excepted.", ""]
     if unread:
@@ -348,13 +392,17 @@ def write_table(arguments, records, summaries, rows, excepted, unread, reach_fau
         lines += [f"Registers beyond {arguments.limit:g} um without an exception:", ""]
         body = [[literal(port), literal(entry["pin"]), f"{entry['distance']:.1f}"] for port, entry in reach_faults]
         lines += table(["port", "register", "distance"], body) + [""]
+    if wire_faults:
+        lines += [f"Registers over {arguments.wire_limit:g} um of routed wire without an exception:", ""]
+        body = [[literal(port), literal(entry["pin"]), wire(entry)] for port, entry in wire_faults]
+        lines += table(["port", "register", "wire"], body) + [""]
 
     lines += ["Registers", "---------", ""]
-    body = [[literal(port), literal(entry["pin"]), entry["kind"], f"{entry['distance']:.1f}",
+    body = [[literal(port), literal(entry["pin"]), entry["kind"], f"{entry['distance']:.1f}", wire(entry),
              ns(entry["setup_slow"]), ns(entry["setup_fast"]), ns(entry["hold_slow"]), ns(entry["hold_fast"]),
              entry["clock"] or "-", "-" if entry["arrival"] is None else f"{entry['arrival']:.3f}"]
             for port, entry in rows]
-    lines += table(["port", "register", "kind", "distance", "setup slow", "setup fast", "hold slow", "hold fast",
+    lines += table(["port", "register", "kind", "distance", "wire", "setup slow", "setup fast", "hold slow", "hold fast",
                     "clock", "arrival"], body)
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
