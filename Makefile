@@ -175,7 +175,8 @@ check-floorplan-fails:
 	CHECK_STAGE=$(CHECK_STAGE) DAMAGE=tests/cases/damaged_floorplan.tcl $(call lay_out,flow/check_floorplan.tcl) > $(FLOW_DIR)/check_damaged.log 2>&1; \
 	status=$$?; grep "floorplan check" $(FLOW_DIR)/check_damaged.log; \
 	test $$status -ne 0 || { echo "the damaged layout passed the floorplan check"; exit 1; }; \
-	for expected in "is R180" "keep-out" "not at the centre of the left edge" "chain 3 branches or stops" "on TopMetal2"; do \
+	for expected in "is R180" "keep-out" "not at the centre of the left edge" "chain 3 branches or stops" "on TopMetal2" \
+	  "chain 2 holds [0-9]* flops, not [0-9]* to [0-9]* of the" "chain 5 holds [0-9]* flops, not [0-9]* to [0-9]* of the"; do \
 	  grep -q "$$expected" $(FLOW_DIR)/check_damaged.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the floorplan check failed the damaged layout as it should"
 

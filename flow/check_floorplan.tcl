@@ -272,17 +272,19 @@ proc unused_spare {inst} {
 
 set scan_masters [dict values [dict create {*}$scan_pairs]]
 set flop_count 0
+set domain_flops [dict create clk_fe 0 clk_core 0]
 foreach inst [[block] getInsts] {
   if {[unused_spare $inst]} continue
   if {[cell_class [$inst getMaster]] eq "flop"} {
     incr flop_count
+    dict incr domain_flops [clock_root [[$inst findITerm CLK] getNet]]
     if {[[$inst getMaster] getName] ni $scan_masters} {
       fault "[$inst getName] is no scan flop"
     }
   }
 }
 set chained 0
-set core_lengths {}
+set chain_lengths [dict create]
 for {set chain 0} {$chain < $target_chains} {incr chain} {
   set term [[block] findBTerm "scan_in\[$chain\]"]
   if {$term eq "NULL"} {
@@ -333,15 +335,27 @@ for {set chain 0} {$chain < $target_chains} {incr chain} {
   if {[dict keys $clocks] ne $wanted} {
     fault "chain $chain holds flops on [dict keys $clocks], not $wanted alone"
   }
-  if {$chain != $fe_chain} {
-    lappend core_lengths $length
-  }
+  dict set chain_lengths $chain $length
 }
 if {$chained != $flop_count} {
   fault "the chains hold $chained of $flop_count flops"
 }
-if {[llength $core_lengths] && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
-  fault "clk_core chains are not balanced: $core_lengths"
+
+# chain balance: the fe chain holds every clk_fe flop, and the others share the clk_core flops to within one
+set fe_flops [dict get $domain_flops clk_fe]
+set core_flops [dict get $domain_flops clk_core]
+set core_chains [expr {$target_chains - 1}]
+set shortest [expr {$core_flops / $core_chains}]
+set longest [expr {($core_flops + $core_chains - 1) / $core_chains}]
+puts "floorplan check: $fe_flops clk_fe flops, $core_flops clk_core flops, $shortest to $longest a clk_core chain"
+dict for {chain length} $chain_lengths {
+  if {$chain == $fe_chain} {
+    if {$length != $fe_flops} {
+      fault "chain $chain holds $length flops, not the $fe_flops clk_fe flops"
+    }
+  } elseif {$length < $shortest || $length > $longest} {
+    fault "chain $chain holds $length flops, not $shortest to $longest of the $core_flops clk_core flops"
+  }
 }
 
 if {$faults} {
