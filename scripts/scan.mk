@@ -21,7 +21,8 @@ check-scan:
 	$(call scan_netlist,$(SCAN_DIR)/good,)
 	$(call scan_shift,$(SCAN_DIR)/good)
 
-# a copy with a cut, an inverted, a crossed and a moved link must fail on exactly those chains
+# a copy with a cut, an inverted, a crossed and a moved link must fail on exactly those chains, and the two
+# flops moved from chain 7 to chain 1 must unbalance them
 check-scan-fails:
 	@test -n "$(SCAN_ODB)" || { echo "scan shift check: FAIL, no stitched database in $(FLOW_DIR)"; exit 1; }
 	$(call scan_netlist,$(SCAN_DIR)/damaged,tests/cases/damaged_scan.tcl)
@@ -29,7 +30,7 @@ check-scan-fails:
 	test $$status -ne 0 || { echo "the damaged chains passed the scan shift check"; exit 1; }; \
 	for expected in "chain 1: too long" "chain 2: broken" "chain 3: inverting" \
 	  "chain 5: crossed, scan_out\[5\] gives the pattern of chain 6" "chain 6: crossed, scan_out\[6\] gives the pattern of chain 5" \
-	  "chain 7: too short"; do \
+	  "chain 7: too short" "shifted lengths not balanced, chain 1 holds [0-9]* flops and chain 7"; do \
 	  grep -q "FAIL scan $$expected" $(SCAN_DIR)/damaged/check.log || { echo "missed: $$expected"; exit 1; }; \
 	done; \
 	for chain in 0 4; do \

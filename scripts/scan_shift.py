@@ -313,26 +313,28 @@ def judge(chain, received, patterns, expected, cycles):
     lag = first_match(received, sent, limit)
     if lag is not None:
         if lag == expected:
-            return True, f"chain {chain}: {lag} flops, as recorded"
+            return True, f"chain {chain}: {lag} flops, as recorded", lag
         side = "too long" if lag > expected else "too short"
-        return False, f"chain {chain}: {side}, {lag} flops where {expected} are recorded"
+        return False, f"chain {chain}: {side}, {lag} flops where {expected} are recorded", lag
     lag = first_match(received, complement, limit)
     if lag is not None:
-        return False, f"chain {chain}: inverting, scan_out[{chain}] gives the complement of its pattern after {lag} cycles"
+        return False, f"chain {chain}: inverting, scan_out[{chain}] gives the complement of its pattern after {lag} cycles", None
     for other, pattern in patterns.items():
         if other == chain:
             continue
         lag = first_match(received, pattern, limit)
         if lag is not None:
-            return False, f"chain {chain}: crossed, scan_out[{chain}] gives the pattern of chain {other} after {lag} cycles"
+            return (False, f"chain {chain}: crossed, scan_out[{chain}] gives the pattern of chain {other} after {lag} cycles",
+                    None)
     tail = received[expected:] if expected < len(received) else ""
     if tail and len(set(tail)) == 1:
         value = {"x": "unknown", "z": "floating"}.get(tail[0], tail[0])
-        return False, f"chain {chain}: broken, scan_out[{chain}] stays {value} from cycle {expected}"
+        return False, f"chain {chain}: broken, scan_out[{chain}] stays {value} from cycle {expected}", None
     unknown = next((index for index in range(len(received)) if received[index] in "xz" and index >= expected), None)
     if unknown is not None:
-        return False, f"chain {chain}: broken, scan_out[{chain}] is unknown at cycle {unknown}"
-    return False, f"chain {chain}: broken, scan_out[{chain}] gives no shifted copy of any chain's pattern within {limit} cycles"
+        return False, f"chain {chain}: broken, scan_out[{chain}] is unknown at cycle {unknown}", None
+    return (False, f"chain {chain}: broken, scan_out[{chain}] gives no shifted copy of any chain's pattern within {limit} cycles",
+            None)
 
 
 def main():
@@ -343,6 +345,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--simulator", default="", help="simulator command line, to which the file list and top are added")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--fe-chain", type=int, default=0, help="the chain of the clk_fe flops; the others are balanced")
     options = parser.parse_args()
 
     started = time.time()
@@ -427,11 +430,27 @@ def main():
 
     # a row is sampled before the pattern bit of its cycle is applied, so row 0 is cycle 1
     wrong = 0
+    shifted = {}
     for chain in range(chains):
         received = "?" + "".join(row[chains - 1 - chain] for row in rows)
-        passed, message = judge(chain, received, patterns, expected[chain], cycles)
+        passed, message, length = judge(chain, received, patterns, expected[chain], cycles)
         print(("" if passed else "FAIL ") + "scan " + message)
         wrong += not passed
+        if length is not None and chain != options.fe_chain:
+            shifted[chain] = length
+
+    # the clk_core chains, as recorded and as shifted, differ by one flop at most
+    balanced = True
+    for source, lengths in (("recorded", {chain: length for chain, length in expected.items() if chain != options.fe_chain}),
+                            ("shifted", shifted)):
+        if len(lengths) < 2:
+            continue
+        longest = max(lengths, key=lengths.get)
+        shortest = min(lengths, key=lengths.get)
+        if lengths[longest] - lengths[shortest] > 1:
+            print(f"FAIL scan {source} lengths not balanced, chain {longest} holds {lengths[longest]} flops "
+                  f"and chain {shortest} {lengths[shortest]}")
+            balanced = False
     counted = True
     total = sum(expected.values())
     print(f"scan: {spare_flops} spare flops, on no chain, are left out of the count")
@@ -445,8 +464,9 @@ def main():
         counted = False
 
     elapsed = time.time() - started
-    if wrong or not counted:
-        print(f"scan shift check: FAIL, {wrong} of {chains} chains wrong{'' if counted else ', flop count wrong'} ({elapsed:.0f} s)")
+    if wrong or not counted or not balanced:
+        print(f"scan shift check: FAIL, {wrong} of {chains} chains wrong{'' if counted else ', flop count wrong'}"
+              f"{'' if balanced else ', chains not balanced'} ({elapsed:.0f} s)")
         sys.exit(1)
     print(f"scan shift check: PASS, {chains} chains and {total} flops shifted over {cycles} cycles of {PERIOD_NS} ns ({elapsed:.0f} s)")
 

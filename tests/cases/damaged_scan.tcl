@@ -58,13 +58,13 @@ foreach chain {1 2 3 5 6 7} {
   set order($chain) [chain_flops $chain]
 }
 
-# chain 1 grows by one flop and chain 7 loses it
+# chain 1 grows by two flops and chain 7 loses them
 set moved [lindex $order(7) 0]
 set head_7 [scan_input $moved]
 set head_1 [scan_input [lindex $order(1) 0]]
-relink [lindex $order(7) 1] $head_7
+relink [lindex $order(7) 2] $head_7
 relink $moved $head_1
-relink [lindex $order(1) 0] [[$moved findITerm Q] getNet]
+relink [lindex $order(1) 0] [[[lindex $order(7) 1] findITerm Q] getNet]
 
 # chain 2 is open at its 100th flop
 relink [lindex $order(2) 99] ""
