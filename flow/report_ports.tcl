@@ -136,7 +136,8 @@ proc worst_slack {from to side} {
 
 # routed wire from a stream pin to each register or gate that it reaches, through buffers and logic. Each net
 # counts from its driver to the load on the path, along its wire; an endpoint reached on several paths takes the
-# longest. The router writes every segment as a path of its own, so segments join where their ends meet.
+# longest. The router writes every segment as a path of its own, and a branch may end inside another segment,
+# so segments join where an end meets another segment on the same layer.
 proc wire_graph {net} {
   set graph [dict create]
   set wire [$net getWire]
@@ -147,6 +148,7 @@ proc wire_graph {net} {
   $decoder begin $wire
   set layer ""
   set previous ""
+  set segments {}
   while {1} {
     set op [$decoder next]
     if {$op == $::odb::dbWireDecoder_END_DECODE} break
@@ -159,11 +161,13 @@ proc wire_graph {net} {
       lassign [$decoder getPoint] x y
       set node $x,$y,$layer
       dict lappend graph $node
-      if {$previous ne ""} {
+      if {$previous ne "" && $previous ne $node} {
         lassign [split $previous ,] x0 y0
         set length [expr {abs($x - $x0) + abs($y - $y0)}]
         dict lappend graph $node [list $previous $length]
         dict lappend graph $previous [list $node $length]
+        lappend segments [list $layer [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x0, $x)}] \
+          [expr {max($y0, $y)}] $previous $node]
       }
       set previous $node
     } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
@@ -178,21 +182,44 @@ proc wire_graph {net} {
       set previous $node
     }
   }
+
+  # a node inside a segment of its layer joins both of its ends
+  foreach node [dict keys $graph] {
+    lassign [split $node ,] x y layer
+    foreach segment $segments {
+      lassign $segment segment_layer x0 y0 x1 y1 first last
+      if {$segment_layer ne $layer || $x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+      if {$node eq $first || $node eq $last} continue
+      foreach end [list $first $last] {
+        lassign [split $end ,] end_x end_y
+        set length [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        dict lappend graph $node [list $end $length]
+        dict lappend graph $end [list $node $length]
+      }
+    }
+  }
   return $graph
 }
 
-# the wire node nearest a pin's box, and the gap to it
+# the wire nodes that touch a pin's box, each with no gap, or else the nearest one and the gap to it
 proc attach {graph box} {
+  set touching {}
   set best ""
   foreach node [dict keys $graph] {
     lassign [split $node ,] x y
     set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax])}]
+    if {$gap == 0} {
+      lappend touching [list $node 0]
+    }
     if {$best eq "" || $gap < $best_gap} {
       set best $node
       set best_gap $gap
     }
   }
-  return [list $best $best_gap]
+  if {[llength $touching]} {
+    return $touching
+  }
+  return [list [list $best $best_gap]]
 }
 
 # length along the wire from the driver of a net to each of its loads, in um, by load name
@@ -232,9 +259,11 @@ proc load_wires {net} {
   foreach end $ends {
     lassign $end role name box
     if {$role ne "driver"} continue
-    lassign [attach $graph $box] node gap
-    dict set distance $node $gap
-    lappend queue $node
+    foreach point [attach $graph $box] {
+      lassign $point node gap
+      dict set distance $node $gap
+      lappend queue $node
+    }
   }
   if {![llength $queue]} {
     error "net [$net getName] has no driver"
@@ -255,11 +284,17 @@ proc load_wires {net} {
   foreach end $ends {
     lassign $end role name box
     if {$role ne "load"} continue
-    lassign [attach $graph $box] node gap
-    if {![dict exists $distance $node]} {
+    set shortest ""
+    foreach point [attach $graph $box] {
+      lassign $point node gap
+      if {[dict exists $distance $node] && ($shortest eq "" || [dict get $distance $node] + $gap < $shortest)} {
+        set shortest [expr {[dict get $distance $node] + $gap}]
+      }
+    }
+    if {$shortest eq ""} {
       error "net [$net getName]: the wire to $name is not joined to its driver"
     }
-    dict set lengths $name [microns [expr {[dict get $distance $node] + $gap}]]
+    dict set lengths $name [microns $shortest]
   }
   set load_wire_cache($net) $lengths
   return $lengths
