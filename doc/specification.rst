@@ -300,14 +300,25 @@ an ungated flip-flop (``rst_n`` in the top, the clk_fe copy in the ingress).
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. There are eight chains: chain 0 holds the
-clk_fe flip-flops and chains 1 to 7 the clk_core flip-flops, balanced and
-stitched by location after a first global placement. No chain ends on a
-synchronizer's first stage, and no lockup latch is needed because no chain
-mixes the clocks. ``scan_en`` has its own buffer tree. In shift and capture
-mode ``scan_mode`` opens every clock gate and switches every SRAM off. Unused
-spare flip-flops are on no chain (see Spare cells). The four that release 1.3
-uses join chains 5, 6 and 7 (see Late change 1).
+Every flip-flop is a scan flip-flop. There are eight chains: chain 0 holds
+every clk_fe flip-flop and chains 1 to 7 the clk_core flip-flops. They are
+stitched by location after a first global placement. The clk_core flip-flops
+are cut into seven strips of equal count from west to east, one a chain, so
+chains 1 to 7 differ by one flip-flop at most, and the floorplan check holds
+every chain to that. No chain ends on a synchronizer's first stage, and no
+lockup latch is needed because no chain mixes the clocks. ``scan_en`` has its
+own buffer tree. In shift and capture mode ``scan_mode`` opens every clock
+gate and switches every SRAM off. Unused spare flip-flops are on no chain (see
+Spare cells). The stitching stage's log is the chain record that the scan
+shift check holds the shifted lengths to. In release 2.0:
+
+=====  ===========  =========
+chain  clock        flops
+=====  ===========  =========
+0      clk_fe       1254
+1      clk_core     816
+2-7    clk_core     817
+=====  ===========  =========
 
 Floorplan
 ---------
@@ -354,25 +365,35 @@ the box pins on the east edge. The moment slices face each other across band
 B. The two small macros stand in band B beside their units.
 
 Every stream input goes to a register within 100 um of its pin, and every
-stream output comes from one. The point stream's pins are spread over about
+stream output comes from one. The routed wire from a stream pin to each
+register or gate that it reaches is at most 200 um. It is measured along each
+net of the path, from the net's driver to the load on the path, through
+buffers, delay cells and logic. The point stream's pins are spread over about
 440 um of the west edge, so that each pin has rows of its own beside it, and
 before the timing-driven global placement the flow packs each stream register
 onto the rows nearest its pin, inward from the edge, and holds it there while
 the other cells are placed around it. These are the four capture registers
 (``u_ingress.in_beat``), ``u_ingress.in_valid`` and ``u_ingress.tready`` on the
 west edge, and the skid buffer's output registers and ``skid_valid`` on the
-east edge. The capture gates follow their registers to the west edge.
+east edge. The capture gates are placed at the middle of their registers,
+where the tree builder would move them, and the input buffer of
+``s_pt_tvalid`` and the logic between it and the capture gates and
+``in_valid`` beside them. They are held with the registers, because the
+placer would otherwise pull that logic towards the fe root gate, and the
+tree builder would then leave it about 200 um away from the gates.
 ``m_box_tready`` reaches only the skid buffer, because the box extractor leaves
 its drain state when the skid buffer is empty rather than on the last
 handshake.
 
 One long path remains. ``s_pt_tvalid`` also enables the clk_fe root gate
 ``u_ingress.u_fe_gate``, which stands on the centre line with the other unit
-root gates, 1,396 um from the pin. The gate must open in the cycle
-in which a beat arrives, because a ready stream without a beat keeps it
-closed, so the enable can't come from a register. The path has
-2.00 ns of setup slack at the slow corner and 1.22 ns of hold slack at the
-fast corner (``make check-ports`` in the release 1.2 run).
+root gates, 1,389 um from the pin, with 1,689 um of routed wire. The gate must
+open in the cycle in which a beat arrives, because a ready stream without a
+beat keeps it closed, so the enable can't come from a register. The path has
+0.65 ns of setup slack at the slow corner and 1.66 ns of hold slack at the
+fast corner at 8.0 ns (``make check-ports`` on release 2.0's layout). It
+shares the delay cells that hold repair puts behind the input buffer for the
+capture gates.
 
 The power grid has TopMetal1 straps north to south over the whole block,
 Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The
@@ -404,24 +425,28 @@ cell                  count  purpose
 ``sg13g2_xnor2_1``    1      a compare or a parity bit
 ``sg13g2_mux2_1``     1      a selection
 ``sg13g2_tielo``      4      input ties, up to eight inputs each
+``sg13g2_tiehi``      1      a constant 1 for a change, output open
 ====================  =====  =================================================
 
-A cluster therefore holds one flip-flop and twelve gates. A unit's area is the
-set of clusters whose neighbourhood (the 100 um tiles around the cluster) holds
-more of that unit's cells than of any other's. Every unit's area holds eight
+A cluster therefore holds one flip-flop, twelve gates and five ties, and the
+84 clusters hold 1,512 cells. A unit's area is the set of clusters whose
+neighbourhood (the 100 um tiles around the cluster) holds more of that unit's
+cells than of any other's. Every unit's area holds eight
 clusters or more, so a change of four flip-flops and thirty gates finds its
 cells inside the unit.
 
 Every spare input is tied low through an ``sg13g2_tielo``, and every output
-is open. The flip-flop's ``CLK`` and ``RESET_B`` are tied low as well, so it
-holds 0, stays off the clock tree and draws leakage only. A change that uses it
-connects ``CLK`` to a clock of its unit and ``RESET_B`` high, and puts it on a
-scan chain that passes near its cluster. Names begin with ``spare_``, followed
-by the band, row and column of the cluster (``spare_b1_r2_c07_0_sg13g2_sdfrbpq_1``,
-ties ``spare_b1_r2_c07_tie0``). A used spare keeps its name, so the own checks
-tell a used spare from an unused one by its connections: a spare flip-flop
-with a clock on ``CLK`` is a flip-flop like any other, and a spare gate with an
-input off its tie or a loaded output is logic.
+is open, that of the ``sg13g2_tiehi`` included. The flip-flop's ``CLK`` and
+``RESET_B`` are tied low as well, so it holds 0, stays off the clock tree and
+draws leakage only. A change that uses it connects ``CLK`` to a clock of its
+unit and ``RESET_B`` to the cluster's high tie, and puts it on a scan chain
+that passes near its cluster. Names begin with ``spare_``, followed by the
+band, row and column of the cluster (``spare_b1_r2_c07_0_sg13g2_sdfrbpq_1``,
+low ties ``spare_b1_r2_c07_tie0``, the high tie ``spare_b1_r2_c07_tie_high``).
+A used spare keeps its name, so the own checks tell a used spare from an
+unused one by its connections: a spare flip-flop with a clock on ``CLK`` is a
+flip-flop like any other, a spare gate with an input off its tie or a loaded
+output is logic, and a high tie with a load is in use.
 
 The spares are created at the start of the placement stage, after global
 placement and scan stitching, legalized with the other cells and held FIRM
