@@ -380,7 +380,7 @@ where the tree builder would move them, and the input buffer of
 ``s_pt_tvalid`` and the logic between it and the capture gates and
 ``in_valid`` beside them. They are held with the registers, because the
 placer would otherwise pull that logic towards the fe root gate, and the
-tree builder would then leave it about 200 um away from the gates.
+tree builder would then leave it about 400 um of wire away from the gates.
 ``m_box_tready`` reaches only the skid buffer, because the box extractor leaves
 its drain state when the skid buffer is empty rather than on the last
 handshake.

@@ -37,6 +37,8 @@ release_1_3, base       a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.0
 release_1_3, eco1       a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
 bench_read_point, base  a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.068  \-        0           775,894
 bench_read_point, eco1  a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
+base_layer_2_0, before  5d960f2, AZ_COLS 96       10_final  +0.176  0.00    +0.081  \-        \-          796,108
+base_layer_2_0, after   5d960f2, AZ_COLS 96       10_final  +0.181  0.00    +0.082  \-        \-          789,748
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The record of a run that decided something is ``runs/NAME.rst``.
