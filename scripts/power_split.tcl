@@ -21,9 +21,11 @@ if {$::env(SPLIT_CONNECTIVITY) ne ""} {
       if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
       lappend pins "P\t[[$iterm getMTerm] getName]\t[$iterm getIoType]\t[$net getName]"
     }
-    if {[llength $pins] == 0} continue
+    if {[llength $pins] == 0 && [string match sg13g2_fill* [$master getName]]} continue
     puts $handle "I\t[$inst getName]\t[$master getName]\t[expr {[$master isBlock] ? {block} : {core}}]"
-    puts $handle [join $pins \n]
+    if {[llength $pins]} {
+      puts $handle [join $pins \n]
+    }
   }
   foreach pin [all_registers -edge_triggered -clock_pins] {
     puts $handle "C\t[get_full_name $pin]"
