@@ -92,8 +92,19 @@ stages as before, so the repairs leave the open high ties in place. The own
 checks that count spares were run on the after layout: the floorplan check
 (84 spare flops on no chain), the scan shift check, the gated-flop check on
 the routed netlist (99.45%, 84 spare flip-flops left out) and the flow's own
-check (84 spare flops with their clocks tied). The power split reads an
-unconnected high tie as an unused spare.
+check (84 spare flops with their clocks tied). The power split failed at
+first, because its connectivity left out cells without a connected pin:
+
+::
+
+   power split: FAIL, workload: 84 instances with power are not in the connectivity, such as spare_b0_r0_c00_tie_high
+
+It now lists every cell but the fillers, counts the open high ties as unused
+spares and passes:
+
+::
+
+   power split: PASS, every window within 0.1% of the power check
 
 Balanced scan chains
 --------------------
@@ -161,12 +172,16 @@ Run and not run
 Run on the after layout, all passing: ``make ci-flow``, ``make
 check-floorplan CHECK_STAGE=6_place`` and ``check-floorplan-fails``, ``make
 check-scan``, ``check-scan-fails`` and ``check-scan-spare-fails``, ``make
-check-gated-flops`` on the routed netlist, ``make check-ports-fails`` and
-sign-off's ``slack`` and ``electrical`` checks at 8.0 ns. ``make
+check-gated-flops`` on the routed netlist, ``make check-ports-fails``, ``make
+check-power`` (idle 4.36% and 4.18%, binning 28.75% and 29.05% of full load,
+zero-delay and timed, at the power check's 8.695 ns), ``make power-split`` and
+``power-split-fails``, and sign-off's ``slack`` and ``electrical`` checks at
+8.0 ns. ``make
 check-ports`` fails, as above.
 
 Not run: a whole sign-off run of either grade, the 115 MHz level, the other
-own checks of ``make signoff``, and a pass of ``make check-ports`` with the
+own checks of ``make signoff`` (the metal-only change's scripts among them,
+which were not tried with the high ties), and a pass of ``make check-ports`` with the
 per-corner port hold repair that is being made in the clock tree and ECO
 stages. The wire figures of the point stream inputs moved by tens of um
 between layouts whose only difference was the spare clusters, because the
