@@ -42,7 +42,9 @@ cells behind the input buffer, on the path that the capture gates and the fe
 gate share, and the nearest free sites for them are about 45 um east of the
 packed registers. This costs the fe gate's enable 1.16 ns of setup slack
 (1.813 to 0.653 ns at slow), and the ``in_valid`` path stays over the wire
-limit (see below).
+limit (see below). On the layout of commit 1d9e4a2, before the high ties,
+the first version of the trace gave 106 to 132 um to the capture gates and
+168 um to ``in_valid``; the wider spare clusters moved the delay cells.
 
 Routed wire in the port check
 -----------------------------
