@@ -25,7 +25,7 @@ export FLOW_DIR NETLIST THREADS
 LAYOUT_PERIOD_NS = 8.0
 export CORE_PERIOD_NS = $(LAYOUT_PERIOD_NS)
 
-.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells clean-flow
+.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells moment-loop clean-flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_power_grid.odb
@@ -205,6 +205,11 @@ picture: $(FLOW_DIR)/10_final.odb
 
 cells: $(NETLIST)
 	$(call lay_out,flow/count_cells.tcl) 2>&1 | grep "^cells"
+
+# setup paths into the moment entry register at the slow corner of the extracted final layout
+moment-loop: $(FLOW_DIR)/10_final.odb
+	$(call lay_out,flow/report_moment_loop.tcl) > $(FLOW_DIR)/moment_loop.log 2>&1 || { tail -20 $(FLOW_DIR)/moment_loop.log; exit 1; }
+	grep "^moment loop" $(FLOW_DIR)/moment_loop.log
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
