@@ -37,6 +37,8 @@ release_1_3, base       a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.0
 release_1_3, eco1       a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
 bench_read_point, base  a0f11ea, AZ_COLS 96       10_final  +0.548  0.00    +0.068  \-        0           775,894
 bench_read_point, eco1  a0f11ea + eco/eco1.patch  10_final  +0.512  0.00    +0.068  \-        0           775,894
+moment_loop, before     5d960f2, AZ_COLS 96       10_final  +0.176  0.00    +0.081  \-        not run     796,108
+moment_loop, after      5d2d43d, AZ_COLS 96       10_final  +0.008  0.00    +0.071  \-        not run     798,784
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The record of a run that decided something is ``runs/NAME.rst``.
