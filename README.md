@@ -210,7 +210,7 @@ every own check on both layouts, about 105 minutes (6,250 s at 00fc1e9) in all o
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
 `check-read-point-fails`, `unit-boxer`,
-`check-formal`, `eco-source`, `eco-synth`, `eco-layout`, `eco-report`,
+`check-formal`, `moment-loop`, `eco-source`, `eco-synth`, `eco-layout`, `eco-report`,
 `eco-checks`, `eco-picture`, `check-base`, `check-held-layers`.
 
 Required tools: the machine's `signoff` command (the project's sign-off; only
