@@ -41,6 +41,8 @@ timing_8ns, before      5d960f2, AZ_COLS 96       10_final  +0.176  0.00    +0.0
 timing_8ns, after       ceae242, AZ_COLS 96       10_final  +0.668  0.00    +0.078  \-        not run     783,347
 base_layer_2_0, before  5d960f2, AZ_COLS 96       10_final  +0.176  0.00    +0.081  \-        \-          796,108
 base_layer_2_0, after   4e6e0f5, AZ_COLS 96       10_final  +0.181  0.00    +0.082  \-        \-          789,748
+moment_loop, before     5d960f2, AZ_COLS 96       10_final  +0.176  0.00    +0.081  \-        not run     796,108
+moment_loop, after      5d2d43d, AZ_COLS 96       10_final  +0.008  0.00    +0.071  \-        not run     798,784
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The ``timing_8ns`` rows give sign-off's figures at the 125 MHz level (clk_core

@@ -200,7 +200,7 @@ the late-change procedure's base-digest and held-layer checks. Other targets:
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
 `check-read-point-fails`, `check-macro-clocks-fails`, `report-paths`,
-`unit-boxer`, `check-formal`, `netlist-sequence`, and for a late change on the
+`unit-boxer`, `check-formal`, `moment-loop`, `netlist-sequence`, and for a late change on the
 released base `check-base`, `late-change`, `check-held-layers` and
 `eco-report` (Arendal-OGC specification, Late changes).
 
