@@ -33,3 +33,29 @@ unit-boxer-fails: unit-boxer-data
 	grep -q "^$(BOXER_BUSY_ERROR)" $(BOXER_DIR)/fails/bench.log || \
 	  { echo "missed: $(BOXER_BUSY_ERROR) (the bench exited with $$status)"; exit 1; }; \
 	echo "the unit bench failed the early boxer_busy as it should"
+
+# unit bench of the lookahead adder against the simulator's own addition
+ADDER_DIR = $(UNIT_DIR)/adder
+adder_bench = printf '%s\n' $(1) tests/unit/adder_tb.sv > $(2)/files.f && \
+  timeout 120 $(simulate_rtl) -f $(2)/files.f --top adder_tb --seed $(BOXER_SEED) > $(2)/bench.log 2>&1
+
+.PHONY: unit-adder unit-adder-fails
+
+unit-adder:
+	rm -rf $(ADDER_DIR)/good && mkdir -p $(ADDER_DIR)/good
+	$(call adder_bench,rtl/ogc_lookahead_adder.sv,$(ADDER_DIR)/good); status=$$?; grep -E "^(error|PASS|FAIL)" $(ADDER_DIR)/good/bench.log; \
+	test $$status -eq 0 || { echo "unit adder: the bench exited with $$status"; exit 1; }; \
+	grep -q "^PASS adder" $(ADDER_DIR)/good/bench.log || { echo "unit adder: no PASS line"; exit 1; }
+
+# the group generate term without its carried part, which the design's bench leaves alive, must fail
+unit-adder-fails:
+	rm -rf $(ADDER_DIR)/fails && mkdir -p $(ADDER_DIR)/fails
+	sed 's/group_generate\[j\] = bit_generate\[i\] | (bit_propagate\[i\] & group_generate\[j\]);/group_generate[j] = bit_generate[i] | 1'"'"'b0;/' \
+	  rtl/ogc_lookahead_adder.sv > $(ADDER_DIR)/fails/ogc_lookahead_adder.sv
+	test $$(diff rtl/ogc_lookahead_adder.sv $(ADDER_DIR)/fails/ogc_lookahead_adder.sv | grep -c '^>') -eq 1 || \
+	  { echo "unit adder: the group generate term is not in rtl/ogc_lookahead_adder.sv once"; exit 1; }
+	$(call adder_bench,$(ADDER_DIR)/fails/ogc_lookahead_adder.sv,$(ADDER_DIR)/fails); status=$$?; \
+	grep -E "^(error|PASS|FAIL)" $(ADDER_DIR)/fails/bench.log | head -3; \
+	! grep -q "^PASS" $(ADDER_DIR)/fails/bench.log || { echo "the damaged group generate passed the adder bench"; exit 1; }; \
+	grep -q "^FAIL adder" $(ADDER_DIR)/fails/bench.log || { echo "missed: FAIL adder (the bench exited with $$status)"; exit 1; }; \
+	echo "the adder bench failed the damaged group generate as it should"
