@@ -17,8 +17,7 @@ module ogc_lookahead_adder #(
   logic [WIDTH-1:0] carry;
   logic bit_run;
 
-  // Group and span signals are kept, because synthesis folds a lookahead that has time to
-  // spare in its estimate back into a chain of carries.
+  // group and span signals kept through synthesis
   (* keep *) logic [LOWER_GROUPS-1:0] group_generate;
   (* keep *) logic [LOWER_GROUPS-1:0] group_propagate;
   (* keep *) logic [LEVELS:0][LOWER_GROUPS-1:0] span_generate;
