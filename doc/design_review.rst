@@ -302,3 +302,38 @@ the plan before work on the grade began.
               first clean rebuild fails before either grade  final DEF from the commit after the
               is judged.                                     release run.
 ==  ========  =============================================  ====================================  ==================================
+
+Review of the moment loop at 8.0 ns (release 2.0)
+-------------------------------------------------
+
+The RTL change of the moment loop (operand selects decoded a cycle ahead into
+one register copy per byte of the entry, and a lookahead adder for the count
+and the five sums) was read against the specification's hazards and fixed
+latencies by one reviewer who had no part in it. The reviewer proved the adder
+equal to ``a + b`` at 24 and 40 bits and at fifteen other widths, compared the
+old and the new moment accumulator in a bounded sequential check to step 10
+with every input free, and worked the select timing case by case. No high or
+medium fault was found.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+43  low       ``op_first[3]`` and ``op_forward[3]`` were     The operand pipeline carries          the locked bench at both grades;
+              left unread by the change, and ``op_first[4]``  ``op_first`` and ``op_forward`` to    sign-off ``rtl`` and ``equiv``
+              , ``op_forward[4]`` and ``op_child[2]`` to     stage 2 and ``op_child`` in stage 1
+              ``[4]`` were unread before it. Synthesis       only.
+              dropped them, but the RTL read as if those
+              stages were used.
+44  low       ``!op_first[2]`` in ``cell_forward_next`` and  Kept as guards. Removing a term to    the mutant run (the term's
+              ``!cell_first_next`` in ``select_a_write``     remove an equivalent mutant would     mutant stays a listed survivor)
+              can never change a result, because stage 1     change the draw.
+              already excludes a forward on a first update
+              and two valid stages are two cycles apart.
+45  low       The new comments were sentences where the      Written as labels.                    reading only
+              project writes labels.
+46  medium    The design's bench never makes a carry from    ``make unit-adder`` checks the adder  ``make unit-adder`` and ``make
+              Sx bit 16 through bits 17 to 19, so the        against the simulator's addition      unit-adder-fails`` in ``make ci``
+              mutant that drops the carried part of a        for a carry from every bit over
+              group generate survives the mutant run.        every run length; the locked bench
+                                                             is not changed.
+==  ========  =============================================  ====================================  ==================================
