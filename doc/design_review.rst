@@ -324,9 +324,9 @@ medium fault was found.
               ``[4]`` were unread before it. Synthesis       only.
               dropped them, but the RTL read as if those
               stages were used.
-44  low       ``!op_first[2]`` in ``cell_forward_next`` and  Kept as guards. Removing a term to    the mutant run (the term's
-              ``!cell_first_next`` in ``select_a_write``     remove an equivalent mutant would     mutant stays a listed survivor)
-              can never change a result, because stage 1     change the draw.
+44  low       ``!op_first[2]`` in ``cell_forward_next`` and  Kept as guards. Removing a term so    none: no run can tell a redundant
+              ``!cell_first_next`` in ``select_a_write``     that no mutant can fall on it would   term from its absence
+              can never change a result, because stage 1     change the mutant draw.
               already excludes a forward on a first update
               and two valid stages are two cycles apart.
 45  low       The new comments were sentences where the      Written as labels.                    reading only
