@@ -69,8 +69,7 @@ The same job proves the netlist without the gate equal to its RTL. A check
 that can't decide fails, so the trial was not taken into the sources. Writing
 the reset into the load enable instead, so that synthesis might infer the gate
 itself, did not help: synthesis took the reset out of the enable again and
-kept the multiplexers (812 inferred gates, as many as before on those
-registers).
+kept a multiplexer in front of each output register.
 
 Not run
 -------
