@@ -153,6 +153,7 @@ signoff:
 	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_125.log; \
 	$(MAKE) check-clocks || status=1; \
 	$(MAKE) check-macro-clocks-fails || status=1; \
+	$(MAKE) report-paths || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
 	$(MAKE) check-sram-enables-routed || status=1; \
 	$(MAKE) check-sram-enables-routed-fails || status=1; \
