@@ -4,23 +4,27 @@ Arendal-OGC is the polar occupancy-grid clusterer and box extractor of a lidar
 ECU. It bins one sensor revolution, received on a 64-bit AXI4-Stream, into a
 grid of 96 azimuth columns by 85 range rings, labels the connected occupied
 cells in a single pass, accumulates the moments of every object, and sends one
-oriented box per object (center, heading, length, width, height span) on a
-second 64-bit AXI4-Stream. It is one flat block, `arendal_ogc`, in IHP SG13G2:
-clk_core at 115 MHz, the point input on the front-end's 100 MHz clock, 14 SRAM
-macros on a 2,746 x 1,830 um die.
+oriented box per object (center, heading, length, width, height span) and a
+status record on a second 64-bit AXI4-Stream. It is one flat block,
+`arendal_ogc`, in IHP SG13G2, with 14 SRAM macros on a 2,746 x 1,830 um die,
+the point input on the front-end's 100 MHz clock, and two speed grades of
+clk_core on the same GDS: 115 MHz and 125 MHz.
 
 ![routed layout](runs/routed.png)
 
-*The routed layout of the base (`make picture` in the release 1.3 run; release 1.3 keeps its base layers and changes 73 nets' wiring), the placed layout is `runs/placed.png`, and `runs/eco1_change.png` marks the change's 31 spare cells and 73 rerouted nets around the box extractor (`make eco-picture`, same run).*
+*The routed layout of release 2.0 (`make picture` on the layout of commit
+ae5da2e); the placed layout is `runs/placed.png`.*
 
-The last signed-off design is **release 1.3**. Its sources are kept at
-their commits, and from release 1.3's successor on the status record's
-sequence number (status beat 1 bits 63:60), which release 1.3 added as a
-metal-only change on release 1.2's layout, is part of the RTL, the model, the
-testbench and the cases. These sources build a new base layout, release 2.0,
-which is not signed off yet: the figures below are release 1.3's.
+The design is **release 2.0**. `make signoff` on a fresh clone of commit
+ae5da2e gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core 8.695 ns)
+and `arendal_ogc_125` (clk_core 8.0 ns), each with 29 checks and its record of
+`runs/signoff.csv`, and every own check passes but one: the port check finds
+three stream ports whose routed wire to a register exceeds 200 um
+(`signoff/pending`, below). Release 2.0 is therefore not signed off in full.
+The run is recorded in `runs/release_2_0.rst`; the commits after ae5da2e
+change documents, records and the base-digest value only.
 
-Releases are rebuilt at their commits, each with its run record:
+Releases 1.0 to 1.3 are rebuilt at their commits, each with its run record:
 
 | release | commit | command | record |
 |---|---|---|---|
@@ -32,143 +36,143 @@ Releases are rebuilt at their commits, each with its run record:
 
 ## Targets
 
-These are release 1.3's figures. Every one comes from `make signoff` with `THREADS=8` on a fresh clone of
-commit 00fc1e9, then `make handoff` and `make check-handoff`
-(`runs/bench_read_point.rst`). Its layouts are release 1.3's byte for byte,
-and its figures equal those of release 1.3's run at 5ea15ad
-(`runs/release_1_3.rst`). Both sign-off runs matched `runs/signoff.csv`.
-Figures are those of the release 1.3 layout; the base level's are release
-1.2's where they differ.
+Every figure comes from the release run, `make signoff` with `THREADS=8` on a
+fresh clone of commit ae5da2e, and `make handoff` and `make check-handoff` on
+its layout (`runs/release_2_0.rst`). Sign-off figures are the worst of every
+mode and corner.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off of the base and of the change, every mode and corner | SIGNOFF PASS | SIGNOFF PASS for `arendal_ogc` (30 checks) and `arendal_ogc_eco1` (31 checks, frozen included), the kit's extra DRC rules included | `signoff run` |
-| the rebuilt base is release 1.2's | final DEF as released | sha256 18c705f1...a5bf0, as release 1.2 | `make check-base` |
-| metal-only change | base layers, ports, pins, outline kept | 0 cells added, removed, moved or resized; 73 nets rerouted; TopVia1, TopMetal1, TopVia2, TopMetal2 unchanged | sign-off frozen, `make check-held-layers` |
-| setup slack | met | +0.512 ns (base +0.548) | sign-off, worst of all modes and corners |
-| hold slack | met | +0.068 ns | sign-off |
-| worst slack through the change, setup / hold | met | +1.845 / +0.606 ns at slow, +5.739 / +0.215 ns at fast | `make eco-report` |
+| sign-off, every mode and corner, at 115 and at 125 MHz | SIGNOFF PASS | SIGNOFF PASS for `arendal_ogc` and `arendal_ogc_125` (29 checks each, the kit's extra DRC rules included) | `signoff run` |
+| setup slack, 115 / 125 MHz | met | +1.321 / +0.626 ns | sign-off |
+| hold slack | met | +0.061 ns (both grades) | sign-off |
 | die area, frozen at RTL freeze | 5,024,010 um2 at most | 5,024,008 um2 (2,746.08 x 1,829.52 um) | sign-off goal |
-| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.700 / 2.634 ns (slow) | `make check-clocks` |
-| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.362 / 0.039 ns (slow) | `make check-clocks` |
-| idle standard-cell power, zero-delay / with delays | 15% of full load at most | 4.19% / 4.02% (0.608 / 0.615 of 14.496 / 15.287 mW) | `make check-power`, routed netlist |
-| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 28.14% / 28.79% (4.078 / 4.402 mW) | `make check-power`, routed netlist |
-| full-load standard-cell power, zero-delay / with delays | 16.22 mW at most since release 1.1 | 14.496 / 15.287 mW (1.2: 14.495 / 15.286) | `make check-power` |
-| flip-flops behind clock gates | 90% at least | 99.45% (6,934 of 6,972, the change's four flip-flops included; the 80 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
-| SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist, whose reads and writes equal the RTL's | `make check-sram-enables`, `make check-sram-enables-routed` |
-| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.46% worst (0.367% at full load, limit 1.6%) | sign-off ir, ten pins per rail |
-| the same with five taps per rail in all | 2% per rail | 0.82% worst (0.657% at full load) | `make check-ir-taps`, both phases |
-| stream registers within 100 um of their pins | every stream port | farthest 84.2 um (`m_box_tready`); the fe root gate's enable, 1,396 um, is the stated exception | `make check-ports` |
-| scan chains | every flip-flop on a chain | 6,972 flip-flops shifted through 8 chains (chains 5 to 7 hold 817, 818 and 818) | `make check-scan` |
+| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.747 / 2.792 ns (slow) | `make check-clocks` |
+| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.398 / 0.084 ns (slow) | `make check-clocks` |
+| no macro clocked after its read registers | margin 0 or more | +0.118 ns at slow, +0.053 ns at fast; every read register within 27.9 um of its pin | `make check-clocks` |
+| idle standard-cell power, zero-delay / with delays | 15% of full load | 4.41% / 4.31% at 115 MHz, 4.11% / 4.03% at 125 MHz | `make check-power`, `make power-at-period` |
+| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 27.61% / 28.18% at 115 MHz, 27.22% / 27.79% at 125 MHz | the same |
+| full-load standard-cell power, zero-delay / with delays | 16.22 mW at 115 MHz, 17.63 mW at 125 MHz | 15.051 / 15.783 mW, and 16.308 / 17.105 mW | the same |
+| flip-flops behind clock gates | 90% at least | 99.46% (6,966 of 7,004; the 84 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
+| SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist | `make check-sram-enables`, `make check-sram-enables-routed` |
+| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | IR_TEN at 125 MHz (IR_TEN_FULL at full load, limit 1.6%) | sign-off ir, ten pins per rail |
+| the same with five taps per rail in all | 2% per rail | IR_FIVE at 125 MHz | `make check-ir-taps`, both phases |
+| stream registers within 100 um of their pins | every stream port | farthest 93.1 um (`m_box_tdata[6]`); the fe root gate's enable, 1,386 um away with 1,559 um of wire, is the stated exception | `make check-ports` |
+| routed wire from each stream pin to its registers or gates | 200 um | **not met**: `m_box_tready` 312.5 um (59 of its 67 registers over), `m_box_tdata[44]` 212.2 um, `s_pt_tdata[50]` 201.5 um; every other port met | `make check-ports` |
+| scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
-| stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
-| testbench read point in the timed runs | box stream 1.3 ns, `s_pt_tready` 1.0 ns before the next rising edge | the timed workload run fails with `m_box_tdata[42]` 3.6 ns later and passes with 2.6 ns later (past the falling edge), on both layouts | `make check-read-point-fails` |
-| power ratios at clk_core 8.0 ns, for information, zero-delay / with delays | 15% idle, 31.5% binning | idle 3.91% / 3.75%, binning 27.74% / 28.40% of 15.708 / 16.570 mW, bench passing | `make power-at-period`, the change's routed netlist timed at 8.695 ns |
+| stricter reading of the kit's antenna deck, whole GDS | no marker | ANTENNA_STRICT | `make check-antenna-strict` |
+| testbench read point in the timed runs | box stream 1.3 ns before the next rising edge | the timed workload run fails with `m_box_tdata[42]` 3.6 ns later and passes with 2.6 ns later | `make check-read-point-fails` |
+| sequence, core-reset and both-reset runs on the routed netlist | pass | pass at 8.695 and at 8.0 ns; fail with the sequence number's lowest flip-flop loading 0 | `make netlist-sequence`, `make netlist-sequence-fails` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
-| cells | about 31,000, ceiling 62,000 | 37,827 in the final layout with clock tree, hold buffers and 1,428 spare cells, 31 of them in use | flow, final stage |
-| coverage, lines / branches | 90% / 90% | 99.50% / 99.13% (patched copy) | sign-off |
-| mutants caught | 85%, 70% in control | 96.7% (29 of 30), 100% in control (20 of 20), on the patched copy | sign-off |
+| cells | about 31,000, ceiling 62,000 | 37,714 in the final layout with clock tree, hold buffers and 1,512 spare cells | flow, final stage |
+| coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | sign-off |
+| mutants caught | 85%, 70% in control | 93.3% (28 of 30), 100% in control | sign-off |
 
 Power ratios are standard-cell power at the slow corner on the routed netlist
 with extracted parasitics. The zero-delay activity leaves glitches out; the
 activity with delays simulates the routed netlist with the slow corner's
 delays from the extracted layout. Full load adds each moment macro's
-idle-cycle access power for the IR check (Arendal-OGC specification, Power).
-The five-tap figure feeds each rail at its five positions only, alternating
-between the north and south edges, in both phases (`doc/integration.rst`,
-Supply).
+idle-cycle access power for the IR check, taken over each grade's window
+(Arendal-OGC specification, Power). The five-tap figure feeds each rail at
+its five positions only, alternating between the north and south edges, in
+both phases (`doc/integration.rst`, Supply).
 
 ## Status
 
 Closed:
 - Specification, interface and design review table (`doc/`), with the cases
-  of both plan reviews, of the reviews of release 1.1's gating and release
-  1.2's base layers, and of the late-change procedure and the release 1.3
-  change.
-- Release 1.3's metal-only change, signed off at its commits. Its RTL, model,
-  testbench and case changes are folded into the sources, and the sequence
-  number is base function. The late-change procedure stays for the next
-  change on the new base (`scripts/late_change.mk`, `flow/eco1_*.tcl`:
-  netlist edit on spares by query, routing of the touched nets with every
-  other net held, splice, held-layer and base-digest checks); the digest
-  check fails on a damaged DEF, and holds release 2.0's final DEF once that
-  is released.
+  of both plan reviews, of the reviews of release 1.1's gating, release 1.2's
+  base layers, the late-change procedure, the release 1.3 change, the 125 MHz
+  grade's plan and its moment loop change.
+- Release 1.3's metal-only change, signed off at its commits, is folded into
+  the sources: the sequence number is base function in the RTL, the model, the
+  testbench and the cases. The late-change procedure stays for the next change
+  on release 2.0 (`scripts/late_change.mk`, `flow/eco1_*.tcl`: netlist edit
+  on spares by query, routing of the touched nets with every other net held,
+  splice, held-layer and base-digest checks). The digest check holds release
+  2.0's final DEF and fails on a damaged DEF.
+- Two speed grades on one layout: both grades' constraints come from the same
+  mode files through `CORE_PERIOD_NS`, the 125 MHz level names its own design
+  description (`design_125.json`, held to `design.json` but for the clk_core
+  period by `make check-grade-design`), and the layout is built at 8.0 ns.
+- Timing at 8.0 ns fixed at its causes: port hold repaired at each corner
+  against its own neighbor arrival, SRAM read registers against their pins
+  with a check that no macro is clocked after them (`runs/timing_8ns.rst`),
+  and the moment loop's operand selects from registers and a lookahead adder
+  (`runs/moment_loop.rst`), with its own unit bench (`make unit-adder`).
+- Base-layer items: the `s_pt_tvalid` logic beside the capture gates, a high
+  tie in every spare cluster, chains 1 to 7 within one flip-flop, and the
+  routed wire in the port check (`runs/base_layer_2_0.rst`).
 - Bit-exact reference model and its generated cases.
 - RTL of all five units at full size, frozen with the outline
-  (`runs/rtl_freeze.rst`); after freeze, one change for binning power in
-  release 1.0, the explicit gates of release 1.1, and in release 1.2 a box
-  extractor and skid buffer whose ready input reaches only the output
-  registers.
-- Top-level testbench with twelve runs and the extra runs `last_point` and,
-  in the patched copy, `sequence`,
-  coverage and mutants at their bars; a unit bench of the box extractor
-  (`make unit-boxer`) and a proof that the labeler's cell-queue count stays
-  below 4 (`make check-formal`).
+  (`runs/rtl_freeze.rst`), with the later changes of releases 1.0 to 2.0.
+- Top-level testbench with twelve runs and the extra runs `last_point` and
+  `sequence`, coverage and mutants at their bars; unit benches of the box
+  extractor (`make unit-boxer`) and the lookahead adder (`make unit-adder`),
+  and a proof that the labeler's cell-queue count stays below 4 (`make
+  check-formal`).
 - Constraints by mode, synthesis, floorplan, power grid, scan, placement with
   the stream registers packed at their pins and 84 spare-cell clusters, clock
   trees with the unit gates held on the centre line and the port registers
-  near the neighbors' 3.0 ns, routing, ECO, GDS, and a whole sign-off run that
-  passes, the kit's extra DRC rules included.
-- Hand-off views of the release 1.3 layout (`make handoff`: GDS, LEF, Liberty
-  and SPEF per corner, netlist, SDC per mode, power and IR reports), their
-  check, the abstract held to release 1.2's size and pins, and the
-  clock-to-output table by interface (`make check-handoff`), and integration
-  notes (`doc/integration.rst`) with the change, pins, spare cells and timing.
-- Own checks: clock insertion and skew, gated-flop share, SRAM enables on
-  the RTL and on the routed netlist, unknown control outputs after reset, scan
-  shift through all eight chains, power ratios from zero-delay and timed
-  activity, power by unit and kind, the stream registers' distance, slack and
-  clock arrival (`make check-ports`), the SRAM models' hold misses against
-  the layout's Liberty slack (`make check-sram-hold`), and the stricter
-  antenna reading; each is shown failing on a damaged input.
+  near the neighbors' 3.0 ns, routing, ECO, GDS, and whole sign-off runs of
+  both grades that pass, the kit's extra DRC rules included.
+- Hand-off views of release 2.0 (`make handoff`: GDS, LEF, Liberty and SPEF
+  per corner, netlist, SDC per mode for each grade, power and IR reports of
+  the 125 MHz run), their check (`make check-handoff`), and integration notes
+  (`doc/integration.rst`).
+- Own checks: clock insertion, skew and the macro clocks, gated-flop share,
+  SRAM enables on the RTL and on the routed netlist, unknown control outputs
+  after reset, scan shift through all eight chains, power ratios from
+  zero-delay and timed activity at both grades, power by unit and kind, the
+  stream ports' distance, routed wire, slack and clock arrival, the SRAM
+  models' hold misses against the layout's Liberty slack, the stricter antenna
+  reading, and the worst paths by unit (`make report-paths`); each check is
+  shown failing on a damaged input.
 - IR with five taps per rail in all, judged by sign-off's ir check on two
-  variants of its configuration (`signoff/taps/`).
-- The testbench's read point: outputs are read at the neighbor's next edge
-  less the output delay, inputs are still driven at the falling edge, the
-  timed power runs pass at 8.695 ns on both layouts and at 8.0 ns on the
-  change's, and a box output made later than the read point fails them.
+  variants of the 125 MHz level's configuration (`signoff/taps/`).
 
 Open and known weaknesses:
-- Release 2.0 (a new base layout, with a 125 MHz grade) is not built to
-  sign-off yet; the table above gives release 1.3's figures, which the
-  current sources do not rebuild.
-- The chains near the change's clusters (5, 6 and 7) hold 817, 818 and 818
-  flops against 816 on chains 1 to 3, so they are not all within one
-  flip-flop of each other. Metal5 and Via4 changed with the touched nets that
-  had wires there. The sequence run is an extra run, which sign-off does not
-  count under its release bars; no mutant of its draw fell into the new logic,
-  and 15 written by hand were all caught.
+- The port check fails: `m_box_tready` reaches the 67 registers of the box
+  stream through six to seven levels of logic, and the routed wire to the
+  farthest is 312.5 um; placements of that tree gave 251 to 471 um on the
+  layouts tried, and a clock gate on the output registers, which gave 183 um,
+  left the equivalence proof undecided and was not taken
+  (`runs/box_ready_fanout.rst`). `m_box_tdata[44]` (212.2 um) and
+  `s_pt_tdata[50]` (201.5 um) pass through hold delay cells placed beside the
+  packed registers. The item stands in `signoff/pending`.
+- The mutant that drops the carried part of a group generate in the lookahead
+  adder survives the design's locked bench, which never carries from Sx bit 16
+  through bits 17 to 19; the adder's unit bench catches it. The labeler's
+  queue-count mutant is shown equivalent by proof and stays a survivor to
+  sign-off's own analysis (`runs/test_items_1_2.rst`).
 - The binner's `pipe_empty` mutant and a grid slice's word-gate mutant are
-  caught only by the extra run `last_point`, which sign-off counts in this run
-  but not under its release bars (`--release`), because the design's own bench
-  already holds the twelve runs that sign-off allows; there the control draw
-  is 18 of 20. The
-  labeler's queue-count mutant is shown equivalent by proof, and stays a
-  survivor to sign-off's own analysis (`runs/test_items_1_2.rst`).
+  caught only by the extra run `last_point`, which sign-off does not count
+  under its release bars (`--release`), because the design's own bench
+  already holds the twelve runs that sign-off allows. The `sequence` run is
+  an extra run too.
+- The lookahead adder keeps its structure through synthesis only because its
+  group and span signals carry `keep` attributes.
 - Equivalence in CI takes RTL x values as any value
-  (`runs/ci_equivalence.rst`); sign-off's equiv and rtl checks pass, with 44
-  of 24,636 compare points of the rtl check resting on random cycles, all
-  middle product bits of multiplier-fed registers in the moment accumulator.
-- The timed power activity holds the cell models' notifiers at rest and starts
-  the flops from random values through a run-time copy of the kit's flop
-  primitive with added rows. The SRAM models' flat 1 ns hold limits are
-  reported as missed (10,306 times, on enables only), and `make
-  check-sram-hold` shows the layout's Liberty hold slack positive at every
-  such pin. Full load adds an estimate of the moment macros' idle-cycle power.
-- Release 1.3's layout repairs port hold against the fast corner's neighbor
-  arrival at both corners, and the delay cells this puts on `m_box_tready`
-  make it the worst setup path (+0.548 ns in the base, +0.512 ns in the
-  change's layout). The layout at 8.0 ns repairs each corner against its own
-  neighbor arrival and places the SRAM read registers against their pins
-  (`runs/timing_8ns.rst`).
+  (`runs/ci_equivalence.rst`); sign-off's rtl check rests 47 of 24,744
+  compare points on random cycles, all middle product bits of
+  multiplier-fed registers in the moment accumulator.
+- The timed power activity holds the cell models' notifiers at rest and
+  starts the flops from random values through a run-time copy of the kit's
+  flop primitive with added rows. The SRAM models' flat 1 ns hold limits are
+  reported as missed, and `make check-sram-hold` shows the layout's Liberty
+  hold slack positive at every such pin. Full load adds an estimate of the
+  moment macros' idle-cycle power.
 - The testbench reads outputs at the neighbor's edge (3.0 ns at slow) less
   the output delay, 0.5 ns later than the constraints' output budgets, which
   count from the block's own mean arrival; sign-off's setup check holds those
-  budgets, and the timed runs catch only an output past the read point. The
-  read-point case covers the box stream only.
-- The port check's slacks come from the kit's Liberty (revision 0.1.4) and
-  read 0.03 to 0.2 ns below sign-off's, which reads the platform's copy.
+  budgets. The read-point case covers the box stream only.
+- The flow times the scan enable tree against clk_core only; its branches to
+  the clk_fe flops are left out of the flow's crossing bound, and sign-off
+  times scan_en in shift alone.
+- The port check's slacks come from the kit's Liberty and read 0.03 to 0.2 ns
+  below sign-off's, which reads the platform's copy.
 - The kit's density rules were not run, because the block has no metal fill;
   the chip adds fill over the whole die.
 - The cell count is above the planned 31,000 at the smallest allowed column
@@ -184,17 +188,22 @@ Test command (run by `.ci/run`, about 8 minutes):
 
 It runs the model's self-checks, checks that `tests/cases/` is what
 `model/gen_cases.py` writes, runs `signoff run signoff/arendal_ogc.toml --only
-lock,design,bench,coverage,mutants`, synthesizes and lays the design out
-through scan stitching with its floorplan and design checks, proves the
-stitched netlist equal to the RTL, runs `signoff --early` on the placed DEF,
-and runs the own checks, the scan shift check, the box extractor's unit bench,
-the labeler queue proof and the sequence run on two damaged box extractors,
-each also on its damaged input.
+lock,design,bench,coverage,mutants` and `signoff run
+signoff/arendal_ogc_125.toml --only lock,design,bench`, holds
+`design_125.json` to `design.json` but for the clk_core period, synthesizes
+and lays the design out through scan stitching with its floorplan and design
+checks, proves the stitched netlist equal to the RTL, runs `signoff --early`
+of both levels on the placed DEF, and runs the own checks, the scan shift
+check, the box extractor's and the lookahead adder's unit benches, the labeler
+queue proof and the sequence run on two damaged box extractors, each also on
+its damaged input.
 
-`make signoff` rebuilds the design from synthesis to GDS, runs the `signoff`
-command and every own check on the final layout, among them the sequence,
-core-reset and both-reset runs on the routed netlist, and the failing cases of
-the late-change procedure's base-digest and held-layer checks. Other targets:
+`make signoff` rebuilds the design from synthesis to GDS at 8.0 ns, runs the
+`signoff` command on both levels side by side (about 40 minutes) and every own
+check on the final layout, among them power at both grades and the sequence,
+core-reset and both-reset runs on the routed netlist at both periods, and the
+failing cases of the late-change procedure's base-digest and held-layer
+checks; RUN_TIME in all on 8 threads. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
