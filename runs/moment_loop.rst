@@ -151,3 +151,13 @@ level (``signoff/arendal_ogc.toml``), nor the electrical, power, IR, DRC and
 LVS checks, the gate-level runs, or the own checks of ``make checks``. The
 mutant that survives in the adder needs a bench frame with larger sums of
 mixed sign, and the bench is locked for the grade.
+
+Later changes
+-------------
+
+The release 2.0 run's power check found the 124 select copies costly (0.61 mW
+of the full load at 8.695 ns, which put the full load with delays over its
+16.22 mW target), so each copy now serves 32 bits, eight of each select. The
+loop then keeps +1.757 ns at 8.0 ns at slow (``runs/release_2_0.rst``). The
+surviving adder mutant is caught by the adder's own unit bench (``make
+unit-adder``), outside the locked testbench.
