@@ -155,7 +155,7 @@ mixed sign, and the bench is locked for the grade.
 Later changes
 -------------
 
-The release 2.0 run's power check found the 124 select copies costly (0.61 mW
+The power check on the layout of commit d0c1d03 found the 124 select copies costly (0.61 mW
 of the full load at 8.695 ns, which put the full load with delays over its
 16.22 mW target), so each copy now serves 32 bits, eight of each select. The
 loop then keeps +1.757 ns at 8.0 ns at slow (``runs/release_2_0.rst``). The
