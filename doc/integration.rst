@@ -5,39 +5,60 @@ Arendal-OGC is one flat hard block, ``arendal_ogc``, in IHP SG13G2. It takes
 lidar points on a 64-bit AXI4-Stream from the front-end on the west side and
 sends oriented boxes on a second 64-bit AXI4-Stream to the fabric on the east
 side. The die is 2,746.08 x 1,829.52 um. The block contains 14 SRAM macros and
-about 37,800 standard cells, 1,428 of them spare cells, 31 of which carry the
-release 1.3 change. It uses Metal1 to TopMetal1, and TopMetal2 is left
-to the chip. What the ports do is given in the interface document (Arendal-OGC
-interface), and the floorplan and clocking in the specification (Arendal-OGC
-specification).
+37,714 standard cells, 1,512 of them spare cells in 84 clusters. It uses
+Metal1 to TopMetal1, and TopMetal2 is left to the chip. One GDS serves two
+speed grades, with clk_core at 115 MHz or at 125 MHz. What the ports do is
+given in the interface document (Arendal-OGC interface), and the floorplan and
+clocking in the specification (Arendal-OGC specification).
 
-Figures in this document come from the release run of release 1.3, ``make
-signoff``, ``make handoff`` and ``make check-handoff`` on a fresh clone of
-commit 5ea15ad, unless they are marked as read from the hand-off views of that
-run. That run gives SIGNOFF PASS for release 1.2's base layout and for the
-change on it, and the project's own checks pass on both layouts. Release 1.3
-is rebuilt at that commit. The sources of later commits hold the sequence
-number in the RTL and build a new base layout (release 2.0), whose figures
-replace these once its release run is made.
+Release 2.0 is a new base layout. The status record's sequence number (status
+beat 1 bits 63:60), which release 1.3 added as a metal-only change on release
+1.2's layout, is part of the RTL and of the base function from release 2.0 on.
 
-Release 1.3
------------
+Figures in this document come from the release run of release 2.0 (``make
+signoff`` at commit ae5da2e), unless they are marked as read from the
+hand-off views, which ``make handoff`` wrote from the same build and ``make
+check-handoff`` checked. That run gives SIGNOFF PASS for both sign-off levels, each with
+29 checks. Of the project's own checks, the port check fails on three stream
+ports (see Pins), which stand as an open item. The five-tap IR figures were
+made by ``make check-ir-taps`` on the same build.
 
-Release 1.3 is a metal-only change on the base layers of release 1.2. Status
-beat 1 bits 63:60 carry the status record's sequence number (Arendal-OGC
-interface, Box stream), where release 1.2 sends 0. Nothing else at the ports
-changes: pins, abstract, port budgets, latencies and throughput are those of
-release 1.2. The change uses 31 spare cells of four clusters in the box
-extractor's area (``spare_b1_r2_c11``, ``spare_b1_r1_c11``, ``spare_b1_r1_c10``
-and ``spare_b1_r2_c10``). No cell was added, removed, moved or resized, and
-TopVia1 to TopMetal2 are unchanged.
+Speed grades
+------------
+
+==================  ===================  ==================  ============================
+grade               sign-off level       clk_core period     constraints
+==================  ===================  ==================  ============================
+115 MHz             ``arendal_ogc``      8.695 ns            ``arendal_ogc.MODE.sdc``
+125 MHz             ``arendal_ogc_125``  8.0 ns              ``arendal_ogc_125.MODE.sdc``
+==================  ===================  ==================  ============================
+
+Both grades are the same layout and the same GDS, which was synthesized,
+placed, routed and repaired against 8.0 ns. They differ in the clk_core period
+alone, and clk_fe is 10.0 ns in both. Everything at the ports is the same in
+both grades (pins, abstract, timing models, port budgets, latencies in cycles)
+except the constraints, whose clk_core period, crossing bound and scan port
+budgets follow the grade. The 115 MHz grade differs from the 125 MHz one only
+in setup margin and in power.
+
+===========================  ==============  ==============
+figure                       115 MHz         125 MHz
+===========================  ==============  ==============
+setup slack, slow corner     1.321 ns        0.626 ns
+hold slack, fast corner      0.061 ns        0.061 ns
+power, typical corner        78.84 mW        85.67 mW
+===========================  ==============  ==============
+
+The power is that of sign-off's power check at full load, with the moment
+macros' idle-cycle charge, which is an estimate (see Power).
 
 Views
 -----
 
 ``make handoff`` writes the views of the final layout into ``build/handoff/``.
 It reads the routed database, GDS and netlist (``build/flow``) and the
-sign-off run, and rebuilds neither. It fails when an input or a view
+sign-off run of the 125 MHz level, whose full-load power is the higher of the
+two, and rebuilds neither. It fails when an input or a view
 is missing or empty, or when the GDS or DEF differ from those that the
 sign-off record judged.
 
@@ -51,8 +72,13 @@ file                                   content
 ``arendal_ogc.CORNER.lib``             timing model, one per corner
 ``arendal_ogc.CORNER.spef``            parasitics, one per corner
 ``arendal_ogc.MODE.sdc``               constraints of func, capture and shift
-``reports/power/``                     power reports of the sign-off record
-``reports/ir/``                        IR drop reports of the sign-off record
+                                       at 115 MHz (level ``arendal_ogc``)
+``arendal_ogc_125.MODE.sdc``           constraints of func, capture and shift
+                                       at 125 MHz (level ``arendal_ogc_125``)
+``reports/power/``                     power reports of the 125 MHz sign-off
+                                       record
+``reports/ir/``                        IR drop reports of the 125 MHz sign-off
+                                       record
 ``index.txt``                          checksums of the views, and the record's
                                        power and IR results
 =====================================  ==========================================
@@ -74,8 +100,9 @@ bounds of the clock crossings, are left out of the models, which can make
 internal checks of the models tighter than sign-off's.
 
 The constraints are written out by the router from a session at the slow
-corner that read the project's constraints, so they hold plain clocks, port
-delays, case analysis and exceptions, and source no helper. The neighbor
+corner that read the project's constraints, once for each level with its
+clk_core period, so they hold plain clocks, port delays, case analysis and
+exceptions, and source no other file. The neighbor
 clocks in them carry the slow corner's arrival (3.0 ns). For a typical or fast
 analysis their source latency must be set to 2.0 ns or 1.35 ns (see Clocks).
 
@@ -84,38 +111,37 @@ have the DEF's die as its size and every port with the DEF's direction, layer,
 edge and shape. Every timing model must have every signal port with its
 direction and ``clk_core`` and ``clk_fe`` as clock pins, and at every output the
 clock-to-output must fall from slow to typical to fast. The constraints must
-create both clocks on their ports, hold port delays and source nothing.
+create both clocks on their ports, with each level's own clk_core period, hold
+port delays and source nothing.
 ``make check-handoff-fails`` runs the same check on a damaged copy
 (``tests/cases/damaged_handoff.py``) and passes only if the check fails on each
 planted fault.
 
-Clock-to-output by interface, read from the release 1.3 timing models at the
-least load and input slew of their tables (``make handoff-timing``). The
-slowest figure is the late arc, the fastest the early one.
+Clock-to-output by interface, read from the timing models of release 2.0 at
+the least load and input slew of their tables (``make handoff-timing``). The
+slowest figure is the late arc, the fastest the early one. The models are the
+same for both grades.
 
 ============  ===============  ============  ===================  ============  ===================
 interface     corner           slowest (ns)  port                 fastest (ns)  port
 ============  ===============  ============  ===================  ============  ===================
-point stream  slow_1p08V_125C  4.133         ``s_pt_tready``      4.049         ``s_pt_tready``
-box stream    slow_1p08V_125C  4.181         ``m_box_tdata[42]``  3.685         ``m_box_tdata[49]``
-scan          slow_1p08V_125C  4.589         ``scan_out[7]``      3.816         ``scan_out[6]``
-point stream  typ_1p20V_25C    2.589         ``s_pt_tready``      2.545         ``s_pt_tready``
-box stream    typ_1p20V_25C    2.639         ``m_box_tdata[42]``  2.327         ``m_box_tdata[49]``
-scan          typ_1p20V_25C    2.910         ``scan_out[7]``      2.408         ``scan_out[6]``
-point stream  fast_1p32V_m40C  1.713         ``s_pt_tready``      1.676         ``s_pt_tready``
-box stream    fast_1p32V_m40C  1.757         ``m_box_tdata[42]``  1.550         ``m_box_tdata[49]``
-scan          fast_1p32V_m40C  1.921         ``scan_out[7]``      1.596         ``scan_out[6]``
+point stream  slow_1p08V_125C  4.312         ``s_pt_tready``      4.218         ``s_pt_tready``
+box stream    slow_1p08V_125C  4.288         ``m_box_tvalid``     3.761         ``m_box_tdata[58]``
+scan          slow_1p08V_125C  4.827         ``scan_out[5]``      3.601         ``scan_out[0]``
+point stream  typ_1p20V_25C    2.713         ``s_pt_tready``      2.664         ``s_pt_tready``
+box stream    typ_1p20V_25C    2.703         ``m_box_tvalid``     2.374         ``m_box_tdata[58]``
+scan          typ_1p20V_25C    3.038         ``scan_out[5]``      2.272         ``scan_out[0]``
+point stream  fast_1p32V_m40C  1.803         ``s_pt_tready``      1.764         ``s_pt_tready``
+box stream    fast_1p32V_m40C  1.778         ``m_box_tvalid``     1.575         ``m_box_tdata[58]``
+scan          fast_1p32V_m40C  1.985         ``scan_out[5]``      1.502         ``scan_out[0]``
 ============  ===============  ============  ===================  ============  ===================
 
-The change moved the box stream by at most 4 ps against release 1.2, because
-it leaves the output registers' clock nets and outputs alone.
-
 The scan outputs are the slowest because each chain ends on a register far
-from the south edge (chain 7 in the north-east corner, about 3.1 mm of wire
-from its pin). In shift mode they keep more than 15 ns of the 20 ns budget.
-In release 1.1 the slowest scan output was 4.928 ns at slow: its chain-end
-register had become a single-drive flip-flop with a weaker first repeater and
-a clock 0.18 ns later, which added 0.64 ns to that arc.
+from the south edge (chain 5 on a read register of grid bank 1 in channel N,
+about 1.7 mm north of its pin). In shift mode they keep more than 15 ns of the
+20 ns budget. In release 1.1 the slowest scan output was 4.928 ns at slow, because
+its chain-end register had become a single-drive flip-flop with a weaker first
+repeater and a clock 0.18 ns later, which added 0.64 ns to that arc.
 
 
 Pins
@@ -128,21 +154,38 @@ centers in um from the lower left corner of the die.
 =====  ==============================================  =====  =========  =====================
 edge   ports                                           count  layer      span
 =====  ==============================================  =====  =========  =====================
-west   ``s_pt_tdata[63:0]``, ``s_pt_tvalid``,           67     Metal3     y 674.94 to 1,130.22
+west   ``s_pt_tdata[63:0]``, ``s_pt_tvalid``,           67     Metal3     y 674.94 to 1,138.62
        ``s_pt_tlast``, ``s_pt_tready``
-east   ``m_box_tdata[63:0]``, ``m_box_tvalid``,         67     Metal3     y 864.78 to 947.94
+east   ``m_box_tdata[63:0]``, ``m_box_tvalid``,         67     Metal3     y 864.78 to 958.86
        ``m_box_tlast``, ``m_box_tready``
-north  ``clk_core``, ``clk_fe``, ``rst_core_n``,        4      Metal2     x 1,333.92 to 1,370.40
+north  ``clk_core``, ``clk_fe``, ``rst_core_n``,        4      Metal2     x 1,333.92 to 1,346.40
        ``rst_fe_n``
 south  ``scan_mode``, ``scan_en``, ``scan_in[7:0]``,    18     Metal2     x 1,314.72 to 1,432.80
        ``scan_out[7:0]``
 =====  ==============================================  =====  =========  =====================
 
 The point stream's pins are spread so that the registers behind them fit on
-the rows beside them, and ``s_pt_tvalid`` (y 962.22) and ``m_box_tready``
-(y 903.42) stand in the middle of their edges, because each reaches registers
+the rows beside them, and ``s_pt_tvalid`` (y 959.70) and ``m_box_tready``
+(y 902.58) stand in the middle of their edges, because each reaches registers
 all along its stream. Every stream register stands within 100 um of its pin
-(Arendal-OGC specification, Floorplan).
+(Arendal-OGC specification, Floorplan), the farthest at 93.1 um
+(``m_box_tdata[6]``). The routed wire from a stream pin to each of its
+registers is held to 200 um, and three ports exceed it on release 2.0's
+layout. They stand as an open item, and their setup and hold slack is
+positive at both corners in the port check.
+
+===================  ======================================  ===========
+port                 farthest register by wire               wire (um)
+===================  ======================================  ===========
+``m_box_tready``     ``u_boxer.u_skid_buffer.out_data[43]``  312.5
+``m_box_tdata[44]``  ``u_boxer.u_skid_buffer.out_data[44]``  212.2
+``s_pt_tdata[50]``   ``u_ingress.in_beat[50]``               201.5
+===================  ======================================  ===========
+
+``m_box_tready`` exceeds the limit at 59 of its 67 registers. ``s_pt_tvalid``
+also enables the clk_fe root gate on the die's center line, 1,558.7 um of wire
+away, which the check accepts as the one exception (Arendal-OGC
+specification, Floorplan).
 
 The abstract gives each signal pin its antenna gate and metal areas, so the
 chip's router can judge antenna rules on the nets that enter the block. It
@@ -175,61 +218,76 @@ Metal5 stripes over the macros and Metal1 rails (Arendal-OGC specification,
 Floorplan).
 
 The static IR drop of the block is given with ideal supplies at its 20 taps.
-The sign-off run charges the moment macros with full-load power (Arendal-OGC
-specification, Power), 78.21 mW at the typical corner, and found the drops
-below. The limit of 2% holds at 1.25 times full load, which is 1.6% at full
-load. The chip's drop up to the taps adds to the block's drop, so the chip
-grid must keep its own share within 2% less the block's figure at 1.25 times
-full load (1.54% on VDD).
+The sign-off run of each level charges the moment macros with full-load power
+(Arendal-OGC specification, Power), 78.84 mW at 115 MHz and 85.67 mW at
+125 MHz at the typical corner, and found the drops below. The macros'
+idle-cycle charge in full load is an estimate. The limit of 2% holds at 1.25
+times full load, which is 1.6% at full load. The figures at 1.25 times full
+load are the full-load drops scaled by 1.25, and they are estimates like full
+load itself.
 
-======  ======================  ========================
-rail    drop at full load       at 1.25 times full load
-======  ======================  ========================
-VDD     0.367% (4.41 mV)        0.46%
-VSS     0.342% (4.11 mV)        0.43%
-======  ======================  ========================
+======  =======  ======================  ========================
+rail    grade    drop at full load       at 1.25 times full load
+======  =======  ======================  ========================
+VDD     125 MHz  0.408% (4.90 mV)        0.51%
+VSS     125 MHz  0.381% (4.57 mV)        0.48%
+VDD     115 MHz  0.376% (4.51 mV)        0.47%
+VSS     115 MHz  0.351% (4.21 mV)        0.44%
+======  =======  ======================  ========================
+
+The chip's drop up to the taps adds to the block's drop, so the chip grid must
+keep its own share within 2% less the block's figure at 1.25 times full load.
+The share is taken from the 125 MHz figures, the higher ones, and holds for
+both grades. Where the chip feeds all ten pins of each rail, it is 2% less
+0.51%, or 1.49%, set by VDD.
 
 The requirement of five taps per rail can also be read as five in all, one at
 each position and not at both edges. ``make check-ir-taps`` judges that case
-with sign-off's IR check at the same full load. Each rail is fed at its five
-positions only, alternating between the edges, once with the outer and center
-positions in the south (VDD) or north (VSS), once the other way round. Both
-phases are run because the loads are not symmetric about the die's center
-line.
+with sign-off's IR check of the 125 MHz level at the same full load. Each rail
+is fed at its five positions only, alternating between the edges, once with
+the outer and center positions in the south (VDD) or north (VSS), once the
+other way round. Both phases are run because the loads are not symmetric
+about the die's center line.
 
 ======  ==============================  ==============================
 rail    outer taps south for VDD,       outer taps north for VDD,
         north for VSS                   south for VSS
 ======  ==============================  ==============================
-VDD     0.635% (0.79% at 1.25 times)    0.639% (0.80% at 1.25 times)
-VSS     0.611% (0.76% at 1.25 times)    0.657% (0.82% at 1.25 times)
+VDD     0.742% (0.93% at 1.25 times)    0.701% (0.88% at 1.25 times)
+VSS     0.659% (0.82% at 1.25 times)    0.749% (0.94% at 1.25 times)
 ======  ==============================  ==============================
 
 With five taps per rail the chip grid's share at 1.25 times full load is
-therefore 2% less 0.82%, or 1.18%, where the chip feeds each rail at only five
-of the ten pins.
+therefore 2% less 0.94%, or 1.06%, for both grades, where the chip feeds
+each rail at only five of the ten pins.
 
 Power
 -----
 
 Standard-cell power is given at the slow corner (1.08 V, 125 C) on the final
 netlist with its extracted parasitics, over three windows of the testbench
-(Arendal-OGC specification, Power). The activity comes once from a zero-delay
-simulation and once from a simulation with the layout's delays at the slow
-corner, which adds the glitches of the combinational logic. Macros are not
-included.
+(Arendal-OGC specification, Power), at both clk_core periods (``make
+check-power`` at 8.695 ns, ``make power-at-period`` at 8.0 ns). The activity
+comes once from a zero-delay simulation and once from a simulation with the
+layout's delays at the slow corner, which adds the glitches of the
+combinational logic. Macros are not included. The share of full load is given
+for the zero-delay and the timed activity.
 
-==========  ===============  ===============  ==================
-window      zero-delay       with delays      share of full load
-==========  ===============  ===============  ==================
-full load   14.496 mW        15.287 mW
-idle        0.608 mW         0.615 mW         4.19% / 4.02%
-binning     4.078 mW         4.402 mW         28.14% / 28.79%
-==========  ===============  ===============  ==================
+==========  ========  ===============  ===============  ==================
+window      grade     zero-delay       with delays      share of full load
+==========  ========  ===============  ===============  ==================
+full load   115 MHz   15.051 mW        15.783 mW
+idle        115 MHz   0.663 mW         0.681 mW         4.41% / 4.32%
+binning     115 MHz   4.156 mW         4.448 mW         27.61% / 28.18%
+full load   125 MHz   16.308 mW        17.105 mW
+idle        125 MHz   0.670 mW         0.689 mW         4.11% / 4.03%
+binning     125 MHz   4.440 mW         4.754 mW         27.22% / 27.79%
+==========  ========  ===============  ===============  ==================
 
 A supply budget for partial load can take the figures with delays, which are
 the higher ones. Full load for the IR check also adds each moment macro's
-idle-cycle access power (Arendal-OGC specification, Power).
+idle-cycle access power (Arendal-OGC specification, Power), an estimate from
+the access counts of a register-transfer-level run.
 
 Clocks
 ------
@@ -237,38 +295,43 @@ Clocks
 =============  ========================  =======================================
 clock          period                    source
 =============  ========================  =======================================
-``clk_core``   8.695 ns (115 MHz)        chip, shared with the fabric
+``clk_core``   8.695 ns (115 MHz) or     chip, shared with the fabric
+               8.0 ns (125 MHz)
 ``clk_fe``     10.0 ns (100 MHz)         front-end, asynchronous to clk_core
 both, shift    40 ns (25 MHz)            tester
 =============  ========================  =======================================
 
 The clk_fe frequency must lie between half that of clk_core and that of
-clk_core (Arendal-OGC interface, Resets). The constraints assume that each
-clock port is driven by an ``sg13g2_buf_8``.
+clk_core (Arendal-OGC interface, Resets). At 125 MHz that is 62.5 MHz to
+125 MHz, and at 115 MHz it is 57.5 MHz to 115 MHz. The constraints assume
+that each clock port is driven by an ``sg13g2_buf_8``.
 
 Both streams cross to the neighbors without retiming, and the neighbors' trees
 are built to 3.0 ns. The block's own tree therefore delivers the clock to the
-port registers at about 2.5 ns at the slow corner, below the 3.0 ns insertion
-cap. The block's port hold is checked against a neighbor clock that arrives at
+port registers at about 2.5 ns (clk_core) and 2.6 ns (clk_fe) at the slow
+corner, below the 3.0 ns insertion cap. The block's port hold is checked against a neighbor clock that arrives at
 3.0 ns at the slow corner, 2.0 ns at the typical and 1.35 ns at the fast one
 (Arendal-OGC specification, Clocks, resets and modes). The chip's trees to the
-front-end and the fabric must arrive no later than these figures.
+front-end and the fabric must arrive no later than these figures. The tree is
+the same in both grades.
 
 =============  =========  ==============  ==============  ============
 clock          corner     mean arrival    port skew       port regs
 =============  =========  ==============  ==============  ============
-``clk_core``   slow       2.501 ns        0.097 ns        82
-``clk_core``   typical    1.546 ns        0.064 ns        82
-``clk_core``   fast       1.004 ns        0.044 ns        82
-``clk_fe``     slow       2.507 ns        0.014 ns        248
-``clk_fe``     typical    1.532 ns        0.016 ns        248
-``clk_fe``     fast       0.980 ns        0.011 ns        248
+``clk_core``   slow       2.522 ns        0.087 ns        82
+``clk_core``   typical    1.556 ns        0.056 ns        82
+``clk_core``   fast       1.006 ns        0.041 ns        82
+``clk_fe``     slow       2.628 ns        0.042 ns        247
+``clk_fe``     typical    1.610 ns        0.027 ns        247
+``clk_fe``     fast       1.033 ns        0.023 ns        247
 =============  =========  ==============  ==============  ============
 
-Over all registers at the slow corner, the largest insertion delay is
-2.700 ns for clk_core and 2.634 ns for clk_fe, with a skew of 0.362 ns and
-0.039 ns (``make check-clocks``). The port skew and mean arrival are those of
-sign-off's clocks check.
+Over all clock sinks at the slow corner, flip-flops and macros, the largest
+insertion delay is 2.747 ns for clk_core and 2.792 ns for clk_fe, with a skew
+of 0.398 ns and 0.084 ns (``make check-clocks``). Every SRAM macro is clocked
+ahead of its read registers, by at least 0.118 ns at the slow corner and
+0.053 ns at the fast one. The port skew and mean arrival are those
+of sign-off's clocks check.
 
 Port budgets
 ------------
@@ -276,26 +339,34 @@ Port budgets
 A budget is the time left outside the block, counted from the clock edge as it
 arrives at the block's registers. The constraints take that edge from one
 register whose arrival is nearest the mean, named with ``-reference_pin``
-(``u_binner.u_bank0.u_sram.read_data[55]$_DFFE_PP_/CLK`` for clk_core and
-``u_ingress.g_entry[13].entry[15]$_DFF_P_/CLK`` for clk_fe in the written
+(``u_labeler.stat_unlabeled[3]$_SDFFE_PP0P_/CLK`` for clk_core and
+``u_ingress.in_beat[116]$_DFF_P_/CLK`` for clk_fe in the written
 constraints). Every minimum delay is 0 ns. The point and box streams also have
-a 0 ns minimum against the neighbor clock.
+a 0 ns minimum against the neighbor clock. The block keeps the rest of the
+period less the constraints' setup uncertainty of 0.3 ns, given below at the
+125 MHz grade. For the box outputs, 8.0 - 4.3 - 0.3 leaves 3.4 ns from the
+mean arrival to the pin.
 
-==================================  ==========  ========  ===========
-ports                               clock       budget    kind
-==================================  ==========  ========  ===========
-``s_pt_tdata``, ``s_pt_tvalid``,    clk_fe      3.6 ns    input
+==================================  ==========  ========  ===========  ================
+ports                               clock       budget    kind         block at 8.0 ns
+==================================  ==========  ========  ===========  ================
+``s_pt_tdata``, ``s_pt_tvalid``,    clk_fe      3.6 ns    input        6.1 ns
 ``s_pt_tlast``
-``s_pt_tready``                     clk_fe      4.0 ns    output
-``m_box_tdata``, ``m_box_tvalid``,  clk_core    4.3 ns    output
+``s_pt_tready``                     clk_fe      4.0 ns    output       5.7 ns
+``m_box_tdata``, ``m_box_tvalid``,  clk_core    4.3 ns    output       3.4 ns
 ``m_box_tlast``
-``m_box_tready``                    clk_core    3.9 ns    input
-``rst_fe_n``                        clk_fe      4.0 ns    input
-``rst_core_n``                      clk_core    4.0 ns    input
-``scan_in[0]``, ``scan_out[0]``     clk_fe      5.0 ns    both
-``scan_in[7:1]``,                   clk_core    4.35 ns   both
+``m_box_tready``                    clk_core    3.9 ns    input        3.8 ns
+``rst_fe_n``                        clk_fe      4.0 ns    input        5.7 ns
+``rst_core_n``                      clk_core    4.0 ns    input        3.7 ns
+``scan_in[0]``, ``scan_out[0]``     clk_fe      5.0 ns    both         4.7 ns
+``scan_in[7:1]``,                   clk_core    4.0 ns    both         3.7 ns
 ``scan_out[7:1]``
-==================================  ==========  ========  ===========
+==================================  ==========  ========  ===========  ================
+
+The budgets are the same in both grades, apart from those of the clk_core scan
+ports, which are half the clk_core period (4.35 ns at 115 MHz). At 115 MHz the
+block's share grows by 0.695 ns at the other clk_core ports and by 0.35 ns at
+the clk_core scan ports.
 
 In shift mode every port has 20 ns against the 40 ns period. The constraints
 assume an ``sg13g2_buf_4`` driving each other input, 10 fF on ``s_pt_tready``
@@ -326,26 +397,29 @@ streams and on the frames in the block is given in the interface document
 Scan
 ----
 
-Every flip-flop but the 80 unused spares is a scan flip-flop, the four
-spare flip-flops of release 1.3 included. Chain 0 holds the clk_fe flip-flops,
-and chains 1 to 7 hold the clk_core flip-flops, so no chain mixes clocks.
+Every flip-flop but the 84 spares, which are all unused, is a scan flip-flop.
+Chain 0 holds the clk_fe flip-flops, and chains 1 to 7 hold the clk_core
+flip-flops, so no chain mixes clocks. The lengths are those of the stitching
+stage's chain record, and the scan shift check (``make check-scan``) shifted
+all 7,004 flip-flops through the eight chains.
 
 ======  ==============  ===============  =========  ===========
 chain   input           output           clock      flip-flops
 ======  ==============  ===============  =========  ===========
 0       ``scan_in[0]``  ``scan_out[0]``  clk_fe     1,254
-1 to 3  ``scan_in[k]``  ``scan_out[k]``  clk_core   816
-4       ``scan_in[4]``  ``scan_out[4]``  clk_core   817
-5       ``scan_in[5]``  ``scan_out[5]``  clk_core   817
-6       ``scan_in[6]``  ``scan_out[6]``  clk_core   818
-7       ``scan_in[7]``  ``scan_out[7]``  clk_core   818
+1, 2    ``scan_in[k]``  ``scan_out[k]``  clk_core   821
+3       ``scan_in[3]``  ``scan_out[3]``  clk_core   822
+4       ``scan_in[4]``  ``scan_out[4]``  clk_core   821
+5       ``scan_in[5]``  ``scan_out[5]``  clk_core   822
+6       ``scan_in[6]``  ``scan_out[6]``  clk_core   821
+7       ``scan_in[7]``  ``scan_out[7]``  clk_core   822
 ======  ==============  ===============  =========  ===========
 
 ==========  ==============  ============  =================================
 mode        ``scan_mode``   ``scan_en``   clocks
 ==========  ==============  ============  =================================
-func        0               0             8.695 ns and 10 ns
-capture     1               0             8.695 ns and 10 ns
+func        0               0             8.695 or 8.0 ns, and 10 ns
+capture     1               0             8.695 or 8.0 ns, and 10 ns
 shift       1               1             40 ns on both
 ==========  ==============  ============  =================================
 
@@ -375,47 +449,38 @@ cell                  a cluster   in all
 ``sg13g2_xnor2_1``    1           84
 ``sg13g2_mux2_1``     1           84
 ``sg13g2_tielo``      4           336
+``sg13g2_tiehi``      1           84
 ====================  ==========  =========
 
-The 1,428 cells take 17,222 um2. In an unused cluster every input is tied low
-and every output is open; the flip-flop's clock and reset are tied low too, so
-it holds 0 and sits on no scan chain. The clusters stand in rows at the y below and at 14 columns,
-x 89, 283, 477, 671, 865, 1,059, 1,253, 1,447, 1,641, 1,835, 2,030, 2,222,
-2,416 and 2,610 um (the flip-flop's lower left corner, rounded to 1 um). In
-band B rows 1 and 2 the clusters of column 4 and 5 stand beside the
-equivalence table, at x 836 and 1,182 to 1,187.
+The 1,512 cells take 17,832 um2. In an unused cluster every input is tied low
+and every output is open, that of the high tie included. The flip-flop's clock
+and reset are tied low too, so it holds 0 and sits on no scan chain. A change
+that uses the flip-flop takes its reset from the cluster's high tie. The
+clusters stand in rows at the y below and at 14 columns, near x 89, 283, 477,
+671, 865, 1,059, 1,253, 1,447, 1,641, 1,835, 2,028, 2,222, 2,416 and 2,610 um
+(the cluster positions of the placement stage's record, rounded to 1 um, which
+vary by up to 9 um within a column). In band B rows 1 and 2 the clusters of
+column 4 and 5 stand beside the equivalence table, at x 836 and 1,185 to
+1,186.
 
 ========  ===========  ================  ================================================
 row       area         y (um)            units whose area holds the clusters
 ========  ===========  ================  ================================================
-b0_r0     channel S    57 to 60          binner (grid slices 5 to 7)
-b1_r0     band B       620 to 624        ingress, binner, labeler, moments, box extractor
+b0_r0     channel S    60                binner (grid slices 5 to 7)
+b1_r0     band B       620 to 624        ingress, binner, labeler, moments
 b1_r1     band B       816 to 820        ingress, binner, labeler, moments, box extractor
-b1_r2     band B       1,009 to 1,013    ingress, binner, labeler, moments, box extractor
-b1_r3     band B       1,206             ingress, binner, labeler, moments
-b2_r0     channel N    1,769 to 1,773    binner (grid slices 0 to 2)
+b1_r2     band B       1,005 to 1,013    ingress, binner, labeler, box extractor
+b1_r3     band B       1,202 to 1,206    ingress, binner, labeler, moments, box extractor
+b2_r0     channel N    1,769             binner (grid slices 0 to 2)
 ========  ===========  ================  ================================================
 
-By unit, the areas hold 11 clusters of the ingress, 36 of the binner and its
-slices, 15 of the labeler, 14 of the moment accumulator and 8 of the box
-extractor, so each unit has at least eight flip-flops and 96 gates within
+By unit, the areas hold 10 clusters of the ingress, 37 of the binner and its
+slices, 16 of the labeler, 11 of the moment accumulator and 10 of the box
+extractor, so each unit has at least ten flip-flops and 120 gates within
 about 200 um of its logic. The cells are FIRM in the final database and
-dont_touch apart from the flip-flops. After release 1.3 these remain
-(``make eco-report``):
-
-=================  ========  =======  ==========  =================================================
-unit               clusters  in use   cells left  left by kind
-=================  ========  =======  ==========  =================================================
-ingress            11        0        143         11 flip-flops, 132 gates
-binner             36        0        468         36 flip-flops, 432 gates
-labeler            15        0        195         15 flip-flops, 180 gates
-moments            14        0        182         14 flip-flops, 168 gates
-box extractor      8         4        73          4 flip-flops, 9 inverters, 8 buf_1, 8 buf_4,
-                                                  8 nand2, 11 nor2, 5 a21oi, 8 o21ai, 4 xnor2,
-                                                  8 mux2
-=================  ========  =======  ==========  =================================================
-
-The used clusters keep their unused cells on their ties.
+dont_touch apart from the flip-flops. Every cluster of release 2.0 is unused,
+since the sequence number that release 1.3 built from spare cells is now in
+the RTL.
 
 What the chip provides
 ----------------------
@@ -425,8 +490,10 @@ The chip must provide the following:
 - TopMetal2 straps over every one of the 20 taps, with TopVia2 onto each tap,
   and a grid whose drop up to the taps stays within its share (see Supply).
 - No routing of its own on Metal1 to TopMetal1 over the block.
-- clk_core and clk_fe at the periods above, each from a driver no weaker than
-  an ``sg13g2_buf_8``, with clk_fe within the frequency range above.
+- clk_core at the period of the grade used (8.695 ns or 8.0 ns) and clk_fe at
+  10.0 ns, each from a driver no weaker than an ``sg13g2_buf_8``, with clk_fe
+  within the frequency range of that grade.
+- Chip-level timing of the block with the constraints of that grade.
 - Front-end and fabric timing that meets the port budgets, with their
   registers clocked no later than the neighbor arrival of each corner.
 - Resets of at least the minimum length, synchronous to their clocks.

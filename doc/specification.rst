@@ -296,9 +296,9 @@ A read belongs to the rising edge that follows it, so the testbench judges a
 transfer on the values read before that edge and the inputs driven at the
 falling edge before it. The falling edge lies inside every input budget at
 both clk_core periods (8.695 ns and 8.0 ns). It is not used for outputs,
-because the box stream's clock-to-output in release 1.3's slow timing model
-at the least load (3.69 ns for ``m_box_tdata[49]`` to 4.18 ns for
-``m_box_tdata[42]``, from the port's edge) leaves only 0.17 ns to the half
+because the box stream's clock-to-output in the slow timing model of release
+2.0's hand-off views at the least load (3.76 ns for ``m_box_tdata[58]`` to 4.29 ns for
+``m_box_tvalid``, from the port's edge) leaves only 0.06 ns to the half
 period at 8.695 ns and straddles it at 8.0 ns. The timed power runs simulate
 the routed netlist with the slow corner's delays and must end with the
 testbench's pass line, so an output that arrives after the neighbor's edge
@@ -323,15 +323,16 @@ lockup latch is needed because no chain mixes the clocks. ``scan_en`` has its
 own buffer tree. In shift and capture mode ``scan_mode`` opens every clock
 gate and switches every SRAM off. Unused spare flip-flops are on no chain (see
 Spare cells). The stitching stage's log is the chain record that the scan
-shift check holds the shifted lengths to. In release 2.0:
+shift check holds the shifted lengths to. In the release run of release 2.0
+(``make signoff`` at commit ae5da2e):
 
-=====  ===========  =========
-chain  clock        flops
-=====  ===========  =========
-0      clk_fe       1254
-1      clk_core     816
-2-7    clk_core     817
-=====  ===========  =========
+==========  ===========  =========
+chain       clock        flops
+==========  ===========  =========
+0           clk_fe       1254
+1, 2, 4, 6  clk_core     821
+3, 5, 7     clk_core     822
+==========  ===========  =========
 
 Floorplan
 ---------
@@ -381,8 +382,12 @@ Every stream input goes to a register within 100 um of its pin, and every
 stream output comes from one. The routed wire from a stream pin to each
 register or gate that it reaches is at most 200 um. It is measured along each
 net of the path, from the net's driver to the load on the path, through
-buffers, delay cells and logic. The point stream's pins are spread over about
-440 um of the west edge, so that each pin has rows of its own beside it, and
+buffers, delay cells and logic. In the release run of release 2.0 (``make
+signoff`` at commit ae5da2e) the farthest stream register stands 93.1 um from
+its pin, and three ports exceed the wire limit, which stands as an open item:
+``m_box_tready`` (312.5 um), ``m_box_tdata[44]`` (212.2 um) and
+``s_pt_tdata[50]`` (201.5 um). The point stream's pins are spread over about
+460 um of the west edge, so that each pin has rows of its own beside it, and
 before the timing-driven global placement the flow packs each stream register
 onto the rows nearest its pin, inward from the edge, and holds it there while
 the other cells are placed around it. These are the four capture registers
@@ -400,11 +405,12 @@ handshake.
 
 One long path remains. ``s_pt_tvalid`` also enables the clk_fe root gate
 ``u_ingress.u_fe_gate``, which stands on the centre line with the other unit
-root gates, 1,389 um from the pin, with 1,689 um of routed wire. The gate must
+root gates, 1,386 um from the pin, with 1,559 um of routed wire. The gate must
 open in the cycle in which a beat arrives, because a ready stream without a
 beat keeps it closed, so the enable can't come from a register. The path has
-0.65 ns of setup slack at the slow corner and 1.66 ns of hold slack at the
-fast corner at 8.0 ns (``make check-ports`` on release 2.0's layout). It
+3.26 ns of setup slack at the slow corner and 0.81 ns of hold slack at the
+fast corner (``make check-ports`` in the release run of release 2.0, ``make
+signoff`` at commit ae5da2e). It
 shares the delay cells that hold repair puts behind the input buffer for the
 capture gates.
 
