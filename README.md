@@ -55,8 +55,8 @@ mode and corner.
 | full-load standard-cell power, zero-delay / with delays | 16.22 mW at 115 MHz, 17.63 mW at 125 MHz | 15.051 / 15.783 mW, and 16.308 / 17.105 mW | the same |
 | flip-flops behind clock gates | 90% at least | 99.46% (6,966 of 7,004; the 84 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
 | SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist | `make check-sram-enables`, `make check-sram-enables-routed` |
-| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | IR_TEN at 125 MHz (IR_TEN_FULL at full load, limit 1.6%) | sign-off ir, ten pins per rail |
-| the same with five taps per rail in all | 2% per rail | IR_FIVE at 125 MHz | `make check-ir-taps`, both phases |
+| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.51% worst at 125 MHz (0.408% at full load, limit 1.6%; 0.376% at 115 MHz) | sign-off ir, ten pins per rail |
+| the same with five taps per rail in all | 2% per rail | 0.94% worst at 125 MHz (0.749% at full load) | `make check-ir-taps`, both phases |
 | stream registers within 100 um of their pins | every stream port | farthest 93.1 um (`m_box_tdata[6]`); the fe root gate's enable, 1,386 um away with 1,559 um of wire, is the stated exception | `make check-ports` |
 | routed wire from each stream pin to its registers or gates | 200 um | **not met**: `m_box_tready` 312.5 um (59 of its 67 registers over), `m_box_tdata[44]` 212.2 um, `s_pt_tdata[50]` 201.5 um; every other port met | `make check-ports` |
 | scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
