@@ -182,7 +182,7 @@ Open and known weaknesses:
 
 ## Building and testing
 
-Test command (run by `.ci/run`, about 8 minutes):
+Test command (run by `.ci/run`, about 10 minutes):
 
     make ci
 
