@@ -19,7 +19,7 @@ Figures in this document come from the release run of release 2.0 (``make
 signoff`` at commit ae5da2e), unless they are marked as read from the
 hand-off views, which ``make handoff`` wrote from the same build and ``make
 check-handoff`` checked. That run gives SIGNOFF PASS for both sign-off levels, each with
-29 checks. Of the project's own checks, the port check fails on three stream
+30 checks, the record of the sign-off figures included. Of the project's own checks, the port check fails on three stream
 ports (see Pins), which stand as an open item. The five-tap IR figures were
 made by ``make check-ir-taps`` on the same build.
 

@@ -17,8 +17,8 @@ ae5da2e); the placed layout is `runs/placed.png`.*
 
 The design is **release 2.0**. `make signoff` on a fresh clone of commit
 ae5da2e gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core 8.695 ns)
-and `arendal_ogc_125` (clk_core 8.0 ns), each with 29 checks and its record of
-`runs/signoff.csv`, and every own check passes but one: the port check finds
+and `arendal_ogc_125` (clk_core 8.0 ns), each with 30 checks, the lock and its record
+of `runs/signoff.csv` included, and every own check passes but one: the port check finds
 three stream ports whose routed wire to a register exceeds 200 um
 (`signoff/pending`, below). Release 2.0 is therefore not signed off in full.
 The run is recorded in `runs/release_2_0.rst`; the commits after ae5da2e
@@ -43,7 +43,7 @@ mode and corner.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sign-off, every mode and corner, at 115 and at 125 MHz | SIGNOFF PASS | SIGNOFF PASS for `arendal_ogc` and `arendal_ogc_125` (29 checks each, the kit's extra DRC rules included) | `signoff run` |
+| sign-off, every mode and corner, at 115 and at 125 MHz | SIGNOFF PASS | SIGNOFF PASS for `arendal_ogc` and `arendal_ogc_125` (30 checks each, the record of `runs/signoff.csv` and the kit's extra DRC rules included) | `signoff run` |
 | setup slack, 115 / 125 MHz | met | +1.321 / +0.626 ns | sign-off |
 | hold slack | met | +0.061 ns (both grades) | sign-off |
 | die area, frozen at RTL freeze | 5,024,010 um2 at most | 5,024,008 um2 (2,746.08 x 1,829.52 um) | sign-off goal |
