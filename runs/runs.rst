@@ -43,9 +43,18 @@ base_layer_2_0, before  5d960f2, AZ_COLS 96       10_final  +0.176  0.00    +0.0
 base_layer_2_0, after   4e6e0f5, AZ_COLS 96       10_final  +0.181  0.00    +0.082  \-        \-          789,748
 moment_loop, before     5d960f2, AZ_COLS 96       10_final  +0.176  0.00    +0.081  \-        not run     796,108
 moment_loop, after      5d2d43d, AZ_COLS 96       10_final  +0.008  0.00    +0.071  \-        not run     798,784
+box_ready_fanout, gate  9b66262 + output gate    10_final  +0.558  0.00    +0.079  \-        not run     \-
+release_2_0, rehearsal  8954909, AZ_COLS 96       10_final  +0.627  0.00    +0.070  \-        0           780,040
+release_2_0, 115 MHz    ae5da2e, AZ_COLS 96       10_final  +1.321  0.00    +0.061  \-        0           773,965
+release_2_0, 125 MHz    ae5da2e, AZ_COLS 96       10_final  +0.626  0.00    +0.061  \-        0           773,965
 ======================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
-The ``timing_8ns`` rows give sign-off's figures at the 125 MHz level (clk_core
-8.0 ns), whose layout is built at that period.
+The ``timing_8ns``, ``base_layer_2_0``, ``moment_loop`` and ``box_ready_fanout``
+rows and the release 2.0 rehearsal give sign-off's figures at the 125 MHz level
+(clk_core 8.0 ns), whose layout is built at that period. The rehearsal was a
+whole sign-off run of both levels on a working build of commit 8954909. The
+power check on the layout of the next commit, d0c1d03, gave a timed full load
+of 16.50 mW at 8.695 ns, over the 16.22 mW target, which led to the moment
+loop's select copies per 32 bits (``runs/release_2_0.rst``).
 
 The record of a run that decided something is ``runs/NAME.rst``.
