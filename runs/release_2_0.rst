@@ -135,9 +135,32 @@ and the moment loop's 32 operand select copies.
 Open
 ----
 
-OPEN_ITEMS
+The port check fails, and with it ``make signoff``. Three stream ports reach
+a register over the 200 um of routed wire that the specification allows:
+
+.. code-block:: text
+
+   port check: s_pt_tdata[50] input, 4 registers, farthest 65.2 um, wire 201.5 um, setup 4.576 / 5.492 ns, hold 0.603 / 0.203 ns at slow / fast, arrival 2.618 to 2.670 ns; 1 over 200 um of wire
+   port check: m_box_tdata[44] output, 1 register, farthest 53.7 um, wire 212.2 um, setup 1.387 / 2.592 ns, hold 0.879 / 0.169 ns at slow / fast, arrival 2.561 ns; 1 over 200 um of wire
+   port check: m_box_tready input, 67 registers, farthest 89.8 um, wire 312.5 um, setup 0.651 / 2.548 ns, hold 0.627 / 0.224 ns at slow / fast, arrival 2.560 to 2.572 ns; 59 over 200 um of wire
+
+``m_box_tready`` reaches the box stream's registers through six to seven
+levels of logic, and no placement tried brought it under the limit
+(``runs/box_ready_fanout.rst``). The other two pass through a hold delay cell
+that the legalizer put among the packed stream registers. The item stands in
+``signoff/pending``.
+
+Other weaknesses are listed in the README. Among them, the lookahead adder's
+mutant that drops the carried part of a group generate survives the locked
+testbench and is caught by the adder's unit bench alone.
 
 Not run
 -------
 
-NOT_RUN
+The kit's density rules, because the block has no metal fill. The late-change
+procedure's netlist edit, route and splice, because release 2.0 has no late
+change yet; its base-digest and held-layer checks ran on their damaged inputs
+(``make check-base-fails``, ``make check-held-layers-fails``), and ``make
+check-base`` passes on the working build of the commit after the release run.
+The clock gate on the box stream's output registers was tried outside the
+sources only.

@@ -61,7 +61,7 @@ mode and corner.
 | routed wire from each stream pin to its registers or gates | 200 um | **not met**: `m_box_tready` 312.5 um (59 of its 67 registers over), `m_box_tdata[44]` 212.2 um, `s_pt_tdata[50]` 201.5 um; every other port met | `make check-ports` |
 | scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
-| stricter reading of the kit's antenna deck, whole GDS | no marker | ANTENNA_STRICT | `make check-antenna-strict` |
+| stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
 | testbench read point in the timed runs | box stream 1.3 ns before the next rising edge | the timed workload run fails with `m_box_tdata[42]` 3.6 ns later and passes with 2.6 ns later | `make check-read-point-fails` |
 | sequence, core-reset and both-reset runs on the routed netlist | pass | pass at 8.695 and at 8.0 ns; fail with the sequence number's lowest flip-flop loading 0 | `make netlist-sequence`, `make netlist-sequence-fails` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
