@@ -10,7 +10,19 @@ outline, the pins and their positions, clk_fe, the scan shift clock and every
 port budget are those of release 1.3.
 
 The release run is ``make signoff`` with ``THREADS=8`` on a fresh clone of
-commit ae5da2e, with an empty build folder and an empty HOME. RUN_SUMMARY
+commit ae5da2e, with an empty build folder and an empty HOME, followed by
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``. It
+took 4,968 s on 8 threads. Both sign-off levels pass, each with 30 checks, the
+lock and the record of ``runs/signoff.csv`` included:
+
+.. code-block:: text
+
+   SIGNOFF PASS arendal_ogc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS arendal_ogc_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check of the run passes except the port check (see Open), so
+``make signoff`` ends with an error. The hand-off views were written and
+passed their check, and the damaged views failed it.
 
 Its final DEF has sha256
 233d1c31b308bd12663f8b54ab44d2ecb2b8cb1930b4dbd3c65145745d45d2a1, the same as

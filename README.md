@@ -203,7 +203,7 @@ its damaged input.
 check on the final layout, among them power at both grades and the sequence,
 core-reset and both-reset runs on the routed netlist at both periods, and the
 failing cases of the late-change procedure's base-digest and held-layer
-checks; RUN_TIME in all on 8 threads. Other targets:
+checks; 4,968 s in all on 8 threads at ae5da2e. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
