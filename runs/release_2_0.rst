@@ -26,9 +26,11 @@ passed their check, and the damaged views failed it.
 
 Its final DEF has sha256
 233d1c31b308bd12663f8b54ab44d2ecb2b8cb1930b4dbd3c65145745d45d2a1, the same as
-that of the working build of the same commit from which ``runs/signoff.csv``
-was recorded (``signoff run --record`` of each level), so every figure of that
-build is the release run's.
+that of the working build of commit 504777d, whose design and flow sources
+are those of ae5da2e, and from which ``runs/signoff.csv`` was recorded
+(``signoff run --record`` of each level). The figures of this record that come
+from that build (the five-tap IR, the worst paths) are therefore the release
+layout's, and every one that the release run also made agrees with it.
 
 What changed
 ------------
