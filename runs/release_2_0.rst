@@ -28,9 +28,8 @@ Its final DEF has sha256
 233d1c31b308bd12663f8b54ab44d2ecb2b8cb1930b4dbd3c65145745d45d2a1, the same as
 that of the working build of commit 504777d, whose design and flow sources
 are those of ae5da2e, and from which ``runs/signoff.csv`` was recorded
-(``signoff run --record`` of each level). The figures of this record that come
-from that build (the five-tap IR, the worst paths) are therefore the release
-layout's, and every one that the release run also made agrees with it.
+(``signoff run --record`` of each level). The figures below are the release
+run's, and the same build gave the same ones.
 
 What changed
 ------------
@@ -98,7 +97,7 @@ and ``make power-at-period``).
 Worst internal paths at 8.0 ns
 ------------------------------
 
-``make report-paths`` lists the 20 worst register-to-register paths in func
+``make report-paths``, part of the release run, lists the 20 worst register-to-register paths in func
 at the slow corner on the final layout, then the worst of each unit not among
 them. Its timing reads the kit's Liberty, which gives 0.03 to 0.2 ns less than
 sign-off's on the same path.
