@@ -209,7 +209,8 @@ checks; 4,968 s in all on 8 threads at ae5da2e. Other targets:
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
 `check-read-point-fails`, `check-macro-clocks-fails`, `report-paths`,
-`unit-boxer`, `check-formal`, `moment-loop`, `netlist-sequence`, and for a late change on the
+`unit-boxer`, `unit-adder`, `check-grade-design`, `check-formal`, `moment-loop`,
+`netlist-sequence`, and for a late change on the
 released base `check-base`, `late-change`, `check-held-layers` and
 `eco-report` (Arendal-OGC specification, Late changes).
 
