@@ -54,7 +54,8 @@ $(eval $(call stage,8_route,$(FLOW_DIR)/7_cts.odb,route))
 $(eval $(call stage,9_eco,$(FLOW_DIR)/8_route.odb,eco))
 $(eval $(call stage,10_final,$(FLOW_DIR)/9_eco.odb,final))
 
-$(FLOW_DIR)/7_cts.odb: flow/read_registers.tcl
+$(FLOW_DIR)/7_cts.odb: flow/read_registers.tcl flow/port_cells.tcl
+$(FLOW_DIR)/8_route.odb: flow/port_cells.tcl
 
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb

@@ -1,0 +1,191 @@
+# Buffers and delay cells that the repairs put on a stream port's path go onto the straight line between
+# the pin and its register or, for an input that fans out, the middle of that net's loads. The legalizer
+# would else take the nearest free site among the packed stream registers, and the wire from the pin
+# would zigzag across the packed rows.
+proc chain_cell {inst} {
+  expr {[cell_class [$inst getMaster]] in {buffer hold} && [llength [$inst getITerms]] <= 4}
+}
+
+proc net_loads {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc line_up_port_chains {} {
+  global stream_ports
+  set moved 0
+  foreach bterm [[block] getBTerms] {
+    set matched 0
+    foreach pattern $stream_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} continue
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # the cells between the pin and the first cell that is no single buffer or delay cell
+    set chain {}
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT"} {
+      while {1} {
+        set loads [net_loads $net]
+        if {[llength $loads] != 1 || ![chain_cell [[lindex $loads 0] getInst]]} break
+        set inst [[lindex $loads 0] getInst]
+        lappend chain $inst
+        set net [[net_driver_of_inst $inst] getNet]
+      }
+      set ends [lmap load [net_loads $net] { [$load getInst] getLocation }]
+    } else {
+      while {1} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![chain_cell [$driver getInst]]} break
+        set inst [$driver getInst]
+        set chain [linsert $chain 0 $inst]
+        set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+      }
+      set driver [net_driver $net]
+      set ends [expr {$driver eq "" ? {} : [list [[$driver getInst] getLocation]]}]
+      set chain [lreverse $chain]
+    }
+    if {![llength $chain] || ![llength $ends]} continue
+    set end_x [expr {[tcl::mathop::+ {*}[lmap point $ends { lindex $point 0 }]] / [llength $ends]}]
+    set end_y [expr {[tcl::mathop::+ {*}[lmap point $ends { lindex $point 1 }]] / [llength $ends]}]
+
+    # evenly from the pin towards the far end, the first cell nearest the pin
+    set count [llength $chain]
+    set index 0
+    foreach inst $chain {
+      incr index
+      set share [expr {double($index) / ($count + 1)}]
+      $inst setLocation [expr {round($pin_x + $share * ($end_x - $pin_x))}] [expr {round($pin_y + $share * ($end_y - $pin_y))}]
+      incr moved
+    }
+  }
+  puts "stream ports: $moved buffers and delay cells on the line from their pin"
+}
+
+# The logic that the repairs built between an input of port_cone_inputs and its stream registers and
+# gates stands where the wire from the pin to each of them is no longer than their Manhattan distance. That
+# is the box shared by all the boxes that span the pin and one register or gate, always holding the pin;
+# the cone goes to the corner of it farthest from the pin, clear of the packed edge. Placed at the middle
+# of each cell's own loads, the chain wandered across the packed rows, and at the middle of the registers
+# and gates it ran west of them all. Registers and gates far from the pin belong to a branch that leaves
+# the edge, such as the fe root gate's enable, and do not count; a cell that feeds only such a branch stays
+# where it is.
+proc gather_port_cones {} {
+  global port_cone_inputs port_cone_reach
+  set reach [dbu $port_cone_reach]
+  foreach input $port_cone_inputs {
+    set bterm [[block] findBTerm $input]
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # the cone from the pin, and the near registers and gates ending it
+    set cone {}
+    set ends [dict create]
+    set seen [dict create]
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach load [net_loads $net] {
+        set inst [$load getInst]
+        if {[dict exists $seen [$inst getName]]} continue
+        dict set seen [$inst getName] 1
+        if {[cell_class [$inst getMaster]] in {flop clock_gate macro tie}} {
+          lassign [$inst getLocation] x y
+          if {hypot($x - $pin_x, $y - $pin_y) <= $reach} {
+            dict set ends [$inst getName] [list $x $y]
+          }
+          continue
+        }
+        lappend cone $inst
+        lappend pending [[net_driver_of_inst $inst] getNet]
+      }
+    }
+    if {![dict size $ends]} continue
+    lassign [lindex [dict values $ends] 0] x y
+    lassign [lsort -integer [list $x $pin_x]] low_x high_x
+    lassign [lsort -integer [list $y $pin_y]] low_y high_y
+    foreach point [dict values $ends] {
+      lassign $point x y
+      set low_x [expr {max($low_x, min($x, $pin_x))}]
+      set high_x [expr {min($high_x, max($x, $pin_x))}]
+      set low_y [expr {max($low_y, min($y, $pin_y))}]
+      set high_y [expr {min($high_y, max($y, $pin_y))}]
+    }
+    set target_x [expr {abs($low_x - $pin_x) > abs($high_x - $pin_x) ? $low_x : $high_x}]
+    set target_y [expr {abs($low_y - $pin_y) > abs($high_y - $pin_y) ? $low_y : $high_y}]
+
+    set moved 0
+    foreach inst $cone {
+      set near 0
+      foreach load [net_loads [[net_driver_of_inst $inst] getNet]] {
+        lassign [[$load getInst] getLocation] x y
+        if {hypot($x - $pin_x, $y - $pin_y) <= $reach} {
+          set near 1
+        }
+      }
+      if {!$near} continue
+      $inst setLocation $target_x $target_y
+      incr moved
+    }
+    puts [format "stream ports: %d of %d cells behind %s at (%.1f %.1f), %.1f um from the pin, for %d registers and gates" \
+      $moved [llength $cone] $input [microns $target_x] [microns $target_y] \
+      [microns [expr {hypot($target_x - $pin_x, $target_y - $pin_y)}]] [dict size $ends]]
+  }
+}
+
+proc net_driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "[$inst getName] has no output"
+}
+
+# gates of the firm stream registers stay where placement put them, beside the anchor input's pin
+proc hold_stream_gates {} {
+  global port_registers port_register_gap root_gates
+  set held 0
+  foreach side $port_registers {
+    lassign $side edge patterns anchor
+    if {$anchor eq "" || [dict get $port_register_gap $edge] <= 0} continue
+    foreach inst [[block] getInsts] {
+      if {[cell_class [$inst getMaster]] ne "flop"} continue
+      set matched 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          set matched 1
+        }
+      }
+      if {!$matched} continue
+      set driver [net_driver [[$inst findITerm CLK] getNet]]
+      if {$driver eq ""} continue
+      set gate [$driver getInst]
+      if {[cell_class [$gate getMaster]] ne "clock_gate" || [$gate getPlacementStatus] eq "FIRM"} continue
+      set root 0
+      foreach pattern $root_gates {
+        if {[string match $pattern [$gate getName]]} {
+          set root 1
+        }
+      }
+      if {$root} continue
+      $gate setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "stream ports: $held gates of the firm stream registers held in place"
+}
