@@ -327,6 +327,8 @@ check-handoff-fails:
 	  "s_pt_tready is on the east edge, layout on the west" "typ_1p20V_25C Liberty lacks port rst_fe_n" \
 	  "typ_1p20V_25C Liberty has no clock pin clk_fe" "typ_1p20V_25C Liberty pin s_pt_tready is input, layout output" \
 	  "at fast_1p32V_m40C, not below" "arendal_ogc shift SDC depends on a helper" \
-	  "arendal_ogc_125 func SDC has clk_core at 8.6950 ns, not 8.0"; do \
+	  "arendal_ogc_125 func SDC has clk_core at 8.6950 ns, not 8.0" \
+	  "arendal_ogc_125 capture SDC lacks the virtual clock clk_core_neighbour" \
+	  "arendal_ogc func SDC holds s_pt_tvalid to no minimum delay on clk_fe_neighbour"; do \
 	  grep -q "$$expected" $(HANDOFF_DIR)/damaged/check.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the hand-off check failed the damaged views as it should"

@@ -7,6 +7,7 @@ from pathlib import Path
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 MODES = ["func", "capture", "shift"]
 CLOCKS = ["clk_core", "clk_fe"]
+NEIGHBOURS = [("clk_fe_neighbour", "s_pt_tvalid"), ("clk_core_neighbour", "m_box_tready")]
 # sign-off level and clk_core period of each speed grade; shift runs at the tester period in both
 GRADES = [("arendal_ogc", 8.695), ("arendal_ogc_125", 8.0)]
 SHIFT_PERIOD = 40.0
@@ -187,6 +188,13 @@ def check(views, layout_def):
                     faults.append(f"{level} {mode} SDC does not create {clock} on its port")
             if not re.search(r"set_(input|output)_delay", text):
                 faults.append(f"{level} {mode} SDC has no port budget")
+            # port hold against the neighbours' trees in the mission modes
+            if mode != "shift":
+                for clock, port in NEIGHBOURS:
+                    if not re.search(rf"create_clock -name {clock}\b", text):
+                        faults.append(f"{level} {mode} SDC lacks the virtual clock {clock}")
+                    elif not re.search(rf"-clock \[get_clocks \{{{clock}\}}\].*-min -add_delay \[get_ports \{{{re.escape(port)}\}}\]", text):
+                        faults.append(f"{level} {mode} SDC holds {port} to no minimum delay on {clock}")
             found = re.search(r"create_clock -name clk_core -period ([0-9.]+)", text)
             wanted = SHIFT_PERIOD if mode == "shift" else period
             if found and abs(float(found.group(1)) - wanted) > 1e-6:

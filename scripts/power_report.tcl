@@ -18,6 +18,7 @@ foreach master $sram_masters {
   read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 read_def $::env(POWER_DEF)
+set ::env(SIGNOFF_ROLE) slow
 read_sdc constraints/func.sdc
 
 # parasitics

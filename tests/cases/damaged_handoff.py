@@ -34,16 +34,23 @@ slow = (source / f"{design}.slow_1p08V_125C.lib").read_text()
 (target / f"{design}.slow_1p08V_125C.lib").write_text(slow)
 (target / f"{design}.fast_1p32V_m40C.lib").write_text(slow.replace("slow_1p08V_125C", "fast_1p32V_m40C"))
 
-# shift constraints that still lean on the sign-off helper
+# shift constraints that still lean on the sign-off helper, and func constraints without the point
+# stream's hold to the neighbour's tree
 for mode in ("func", "capture", "shift"):
     text = (source / f"{design}.{mode}.sdc").read_text()
     if mode == "shift":
         text = "source /opt/signoff/sdc.tcl\n" + text
+    if mode == "func":
+        text = "\n".join(line for line in text.splitlines()
+                         if not ("clk_fe_neighbour" in line and "{s_pt_tvalid}" in line)) + "\n"
     (target / f"{design}.{mode}.sdc").write_text(text)
 
-# the 125 MHz grade's constraints written at the 115 MHz period
+# the 125 MHz grade's constraints written at the 115 MHz period, and its capture constraints without the
+# box stream's neighbour clock
 for mode in ("func", "capture", "shift"):
     text = (source / f"{design}_125.{mode}.sdc").read_text()
     if mode == "func":
         text = replace(text, r"(create_clock -name clk_core -period )8\.0*\b", r"\g<1>8.6950")
+    if mode == "capture":
+        text = "\n".join(line for line in text.splitlines() if "clk_core_neighbour" not in line) + "\n"
     (target / f"{design}_125.{mode}.sdc").write_text(text)
