@@ -75,14 +75,10 @@ proc line_up_port_chains {} {
   puts "stream ports: $moved buffers and delay cells on the line from their pin"
 }
 
-# The logic that the repairs built between an input of port_cone_inputs and its stream registers and
-# gates stands where the wire from the pin to each of them is no longer than their Manhattan distance. That
-# is the box shared by all the boxes that span the pin and one register or gate, always holding the pin;
-# the cone goes to the corner of it farthest from the pin, clear of the packed edge. Placed at the middle
-# of each cell's own loads, the chain wandered across the packed rows, and at the middle of the registers
-# and gates it ran west of them all. Registers and gates far from the pin belong to a branch that leaves
-# the edge, such as the fe root gate's enable, and do not count; a cell that feeds only such a branch stays
-# where it is.
+# The logic behind an input of port_cone_inputs goes where the wire from the pin to each register or gate
+# within reach is no more than their Manhattan distance. That place is the overlap of the boxes spanned by
+# the pin and each of them, and the cone takes the corner of it farthest from the packed edge. Registers
+# and gates out of reach belong to a branch that leaves the edge, such as the fe root gate's enable.
 proc gather_port_cones {} {
   global port_cone_inputs port_cone_reach
   set reach [dbu $port_cone_reach]
@@ -114,7 +110,10 @@ proc gather_port_cones {} {
         lappend pending [[net_driver_of_inst $inst] getNet]
       }
     }
-    if {![dict size $ends]} continue
+    if {![dict size $ends]} {
+      puts "stream ports: no register or gate within [microns $reach] um of $input, its logic stays"
+      continue
+    }
     lassign [lindex [dict values $ends] 0] x y
     lassign [lsort -integer [list $x $pin_x]] low_x high_x
     lassign [lsort -integer [list $y $pin_y]] low_y high_y
@@ -156,13 +155,13 @@ proc net_driver_of_inst {inst} {
   error "[$inst getName] has no output"
 }
 
-# gates of the firm stream registers stay where placement put them, beside the anchor input's pin
+# the tree builder would move the gates of an anchored side back to the middle of their registers
 proc hold_stream_gates {} {
-  global port_registers port_register_gap root_gates
+  global port_registers root_gates
   set held 0
   foreach side $port_registers {
     lassign $side edge patterns anchor
-    if {$anchor eq "" || [dict get $port_register_gap $edge] <= 0} continue
+    if {$anchor eq ""} continue
     foreach inst [[block] getInsts] {
       if {[cell_class [$inst getMaster]] ne "flop"} continue
       set matched 0
@@ -187,5 +186,5 @@ proc hold_stream_gates {} {
       incr held
     }
   }
-  puts "stream ports: $held gates of the firm stream registers held in place"
+  puts "stream ports: $held gates beside the anchor inputs held in place"
 }
