@@ -337,3 +337,50 @@ medium fault was found.
               group generate survives the mutant run.        every run length; the locked bench
                                                              is not changed.
 ==  ========  =============================================  ====================================  ==================================
+
+Review of the box stream ready change (release 2.0)
+---------------------------------------------------
+
+The skid buffer's data select, the constraints' corner role and the placement
+of the stream registers, gates and ready logic (``runs/box_ready_fanout.rst``)
+were read against the specification and the interface document by one
+reviewer who had no part in them. The reviewer proved the new skid buffer
+equal to the old one from any matched state (sequential equivalence by
+induction, which fails on a mutant that swaps the select), listed every reader
+of the mode files with the role it sets, and read the layout's placement of
+the 67 box stream registers and their 11 gates. No high fault was found, and
+every case below was answered before the release run.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+47  medium    An unset corner role dropped both neighbour    The mode files stop on an unset       ``make check-handoff-fails``
+              clocks and their port hold without a word,     role, synthesis sets the role none,   (views without
+              and the hand-off check never looked for them.  and the power report sets slow. The   ``clk_core_neighbour`` and without
+              A copy of the hand-off constraints with every  hand-off check requires both          ``s_pt_tvalid``'s neighbour hold);
+              neighbour line removed passed it.              neighbour clocks and the minimum      ``make check-handoff``
+                                                             delay of ``s_pt_tvalid`` and
+                                                             ``m_box_tready`` on them in func and
+                                                             capture at both grades.
+48  low       Leaving the neighbour clocks out in            Stated in the run record, and both    the release run's ``make signoff``
+              synthesis also puts ``u_binner.clear_count``   levels get a whole sign-off run on
+              behind a gate and moves the cell count         this netlist.
+              (27,766 against 27,804); the commit named the
+              skid buffer only.
+49  low       The gates near the ready pin were held from    Held whenever the side has an anchor  ``make check-ports``
+              the tree on only where the side also had       input.
+              room beside its registers, so with no room
+              the tree builder would move them back
+              unseen.
+50  low       The global placement log counted the four      Counted for each input.               the flow log
+              ``s_pt_tvalid`` gates again for
+              ``m_box_tready`` (15, not 11).
+51  low       An input whose registers and gates all lie     The flow says so in its log.          the flow log
+              beyond reach left its logic where it was
+              without a word.
+52  low       The specification's Floorplan section did not  Rewritten from the release run.       the specification (Floorplan)
+              describe the east side's rules and still
+              listed the three wire misses as open.
+53  low       Several new comments strung facts along with   Rewritten as plain sentences.         reading only
+              colons and semicolons.
+==  ========  =============================================  ====================================  ==================================
