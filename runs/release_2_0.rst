@@ -10,26 +10,29 @@ outline, the pins and their positions, clk_fe, the scan shift clock and every
 port budget are those of release 1.3.
 
 The release run is ``make signoff`` with ``THREADS=8`` on a fresh clone of
-commit ae5da2e, with an empty build folder and an empty HOME, followed by
-``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``. It
-took 4,968 s on 8 threads. Both sign-off levels pass, each with 30 checks, the
-lock and the record of ``runs/signoff.csv`` included:
+commit ff82ace, with an empty build folder and an empty HOME, followed by
+``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``.
+``make signoff`` took 4,053 s on 8 threads. Both sign-off levels pass, each
+with 30 checks, the lock and the record of ``runs/signoff.csv`` included, and
+every own check passes, so ``make signoff`` ends without an error:
 
 .. code-block:: text
 
    SIGNOFF PASS arendal_ogc: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS arendal_ogc_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Every own check of the run passes except the port check (see Open), so
-``make signoff`` ends with an error. The hand-off views were written and
-passed their check, and the damaged views failed it.
+The hand-off views were written and passed their check, and the damaged views
+failed it.
 
 Its final DEF has sha256
-233d1c31b308bd12663f8b54ab44d2ecb2b8cb1930b4dbd3c65145745d45d2a1, the same as
-that of the working build of commit 504777d, whose design and flow sources
-are those of ae5da2e, and from which ``runs/signoff.csv`` was recorded
-(``signoff run --record`` of each level). The figures below are the release
-run's, and the same build gave the same ones.
+9ee876a2908efef210b47f641fe0b787a53a79fe04b81f63e1e7cc0fa9b1a434, the same as
+that of the working build of commit 9acdb19, whose design and flow sources are
+those of ff82ace, and from which ``runs/signoff.csv`` was recorded (``signoff
+run --record`` of each level, both SIGNOFF PASS). The figures below are the
+release run's, and the same build gave the same ones.
+
+The first release run, at commit ae5da2e, passed both sign-off levels too but
+failed the port check (see What failed on the way).
 
 What changed
 ------------
@@ -50,8 +53,12 @@ a lookahead adder
 gates; routed wire in the port check; a high
 tie in every spare cluster; balanced chains
 stream port buffers and delay cells on the     ``runs/box_ready_fanout.rst``
-line from the pin; the ready fanout tried and
-left open
+line from the pin
+the skid buffer's output registers behind      ``runs/box_ready_fanout.rst``
+clock gates, so that ``m_box_tready`` reaches
+11 gate enables and two registers; room and
+firm places for the box stream's registers,
+gates and ready logic
 =============================================  ======================================================
 
 The moment loop's first version kept one copy of each of its four operand
@@ -73,18 +80,20 @@ column is its base layout's at 8.695 ns (``runs/release_1_3.rst``).
 figure                                 release 1.3        2.0 at 8.695 ns    2.0 at 8.0 ns
 =====================================  =================  =================  =================
 sign-off                               SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS
-setup slack                            +0.548 ns          +1.321 ns          +0.626 ns
-hold slack                             +0.068 ns          +0.061 ns          +0.061 ns
-standard cells, final                  37,827             37,714             (same layout)
-cell area                              775,894 um2        773,965 um2
-wire length                            3.38 m             3.44 m
-clk_core insertion / skew, slow        2.700 / 0.362 ns   2.747 / 0.398 ns
-clk_fe insertion / skew, slow          2.634 / 0.039 ns   2.792 / 0.084 ns
-full load, zero-delay / delays         14.496 / 15.287    15.051 / 15.783    16.308 / 17.105
+setup slack                            +0.548 ns          +1.119 ns          +0.633 ns
+hold slack                             +0.068 ns          +0.077 ns          +0.077 ns
+standard cells, final                  37,827             37,829             (same layout)
+cell area                              775,894 um2        776,545 um2
+wire length                            3.38 m             3.46 m
+clk_core insertion / skew, slow        2.700 / 0.362 ns   2.707 / 0.357 ns
+clk_fe insertion / skew, slow          2.634 / 0.039 ns   2.748 / 0.048 ns
+full load, zero-delay / delays         14.496 / 15.287    15.290 / 15.995    16.563 / 17.331
                                        mW                 mW                 mW
-idle / full load, delays               4.02%              4.31%              4.03%
-binning / full load, delays            28.79%             28.18%             27.79%
-IR at full load, ten pins              0.367%             0.376%             0.408%
+idle / full load, delays               4.02%              4.50%              4.20%
+binning / full load, delays            28.79%             28.65%             28.26%
+IR at full load, ten pins              0.367%             0.388%             0.421%
+IR at full load, five taps             (not run)          (not run)          0.761%
+longest stream port wire               (not measured)     191.3 um           (same layout)
 flip-flops behind clock gates          99.45%             99.46%             (same layout)
 labeling cycles less 6 per merge       15,610             15,610             15,610
 =====================================  =================  =================  =================
@@ -92,36 +101,43 @@ labeling cycles less 6 per merge       15,610             15,610             15,
 The full-load targets are 16.22 mW at 115 MHz and 17.63 mW at 125 MHz (the
 same scaled by 8.695 / 8.0). Power figures are standard-cell power at the slow
 corner on the routed netlist with extracted parasitics (``make check-power``
-and ``make power-at-period``).
+and ``make power-at-period``). The five-tap IR figure is the worst of both
+phases (``make check-ir-taps``), 0.95% at 1.25 times full load.
 
 Worst internal paths at 8.0 ns
 ------------------------------
 
-``make report-paths``, part of the release run, lists the 20 worst register-to-register paths in func
-at the slow corner on the final layout, then the worst of each unit not among
-them. Its timing reads the kit's Liberty, which gives 0.03 to 0.2 ns less than
-sign-off's on the same path.
+``make report-paths``, part of the release run, lists the 20 worst
+register-to-register paths in func at the slow corner on the final layout,
+then the worst of each unit not among them. Its timing reads the kit's
+Liberty, which gives 0.03 to 0.2 ns less than sign-off's on the same path.
 
-=======  ============  ==========  ====================================================  ==============================================
-path     slack         unit        start and end                                         what limits it
-=======  ============  ==========  ====================================================  ==============================================
-1        +0.447 ns     binner      ``u_ingress.beat_data[1]`` to ``u_binner.point[20]``   29 levels, of which a 19-stage adder chain
-                                                                                         (3.75 ns) of the range quantization
-2        +0.603 ns     binner      ``u_ingress.beat_data[1]`` to ``u_binner.point[19]``   28 levels, the same adder chain
-3, 5     +0.638,       moments     ``u_moments.ny_q[3]`` to ``product_b_low[22]``,       24 levels, an 18-stage adder chain (3.85 ns)
-         +0.660 ns                 ``[21]``                                              of the coordinate multiply
-4        +0.658 ns     moments     ``u_moments.token[6]`` to ``product_a_high[21]``      26 levels, a 17-stage adder chain (3.62 ns)
-6 to 20  +0.663 to     binner      ``u_binner.u_bank6`` macro ``A_DOUT`` to its           the macro's clock-to-output, 6.77 ns
-         +0.670 ns                 ``read_data`` register, 15 bits
-next     +0.894 ns     labeler     ``decide_column[0]`` to ``merges[13]``                25 levels and four buffers (1.01 ns)
-next     +0.959 ns     boxer       ``divide_by_square`` to ``u_divider.remainder[3]``    31 levels and a 7-stage adder chain
-next     +1.891 ns     ingress     ``rst_n`` to ``u_ingress.beat_data[8]``               twelve buffers of the reset's tree (3.39 ns)
-=======  ============  ==========  ====================================================  ==============================================
+==========  ============  ========  ========================================  ========================================
+path        slack         unit      start and end                             what limits it
+==========  ============  ========  ========================================  ========================================
+1, 16       +0.598,       moments   ``u_labeler.hold`` to                     24 levels (4.97 ns) and five buffers
+            +0.642 ns               ``u_moments.product_a_high[21]``,         (1.18 ns) of the coordinate multiply's
+                                    ``[22]``                                  operand fanout
+2           +0.627 ns     binner    ``u_ingress.beat_data[0]`` to             32 levels, of which a 15-stage adder
+                                    ``u_binner.point[20]``                    chain (3.08 ns) of the range
+                                                                              quantization
+3, 5 to 15  +0.633 to     moments   ``u_moments.u_slice0`` macro ``A_DOUT``   the macro's clock-to-output, 6.77 to
+            +0.642 ns               to its ``read_data`` register, 12 bits    6.78 ns
+4           +0.633 ns     moments   ``u_moments.token[6]`` to                 31 levels, a 7-stage adder chain (1.34
+                                    ``product_a_low[22]``                     ns) and five buffers (0.72 ns)
+17 to 20    +0.657 to     binner    ``u_binner.u_bank4`` macro ``A_DOUT`` to  the macro's clock-to-output, 6.78 ns
+            +0.659 ns               its ``read_data`` register, 4 bits
+next        +0.684 ns     boxer     ``u_multiplier.final_step`` to            33 levels and a 6-stage adder chain
+                                    ``product[61]``
+next        +0.916 ns     labeler   ``u_eq_table`` macro ``A_DOUT[1]`` to     the macro's clock-to-output, 6.60 ns
+                                    ``read_data[1]``
+next        +2.049 ns     ingress   ``read_binary[0]`` to ``beat_valid``      15 levels (4.18 ns)
+==========  ============  ========  ========================================  ========================================
 
 No path of the moment loop (``write_entry``) is among them. The SRAM reads
-keep +0.66 ns or more: every read register stands within 27.9 um of its
+keep +0.63 ns or more: every read register stands within 23.4 um of its
 macro's pin, and no macro is clocked after its read registers (the worst
-margin is +0.118 ns at slow and +0.053 ns at fast, ``make check-clocks``).
+margin is +0.113 ns at slow and +0.054 ns at fast, ``make check-clocks``).
 
 Cells by class
 --------------
@@ -133,23 +149,27 @@ each from release 2.0 on.
 class         1.3 placed   2.0 placed   1.3 cts      2.0 cts      1.3 final    2.0 final
 ============  ===========  ===========  ===========  ===========  ===========  ===========
 tie           1,279        1,280        1,279        1,280        1,279        1,280
-hold          12           9            1,319        1,303        1,550        1,493
-clock gate    878          877          878          877          878          877
-buffer        3,518        2,848        5,114        4,798        5,469        5,127
+hold          12           10           1,319        1,368        1,550        1,495
+clock gate    878          890          878          890          878          890
+buffer        3,518        3,384        5,114        5,044        5,469        5,331
 flop          6,968        7,004        6,968        7,004        6,968        7,004
-logic         20,054       20,324       20,248       20,416       20,255       20,421
+logic         20,054       20,207       20,248       20,312       20,255       20,317
 spare         1,428        1,512        1,428        1,512        1,428        1,512
-total         34,137       33,854       37,234       37,190       37,827       37,714
+total         34,137       34,287       37,234       37,410       37,827       37,829
 ============  ===========  ===========  ===========  ===========  ===========  ===========
 
 Release 2.0 has 36 more flip-flops, most of them the sequence number's four
-and the moment loop's 32 operand select copies.
+and the moment loop's 32 operand select copies, and 12 more clock gates, 11 of
+them on the skid buffer's output registers.
 
-Open
-----
+What failed on the way
+----------------------
 
-The port check fails, and with it ``make signoff``. Three stream ports reach
-a register over the 200 um of routed wire that the specification allows:
+The first release run, ``make signoff`` on a fresh clone of commit ae5da2e
+(4,968 s), gave SIGNOFF PASS at both levels (setup +1.321 and +0.626 ns, hold
++0.061 ns, full load with delays 15.783 and 17.105 mW), but its port check
+failed. Three stream ports reached a register over the 200 um of routed wire
+that the specification allows:
 
 .. code-block:: text
 
@@ -157,13 +177,27 @@ a register over the 200 um of routed wire that the specification allows:
    port check: m_box_tdata[44] output, 1 register, farthest 53.7 um, wire 212.2 um, setup 1.387 / 2.592 ns, hold 0.879 / 0.169 ns at slow / fast, arrival 2.561 ns; 1 over 200 um of wire
    port check: m_box_tready input, 67 registers, farthest 89.8 um, wire 312.5 um, setup 0.651 / 2.548 ns, hold 0.627 / 0.224 ns at slow / fast, arrival 2.560 to 2.572 ns; 59 over 200 um of wire
 
-``m_box_tready`` reaches the box stream's registers through six to seven
-levels of logic, and no placement tried brought it under the limit
-(``runs/box_ready_fanout.rst``). The other two pass through a hold delay cell
-that the legalizer put among the packed stream registers. The item stands in
-``signoff/pending``.
+The neighbour clock on ``m_box_tready`` had kept the skid buffer's output
+registers off their clock gates in synthesis, and the delay cells of the
+other two stood off the line to their pins. The fix and its attempts are in
+``runs/box_ready_fanout.rst``. In this release run every stream port passes:
 
-Other weaknesses are listed in the README. Among them, the lookahead adder's
+.. code-block:: text
+
+   port check: m_box_tready input, 13 registers, farthest 53.4 um, wire 160.1 um, setup 1.683 / 2.971 ns, hold 0.499 / 0.160 ns at slow / fast, arrival 2.107 to 2.413 ns
+   port check: every stream port reaches its registers within 100 um and 200 um of routed wire, or by exception, table in build/checks/ports/ports.rst
+
+The farthest stream register stands 88.0 um from its pin
+(``s_pt_tdata[11]``), and the longest wire is 191.3 um
+(``m_box_tdata[60]``). The fix cost 0.202 ns of setup slack at 8.695 ns and
+gave 0.007 ns at 8.0 ns, and it raised the full load with delays by 0.212 mW
+at 8.695 ns and 0.226 mW at 8.0 ns. Both stay within their targets.
+
+Open
+----
+
+Nothing stands in ``signoff/pending``. Other weaknesses are listed in the
+README. Among them, the lookahead adder's
 mutant that drops the carried part of a group generate survives the locked
 testbench and is caught by the adder's unit bench alone.
 
@@ -175,5 +209,6 @@ procedure's netlist edit, route and splice, because release 2.0 has no late
 change yet; its base-digest and held-layer checks ran on their damaged inputs
 (``make check-base-fails``, ``make check-held-layers-fails``), and ``make
 check-base`` passes on the working build of the commit after the release run.
-The clock gate on the box stream's output registers was tried outside the
-sources only.
+The explicit clock gate on the box stream's output registers was tried outside
+the sources only. The placement attempts of ``runs/box_ready_fanout.rst``
+before the last had no whole sign-off run.
