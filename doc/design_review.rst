@@ -288,9 +288,9 @@ the plan before work on the grade began.
               the five-tap drop at 1.25 times full load      figures for both grades; the          ``arendal_ogc_125``
               rises to about 0.89%, so a chip grid built to  five-tap variants include the 125
               1.18% gives 2.07%.                             MHz level.
-40  high      The lock held release 1.2's RTL, constraints,  The lock of the 1.2 base is lifted;    ``signoff run --only lock`` of
-              layout stages and design description, so      it holds the two block limits files   both levels in ``make ci``
-              folding the change in or setting 8.0 ns        and the testbench.
+40  high      The lock held release 1.2's RTL, constraints,  The lock of the 1.2 base is lifted,   ``signoff run --only lock`` of
+              layout stages and design description, so       and it holds the two block limits     both levels in ``make ci``
+              folding the change in or setting 8.0 ns        files and the testbench.
               fails the lock check at every level.
 41  high      With ``design.json`` (8.695 ns) the grade's    The grade's configuration names       ``make check-grade-design`` in
               sign-off runs its bench, gate-level runs and   ``design_125.json``, equal to the     ``make ci``; the 125 MHz level's
@@ -319,11 +319,11 @@ medium fault was found.
 #   severity  failing case                                   fix                                   covered by
 ==  ========  =============================================  ====================================  ==================================
 43  low       ``op_first[3]`` and ``op_forward[3]`` were     The operand pipeline carries          the locked bench at both grades;
-              left unread by the change, and ``op_first[4]``  ``op_first`` and ``op_forward`` to    sign-off ``rtl`` and ``equiv``
-              , ``op_forward[4]`` and ``op_child[2]`` to     stage 2 and ``op_child`` in stage 1
-              ``[4]`` were unread before it. Synthesis       only.
-              dropped them, but the RTL read as if those
-              stages were used.
+              left unread by the change, and                 ``op_first`` and ``op_forward`` to    sign-off ``rtl`` and ``equiv``
+              ``op_first[4]``, ``op_forward[4]`` and         stage 2 and ``op_child`` in stage 1
+              ``op_child[2]`` to ``[4]`` were unread before  only.
+              it. Synthesis dropped them, but the RTL read
+              as if those stages were used.
 44  low       ``!op_first[2]`` in ``cell_forward_next`` and  Kept as guards. Removing a term so    none: no run can tell a redundant
               ``!cell_first_next`` in ``select_a_write``     that no mutant can fall on it would   term from its absence
               can never change a result, because stage 1     change the mutant draw.

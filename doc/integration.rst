@@ -5,7 +5,7 @@ Arendal-OGC is one flat hard block, ``arendal_ogc``, in IHP SG13G2. It takes
 lidar points on a 64-bit AXI4-Stream from the front-end on the west side and
 sends oriented boxes on a second 64-bit AXI4-Stream to the fabric on the east
 side. The die is 2,746.08 x 1,829.52 um. The block contains 14 SRAM macros and
-37,714 standard cells, 1,512 of them spare cells in 84 clusters. It uses
+37,829 standard cells, 1,512 of them spare cells in 84 clusters. It uses
 Metal1 to TopMetal1, and TopMetal2 is left to the chip. One GDS serves two
 speed grades, with clk_core at 115 MHz or at 125 MHz. What the ports do is
 given in the interface document (Arendal-OGC interface), and the floorplan and
@@ -16,12 +16,12 @@ beat 1 bits 63:60), which release 1.3 added as a metal-only change on release
 1.2's layout, is part of the RTL and of the base function from release 2.0 on.
 
 Figures in this document come from the release run of release 2.0 (``make
-signoff`` at commit ae5da2e), unless they are marked as read from the
+signoff`` at commit ff82ace), unless they are marked as read from the
 hand-off views, which ``make handoff`` wrote from the same build and ``make
-check-handoff`` checked. That run gives SIGNOFF PASS for both sign-off levels, each with
-30 checks, the record of the sign-off figures included. Of the project's own checks, the port check fails on three stream
-ports (see Pins), which stand as an open item. The five-tap IR figures were
-made by ``make check-ir-taps`` on the same build.
+check-handoff`` checked. That run gives SIGNOFF PASS for both sign-off levels,
+each with 30 checks, the record of the sign-off figures included, and every
+one of the project's own checks passes. The five-tap IR figures were made by
+``make check-ir-taps`` in the same run.
 
 Speed grades
 ------------
@@ -44,9 +44,9 @@ in setup margin and in power.
 ===========================  ==============  ==============
 figure                       115 MHz         125 MHz
 ===========================  ==============  ==============
-setup slack, slow corner     1.321 ns        0.626 ns
-hold slack, fast corner      0.061 ns        0.061 ns
-power, typical corner        78.84 mW        85.67 mW
+setup slack, slow corner     1.119 ns        0.633 ns
+hold slack, fast corner      0.077 ns        0.077 ns
+power, typical corner        79.14 mW        85.99 mW
 ===========================  ==============  ==============
 
 The power is that of sign-off's power check at full load, with the moment
@@ -112,7 +112,9 @@ edge and shape. Every timing model must have every signal port with its
 direction and ``clk_core`` and ``clk_fe`` as clock pins, and at every output the
 clock-to-output must fall from slow to typical to fast. The constraints must
 create both clocks on their ports, with each level's own clk_core period, hold
-port delays and source nothing.
+port delays and source nothing. In func and capture they must also create
+both neighbor clocks and hold ``s_pt_tvalid`` and ``m_box_tready`` to a
+minimum delay on them.
 ``make check-handoff-fails`` runs the same check on a damaged copy
 (``tests/cases/damaged_handoff.py``) and passes only if the check fails on each
 planted fault.
@@ -125,19 +127,19 @@ same for both grades.
 ============  ===============  ============  ===================  ============  ===================
 interface     corner           slowest (ns)  port                 fastest (ns)  port
 ============  ===============  ============  ===================  ============  ===================
-point stream  slow_1p08V_125C  4.312         ``s_pt_tready``      4.218         ``s_pt_tready``
-box stream    slow_1p08V_125C  4.288         ``m_box_tvalid``     3.761         ``m_box_tdata[58]``
-scan          slow_1p08V_125C  4.827         ``scan_out[5]``      3.601         ``scan_out[0]``
-point stream  typ_1p20V_25C    2.713         ``s_pt_tready``      2.664         ``s_pt_tready``
-box stream    typ_1p20V_25C    2.703         ``m_box_tvalid``     2.374         ``m_box_tdata[58]``
-scan          typ_1p20V_25C    3.038         ``scan_out[5]``      2.272         ``scan_out[0]``
-point stream  fast_1p32V_m40C  1.803         ``s_pt_tready``      1.764         ``s_pt_tready``
-box stream    fast_1p32V_m40C  1.778         ``m_box_tvalid``     1.575         ``m_box_tdata[58]``
-scan          fast_1p32V_m40C  1.985         ``scan_out[5]``      1.502         ``scan_out[0]``
+point stream  slow_1p08V_125C  4.425         ``s_pt_tready``      4.346         ``s_pt_tready``
+box stream    slow_1p08V_125C  4.190         ``m_box_tdata[58]``  3.705         ``m_box_tdata[51]``
+scan          slow_1p08V_125C  4.992         ``scan_out[1]``      3.496         ``scan_out[0]``
+point stream  typ_1p20V_25C    2.788         ``s_pt_tready``      2.740         ``s_pt_tready``
+box stream    typ_1p20V_25C    2.647         ``m_box_tdata[58]``  2.341         ``m_box_tdata[51]``
+scan          typ_1p20V_25C    3.159         ``scan_out[1]``      2.219         ``scan_out[0]``
+point stream  fast_1p32V_m40C  1.833         ``s_pt_tready``      1.799         ``s_pt_tready``
+box stream    fast_1p32V_m40C  1.757         ``m_box_tdata[58]``  1.555         ``m_box_tdata[51]``
+scan          fast_1p32V_m40C  2.062         ``scan_out[1]``      1.471         ``scan_out[0]``
 ============  ===============  ============  ===================  ============  ===================
 
 The scan outputs are the slowest because each chain ends on a register far
-from the south edge (chain 5 on a read register of grid bank 1 in channel N,
+from the south edge (chain 1 on a read register of grid bank 0 in channel N,
 about 1.7 mm north of its pin). In shift mode they keep more than 15 ns of the
 20 ns budget. In release 1.1 the slowest scan output was 4.928 ns at slow, because
 its chain-end register had become a single-drive flip-flop with a weaker first
@@ -168,24 +170,14 @@ The point stream's pins are spread so that the registers behind them fit on
 the rows beside them, and ``s_pt_tvalid`` (y 959.70) and ``m_box_tready``
 (y 902.58) stand in the middle of their edges, because each reaches registers
 all along its stream. Every stream register stands within 100 um of its pin
-(Arendal-OGC specification, Floorplan), the farthest at 93.1 um
-(``m_box_tdata[6]``). The routed wire from a stream pin to each of its
-registers is held to 200 um, and three ports exceed it on release 2.0's
-layout. They stand as an open item, and their setup and hold slack is
-positive at both corners in the port check.
-
-===================  ======================================  ===========
-port                 farthest register by wire               wire (um)
-===================  ======================================  ===========
-``m_box_tready``     ``u_boxer.u_skid_buffer.out_data[43]``  312.5
-``m_box_tdata[44]``  ``u_boxer.u_skid_buffer.out_data[44]``  212.2
-``s_pt_tdata[50]``   ``u_ingress.in_beat[50]``               201.5
-===================  ======================================  ===========
-
-``m_box_tready`` exceeds the limit at 59 of its 67 registers. ``s_pt_tvalid``
-also enables the clk_fe root gate on the die's center line, 1,558.7 um of wire
-away, which the check accepts as the one exception (Arendal-OGC
-specification, Floorplan).
+(Arendal-OGC specification, Floorplan), the farthest at 88.0 um
+(``s_pt_tdata[11]``). The routed wire from a stream pin to each of its
+registers and gates is at most 200 um, the longest at 191.3 um
+(``m_box_tdata[60]``). ``m_box_tready`` reaches the enables of 11 clock gates
+and two registers of the skid buffer, with 160.1 um of wire at most.
+``s_pt_tvalid`` also enables the clk_fe root gate on the die's center line,
+1,421.4 um of wire away, which the check accepts as the one exception
+(Arendal-OGC specification, Floorplan).
 
 The abstract gives each signal pin its antenna gate and metal areas, so the
 chip's router can judge antenna rules on the nets that enter the block. It
@@ -219,7 +211,7 @@ Floorplan).
 
 The static IR drop of the block is given with ideal supplies at its 20 taps.
 The sign-off run of each level charges the moment macros with full-load power
-(Arendal-OGC specification, Power), 78.84 mW at 115 MHz and 85.67 mW at
+(Arendal-OGC specification, Power), 79.14 mW at 115 MHz and 85.99 mW at
 125 MHz at the typical corner, and found the drops below. The macros'
 idle-cycle charge in full load is an estimate. The limit of 2% holds at 1.25
 times full load, which is 1.6% at full load. The figures at 1.25 times full
@@ -229,17 +221,17 @@ load itself.
 ======  =======  ======================  ========================
 rail    grade    drop at full load       at 1.25 times full load
 ======  =======  ======================  ========================
-VDD     125 MHz  0.408% (4.90 mV)        0.51%
-VSS     125 MHz  0.381% (4.57 mV)        0.48%
-VDD     115 MHz  0.376% (4.51 mV)        0.47%
-VSS     115 MHz  0.351% (4.21 mV)        0.44%
+VDD     125 MHz  0.421% (5.05 mV)        0.53%
+VSS     125 MHz  0.388% (4.65 mV)        0.48%
+VDD     115 MHz  0.388% (4.65 mV)        0.48%
+VSS     115 MHz  0.357% (4.28 mV)        0.45%
 ======  =======  ======================  ========================
 
 The chip's drop up to the taps adds to the block's drop, so the chip grid must
 keep its own share within 2% less the block's figure at 1.25 times full load.
 The share is taken from the 125 MHz figures, the higher ones, and holds for
 both grades. Where the chip feeds all ten pins of each rail, it is 2% less
-0.51%, or 1.49%, set by VDD.
+0.53%, or 1.47%, set by VDD.
 
 The requirement of five taps per rail can also be read as five in all, one at
 each position and not at both edges. ``make check-ir-taps`` judges that case
@@ -253,12 +245,12 @@ about the die's center line.
 rail    outer taps south for VDD,       outer taps north for VDD,
         north for VSS                   south for VSS
 ======  ==============================  ==============================
-VDD     0.742% (0.93% at 1.25 times)    0.701% (0.88% at 1.25 times)
-VSS     0.659% (0.82% at 1.25 times)    0.749% (0.94% at 1.25 times)
+VDD     0.728% (0.91% at 1.25 times)    0.696% (0.87% at 1.25 times)
+VSS     0.659% (0.82% at 1.25 times)    0.761% (0.95% at 1.25 times)
 ======  ==============================  ==============================
 
 With five taps per rail the chip grid's share at 1.25 times full load is
-therefore 2% less 0.94%, or 1.06%, for both grades, where the chip feeds
+therefore 2% less 0.95%, or 1.05%, for both grades, where the chip feeds
 each rail at only five of the ten pins.
 
 Power
@@ -276,12 +268,12 @@ for the zero-delay and the timed activity.
 ==========  ========  ===============  ===============  ==================
 window      grade     zero-delay       with delays      share of full load
 ==========  ========  ===============  ===============  ==================
-full load   115 MHz   15.051 mW        15.783 mW
-idle        115 MHz   0.663 mW         0.681 mW         4.41% / 4.32%
-binning     115 MHz   4.156 mW         4.448 mW         27.61% / 28.18%
-full load   125 MHz   16.308 mW        17.105 mW
-idle        125 MHz   0.670 mW         0.689 mW         4.11% / 4.03%
-binning     125 MHz   4.440 mW         4.754 mW         27.22% / 27.79%
+full load   115 MHz   15.290 mW        15.995 mW
+idle        115 MHz   0.704 mW         0.720 mW         4.61% / 4.50%
+binning     115 MHz   4.256 mW         4.583 mW         27.84% / 28.65%
+full load   125 MHz   16.563 mW        17.331 mW
+idle        125 MHz   0.711 mW         0.728 mW         4.29% / 4.20%
+binning     125 MHz   4.544 mW         4.899 mW         27.44% / 28.26%
 ==========  ========  ===============  ===============  ==================
 
 A supply budget for partial load can take the figures with delays, which are
@@ -318,19 +310,19 @@ the same in both grades.
 =============  =========  ==============  ==============  ============
 clock          corner     mean arrival    port skew       port regs
 =============  =========  ==============  ==============  ============
-``clk_core``   slow       2.522 ns        0.087 ns        82
-``clk_core``   typical    1.556 ns        0.056 ns        82
-``clk_core``   fast       1.006 ns        0.041 ns        82
-``clk_fe``     slow       2.628 ns        0.042 ns        247
-``clk_fe``     typical    1.610 ns        0.027 ns        247
-``clk_fe``     fast       1.033 ns        0.023 ns        247
+``clk_core``   slow       2.456 ns        0.080 ns        82
+``clk_core``   typical    1.515 ns        0.053 ns        82
+``clk_core``   fast       0.976 ns        0.047 ns        82
+``clk_fe``     slow       2.602 ns        0.025 ns        248
+``clk_fe``     typical    1.592 ns        0.017 ns        248
+``clk_fe``     fast       1.015 ns        0.024 ns        248
 =============  =========  ==============  ==============  ============
 
 Over all clock sinks at the slow corner, flip-flops and macros, the largest
-insertion delay is 2.747 ns for clk_core and 2.792 ns for clk_fe, with a skew
-of 0.398 ns and 0.084 ns (``make check-clocks``). Every SRAM macro is clocked
-ahead of its read registers, by at least 0.118 ns at the slow corner and
-0.053 ns at the fast one. The port skew and mean arrival are those
+insertion delay is 2.707 ns for clk_core and 2.748 ns for clk_fe, with a skew
+of 0.357 ns and 0.048 ns (``make check-clocks``). Every SRAM macro is clocked
+ahead of its read registers, by at least 0.113 ns at the slow corner and
+0.054 ns at the fast one. The port skew and mean arrival are those
 of sign-off's clocks check.
 
 Port budgets

@@ -276,7 +276,9 @@ cannot be met together with the 4.3 ns output budget at the slow one, because
 the box outputs need 1.83 ns of data path at fast and about 3.85 ns at slow.
 Each clock root carries delay cells that raise the mean arrival to about 2.5 ns
 at the slow corner, and outputs whose hold needs it get delay after their
-register.
+register. Every reader of the mode files names the corner whose neighbor
+arrival applies in ``SIGNOFF_ROLE``, and the files stop without it.
+Synthesis names ``none`` and gets no neighbor clocks (see Floorplan).
 
 The unit root gates stand on the die's north-south centre line, below the
 clock pins, and are held there while the tree is built, because the tree
@@ -297,9 +299,9 @@ transfer on the values read before that edge and the inputs driven at the
 falling edge before it. The falling edge lies inside every input budget at
 both clk_core periods (8.695 ns and 8.0 ns). It is not used for outputs,
 because the box stream's clock-to-output in the slow timing model of release
-2.0's hand-off views at the least load (3.76 ns for ``m_box_tdata[58]`` to 4.29 ns for
-``m_box_tvalid``, from the port's edge) leaves only 0.06 ns to the half
-period at 8.695 ns and straddles it at 8.0 ns. The timed power runs simulate
+2.0's hand-off views at the least load (3.71 ns for ``m_box_tdata[51]`` to
+4.19 ns for ``m_box_tdata[58]``, from the port's edge) leaves only 0.16 ns to
+the half period at 8.695 ns and straddles it at 8.0 ns. The timed power runs simulate
 the routed netlist with the slow corner's delays and must end with the
 testbench's pass line, so an output that arrives after the neighbor's edge
 less its output delay fails them. The output budgets of the constraints are
@@ -324,7 +326,7 @@ own buffer tree. In shift and capture mode ``scan_mode`` opens every clock
 gate and switches every SRAM off. Unused spare flip-flops are on no chain (see
 Spare cells). The stitching stage's log is the chain record that the scan
 shift check holds the shifted lengths to. In the release run of release 2.0
-(``make signoff`` at commit ae5da2e):
+(``make signoff`` at commit ff82ace):
 
 ==========  ===========  =========
 chain       clock        flops
@@ -383,36 +385,55 @@ stream output comes from one. The routed wire from a stream pin to each
 register or gate that it reaches is at most 200 um. It is measured along each
 net of the path, from the net's driver to the load on the path, through
 buffers, delay cells and logic. In the release run of release 2.0 (``make
-signoff`` at commit ae5da2e) the farthest stream register stands 93.1 um from
-its pin, and three ports exceed the wire limit, which stands as an open item:
-``m_box_tready`` (312.5 um), ``m_box_tdata[44]`` (212.2 um) and
-``s_pt_tdata[50]`` (201.5 um). The point stream's pins are spread over about
-460 um of the west edge, so that each pin has rows of its own beside it, and
-before the timing-driven global placement the flow packs each stream register
-onto the rows nearest its pin, inward from the edge, and holds it there while
-the other cells are placed around it. These are the four capture registers
-(``u_ingress.in_beat``), ``u_ingress.in_valid`` and ``u_ingress.tready`` on the
-west edge, and the skid buffer's output registers and ``skid_valid`` on the
-east edge. The capture gates are placed at the middle of their registers,
-where the tree builder would move them, and the input buffer of
-``s_pt_tvalid`` and the logic between it and the capture gates and
-``in_valid`` beside them. They are held with the registers, because the
-placer would otherwise pull that logic towards the fe root gate, and the
-tree builder would then leave it about 400 um of wire away from the gates.
-``m_box_tready`` reaches only the skid buffer, because the box extractor leaves
-its drain state when the skid buffer is empty rather than on the last
-handshake.
+signoff`` at commit ff82ace) the farthest stream register stands 88.0 um from
+its pin (``s_pt_tdata[11]``), and the longest wire is 191.3 um
+(``m_box_tdata[60]``).
+
+The point stream's pins are spread over about 460 um of the west edge, so that
+each pin has rows of its own beside it, and before the timing-driven global
+placement the flow packs each stream register onto the rows nearest its pin,
+inward from the edge, and holds it there while the other cells are placed
+around it. These are the four capture registers (``u_ingress.in_beat``),
+``u_ingress.in_valid`` and ``u_ingress.tready`` on the west edge, and the skid
+buffer's output registers, ``out_valid`` and ``skid_valid`` on the east edge.
+The west registers are packed tight and freed for legalization after global
+placement. The east registers are packed with 4.8 um of free sites beside
+each, where hold repair puts the delay cells of the box stream outputs, and
+stay firm to the end, because each legalization had pushed some of them
+further from their pins.
+
+The gates of the stream registers are placed at the middle of their
+registers, where the tree builder would move them. ``m_box_tready`` is the
+east side's anchor input. It reaches only the skid buffer, because the box
+extractor leaves its drain state when the skid buffer is empty rather than on
+the last handshake, and there it reaches the enables of the 11 clock gates of
+the output registers and the data inputs of ``out_valid`` and ``skid_valid``.
+Three rows on each side of its pin stay free of stream registers. Its gates go
+to the point of their registers' box nearest the pin and are held there from
+the tree on, so that only the gates' own clock nets grow.
+
+The input buffer of ``s_pt_tvalid`` and of ``m_box_tready`` and the logic
+between it and its registers and gates are placed before global placement and
+again after each repair, where the wire from the pin to each register or gate
+is no longer than their Manhattan distance. That place is the overlap of the
+boxes spanned by the pin and each register or gate, and the logic takes the
+corner of it farthest from the packed edge. Buffers and delay cells on a
+stream port's path go onto the straight line between the pin and its
+register.
+
+Synthesis reads the mode files without the neighbor's virtual clocks, because
+it repairs no hold. A second clock on ``m_box_tready`` keeps synthesis from
+turning the output registers' enable into clock gates, and the ready input
+then reaches all 67 box stream registers through six to seven levels of logic.
 
 One long path remains. ``s_pt_tvalid`` also enables the clk_fe root gate
 ``u_ingress.u_fe_gate``, which stands on the centre line with the other unit
-root gates, 1,386 um from the pin, with 1,559 um of routed wire. The gate must
+root gates, 1,378 um from the pin, with 1,421 um of routed wire. The gate must
 open in the cycle in which a beat arrives, because a ready stream without a
 beat keeps it closed, so the enable can't come from a register. The path has
-3.26 ns of setup slack at the slow corner and 0.81 ns of hold slack at the
+3.31 ns of setup slack at the slow corner and 0.78 ns of hold slack at the
 fast corner (``make check-ports`` in the release run of release 2.0, ``make
-signoff`` at commit ae5da2e). It
-shares the delay cells that hold repair puts behind the input buffer for the
-capture gates.
+signoff`` at commit ff82ace).
 
 The power grid has TopMetal1 straps north to south over the whole block,
 Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The

@@ -13,16 +13,17 @@ clk_core on the same GDS: 115 MHz and 125 MHz.
 ![routed layout](runs/routed.png)
 
 *The routed layout of release 2.0 (`make picture` on the layout of commit
-ae5da2e); the placed layout is `runs/placed.png`.*
+ff82ace); the placed layout is `runs/placed.png`.*
 
-The design is **release 2.0**. `make signoff` on a fresh clone of commit
-ae5da2e gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core 8.695 ns)
-and `arendal_ogc_125` (clk_core 8.0 ns), each with 30 checks, the lock and its record
-of `runs/signoff.csv` included, and every own check passes but one: the port check finds
-three stream ports whose routed wire to a register exceeds 200 um
-(`signoff/pending`, below). Release 2.0 is therefore not signed off in full.
-The run is recorded in `runs/release_2_0.rst`; the commits after ae5da2e
-change documents, records and the base-digest value only.
+The design is **release 2.0**, signed off. `make signoff` on a fresh clone of
+commit ff82ace gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core
+8.695 ns) and `arendal_ogc_125` (clk_core 8.0 ns), each with 30 checks, the
+lock and its record of `runs/signoff.csv` included, and every own check
+passes; nothing stands in `signoff/pending`. The run is recorded in
+`runs/release_2_0.rst`; the commits after ff82ace change documents, records,
+pictures and the base-digest value only. An earlier release run at ae5da2e
+failed the port check, which the box stream change since then fixed
+(`runs/box_ready_fanout.rst`).
 
 Releases 1.0 to 1.3 are rebuilt at their commits, each with its run record:
 
@@ -37,28 +38,28 @@ Releases 1.0 to 1.3 are rebuilt at their commits, each with its run record:
 ## Targets
 
 Every figure comes from the release run, `make signoff` with `THREADS=8` on a
-fresh clone of commit ae5da2e, and `make handoff` and `make check-handoff` on
+fresh clone of commit ff82ace, and `make handoff` and `make check-handoff` on
 its layout (`runs/release_2_0.rst`). Sign-off figures are the worst of every
 mode and corner.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off, every mode and corner, at 115 and at 125 MHz | SIGNOFF PASS | SIGNOFF PASS for `arendal_ogc` and `arendal_ogc_125` (30 checks each, the record of `runs/signoff.csv` and the kit's extra DRC rules included) | `signoff run` |
-| setup slack, 115 / 125 MHz | met | +1.321 / +0.626 ns | sign-off |
-| hold slack | met | +0.061 ns (both grades) | sign-off |
+| setup slack, 115 / 125 MHz | met | +1.119 / +0.633 ns | sign-off |
+| hold slack | met | +0.077 ns (both grades) | sign-off |
 | die area, frozen at RTL freeze | 5,024,010 um2 at most | 5,024,008 um2 (2,746.08 x 1,829.52 um) | sign-off goal |
-| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.747 / 2.792 ns (slow) | `make check-clocks` |
-| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.398 / 0.084 ns (slow) | `make check-clocks` |
-| no macro clocked after its read registers | margin 0 or more | +0.118 ns at slow, +0.053 ns at fast; every read register within 27.9 um of its pin | `make check-clocks` |
-| idle standard-cell power, zero-delay / with delays | 15% of full load | 4.41% / 4.31% at 115 MHz, 4.11% / 4.03% at 125 MHz | `make check-power`, `make power-at-period` |
-| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 27.61% / 28.18% at 115 MHz, 27.22% / 27.79% at 125 MHz | the same |
-| full-load standard-cell power, zero-delay / with delays | 16.22 mW at 115 MHz, 17.63 mW at 125 MHz | 15.051 / 15.783 mW, and 16.308 / 17.105 mW | the same |
+| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.707 / 2.748 ns (slow) | `make check-clocks` |
+| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.357 / 0.048 ns (slow) | `make check-clocks` |
+| no macro clocked after its read registers | margin 0 or more | +0.113 ns at slow, +0.054 ns at fast; every read register within 23.4 um of its pin | `make check-clocks` |
+| idle standard-cell power, zero-delay / with delays | 15% of full load | 4.61% / 4.50% at 115 MHz, 4.29% / 4.20% at 125 MHz | `make check-power`, `make power-at-period` |
+| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 27.84% / 28.65% at 115 MHz, 27.44% / 28.26% at 125 MHz | the same |
+| full-load standard-cell power, zero-delay / with delays | 16.22 mW at 115 MHz, 17.63 mW at 125 MHz | 15.290 / 15.995 mW, and 16.563 / 17.331 mW | the same |
 | flip-flops behind clock gates | 90% at least | 99.46% (6,966 of 7,004; the 84 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
 | SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist | `make check-sram-enables`, `make check-sram-enables-routed` |
-| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.51% worst at 125 MHz (0.408% at full load, limit 1.6%; 0.376% at 115 MHz) | sign-off ir, ten pins per rail |
-| the same with five taps per rail in all | 2% per rail | 0.94% worst at 125 MHz (0.749% at full load) | `make check-ir-taps`, both phases |
-| stream registers within 100 um of their pins | every stream port | farthest 93.1 um (`m_box_tdata[6]`); the fe root gate's enable, 1,386 um away with 1,559 um of wire, is the stated exception | `make check-ports` |
-| routed wire from each stream pin to its registers or gates | 200 um | **not met**: `m_box_tready` 312.5 um (59 of its 67 registers over), `m_box_tdata[44]` 212.2 um, `s_pt_tdata[50]` 201.5 um; every other port met | `make check-ports` |
+| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.53% worst at 125 MHz (0.421% at full load, limit 1.6%; 0.388% at 115 MHz) | sign-off ir, ten pins per rail |
+| the same with five taps per rail in all | 2% per rail | 0.95% worst at 125 MHz (0.761% at full load) | `make check-ir-taps`, both phases |
+| stream registers within 100 um of their pins | every stream port | farthest 88.0 um (`s_pt_tdata[11]`); the fe root gate's enable, 1,378 um away with 1,421 um of wire, is the stated exception | `make check-ports` |
+| routed wire from each stream pin to its registers or gates | 200 um | longest 191.3 um (`m_box_tdata[60]`); `m_box_tready` 160.1 um to its 11 gates and 2 registers | `make check-ports` |
 | scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
 | stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
@@ -66,9 +67,9 @@ mode and corner.
 | sequence, core-reset and both-reset runs on the routed netlist | pass | pass at 8.695 and at 8.0 ns; fail with the sequence number's lowest flip-flop loading 0 | `make netlist-sequence`, `make netlist-sequence-fails` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
-| cells | about 31,000, ceiling 62,000 | 37,714 in the final layout with clock tree, hold buffers and 1,512 spare cells | flow, final stage |
+| cells | about 31,000, ceiling 62,000 | 37,829 in the final layout with clock tree, hold buffers and 1,512 spare cells | flow, final stage |
 | coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | sign-off |
-| mutants caught | 85%, 70% in control | 93.3% (28 of 30), 100% in control | sign-off |
+| mutants caught | 85%, 70% in control | 93.3% (28 of 30), 90.0% in control | sign-off |
 
 Power ratios are standard-cell power at the slow corner on the routed netlist
 with extracted parasitics. The zero-delay activity leaves glitches out; the
@@ -85,7 +86,7 @@ Closed:
 - Specification, interface and design review table (`doc/`), with the cases
   of both plan reviews, of the reviews of release 1.1's gating, release 1.2's
   base layers, the late-change procedure, the release 1.3 change, the 125 MHz
-  grade's plan and its moment loop change.
+  grade's plan, its moment loop change and its box stream ready change.
 - Release 1.3's metal-only change, signed off at its commits, is folded into
   the sources: the sequence number is base function in the RTL, the model, the
   testbench and the cases. The late-change procedure stays for the next change
@@ -105,6 +106,12 @@ Closed:
 - Base-layer items: the `s_pt_tvalid` logic beside the capture gates, a high
   tie in every spare cluster, chains 1 to 7 within one flip-flop, and the
   routed wire in the port check (`runs/base_layer_2_0.rst`).
+- Every stream port within 200 um of routed wire: the skid buffer's output
+  registers behind clock gates, so that `m_box_tready` reaches 11 gate
+  enables and two registers, synthesis without the neighbor clocks, and room
+  and firm places for the box stream's registers, gates and ready logic
+  (`runs/box_ready_fanout.rst`). The mode files stop without a corner role,
+  and the hand-off check requires the neighbor clocks.
 - Bit-exact reference model and its generated cases.
 - RTL of all five units at full size, frozen with the outline
   (`runs/rtl_freeze.rst`), with the later changes of releases 1.0 to 2.0.
@@ -134,14 +141,11 @@ Closed:
   variants of the 125 MHz level's configuration (`signoff/taps/`).
 
 Open and known weaknesses:
-- The port check fails: `m_box_tready` reaches the 67 registers of the box
-  stream through six to seven levels of logic, and the routed wire to the
-  farthest is 312.5 um; placements of that tree gave 251 to 471 um on the
-  layouts tried, and a clock gate on the output registers, which gave 183 um,
-  left the equivalence proof undecided and was not taken
-  (`runs/box_ready_fanout.rst`). `m_box_tdata[44]` (212.2 um) and
-  `s_pt_tdata[50]` (201.5 um) pass through hold delay cells placed beside the
-  packed registers. The item stands in `signoff/pending`.
+- The port check passes with narrow margins: the longest stream wire is
+  191.3 um of 200 and the farthest stream register 88.0 um of 100. They were
+  reached by placement rules read from this floorplan and pin order
+  (`runs/box_ready_fanout.rst`), and a change of either must be judged again
+  by `make check-ports`.
 - The mutant that drops the carried part of a group generate in the lookahead
   adder survives the design's locked bench, which never carries from Sx bit 16
   through bits 17 to 19; the adder's unit bench catches it. The labeler's
@@ -203,7 +207,7 @@ its damaged input.
 check on the final layout, among them power at both grades and the sequence,
 core-reset and both-reset runs on the routed netlist at both periods, and the
 failing cases of the late-change procedure's base-digest and held-layer
-checks; 4,968 s in all on 8 threads at ae5da2e. Other targets:
+checks; 4,053 s in all on 8 threads at ff82ace. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
