@@ -6,9 +6,9 @@ ECO_FLOW_DIR = $(ECO_BUILD)/flow
 ECO_SETTINGS ?= flow/eco1_settings.tcl
 ECO_FLOW = $(ECO_SETTINGS) $(FLOW_COMMON)
 
-# release 2.0's final DEF, as make rebuilds it from the commit of its release run (ae5da2e) and later
+# release 2.0's final DEF, as make rebuilds it from the commit of its release run (ff82ace) and later
 BASE_RELEASE = 2.0
-BASE_DEF_SHA256 = 233d1c31b308bd12663f8b54ab44d2ecb2b8cb1930b4dbd3c65145745d45d2a1
+BASE_DEF_SHA256 = 9ee876a2908efef210b47f641fe0b787a53a79fe04b81f63e1e7cc0fa9b1a434
 
 .PHONY: check-base check-base-fails late-change eco-report check-held-layers check-held-layers-fails
 
