@@ -129,7 +129,7 @@ check-antenna-strict-fails:
 	echo "the stricter antenna check failed the case as it should"
 
 # IR with five feed points per rail in all, alternating between the edges, in both phases
-TAP_VARIANTS = five_taps_a five_taps_b
+TAP_VARIANTS = five_taps_a five_taps_b five_taps_a_115 five_taps_b_115
 check-ir-taps:
 	status=0; pids=""; for variant in $(TAP_VARIANTS); do \
 	  signoff run signoff/taps/$$variant.toml -D build=$(BUILD) --only ir --out $(BUILD)/signoff/$$variant \
