@@ -249,9 +249,11 @@ VDD     0.728% (0.91% at 1.25 times)    0.696% (0.87% at 1.25 times)
 VSS     0.659% (0.82% at 1.25 times)    0.761% (0.95% at 1.25 times)
 ======  ==============================  ==============================
 
-With five taps per rail the chip grid's share at 1.25 times full load is
-therefore 2% less 0.95%, or 1.05%, for both grades, where the chip feeds
-each rail at only five of the ten pins.
+At the 115 MHz grade's own full load the worst five-tap drop is 0.700% (0.88%
+at 1.25 times), on VSS with its outer taps south (``make check-ir-taps`` at
+commit cb09d64 on the release run's build). With five taps per rail the chip
+grid's share at 1.25 times full load is therefore 2% less 0.95%, or 1.05%,
+for both grades, where the chip feeds each rail at only five of the ten pins.
 
 Power
 -----

@@ -92,7 +92,7 @@ full load, zero-delay / delays         14.496 / 15.287    15.290 / 15.995    16.
 idle / full load, delays               4.02%              4.50%              4.20%
 binning / full load, delays            28.79%             28.65%             28.26%
 IR at full load, ten pins              0.367%             0.388%             0.421%
-IR at full load, five taps             (not run)          (not run)          0.761%
+IR at full load, five taps             (not run)          0.700%             0.761%
 longest stream port wire               (not measured)     191.3 um           (same layout)
 flip-flops behind clock gates          99.45%             99.46%             (same layout)
 labeling cycles less 6 per merge       15,610             15,610             15,610
@@ -102,7 +102,9 @@ The full-load targets are 16.22 mW at 115 MHz and 17.63 mW at 125 MHz (the
 same scaled by 8.695 / 8.0). Power figures are standard-cell power at the slow
 corner on the routed netlist with extracted parasitics (``make check-power``
 and ``make power-at-period``). The five-tap IR figure is the worst of both
-phases (``make check-ir-taps``), 0.95% at 1.25 times full load.
+phases (``make check-ir-taps``), 0.88% and 0.95% at 1.25 times full load. The
+115 MHz variants were added at commit cb09d64, after the release run, and ran
+on the release run's build.
 
 Worst internal paths at 8.0 ns
 ------------------------------

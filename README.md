@@ -57,7 +57,7 @@ mode and corner.
 | flip-flops behind clock gates | 90% at least | 99.46% (6,966 of 7,004; the 84 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
 | SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist | `make check-sram-enables`, `make check-sram-enables-routed` |
 | static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.53% worst at 125 MHz (0.421% at full load, limit 1.6%; 0.388% at 115 MHz) | sign-off ir, ten pins per rail |
-| the same with five taps per rail in all | 2% per rail | 0.95% worst at 125 MHz (0.761% at full load) | `make check-ir-taps`, both phases |
+| the same with five taps per rail in all | 2% per rail | 0.95% worst at 125 MHz (0.761% at full load), 0.88% at 115 MHz (0.700%) | `make check-ir-taps`, both phases; the 115 MHz variants at cb09d64 on the release run's build |
 | stream registers within 100 um of their pins | every stream port | farthest 88.0 um (`s_pt_tdata[11]`); the fe root gate's enable, 1,378 um away with 1,421 um of wire, is the stated exception | `make check-ports` |
 | routed wire from each stream pin to its registers or gates | 200 um | longest 191.3 um (`m_box_tdata[60]`); `m_box_tready` 160.1 um to its 11 gates and 2 registers | `make check-ports` |
 | scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
