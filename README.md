@@ -21,7 +21,8 @@ commit ff82ace gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core
 lock and its record of `runs/signoff.csv` included, and every own check
 passes; nothing stands in `signoff/pending`. The run is recorded in
 `runs/release_2_0.rst`; the commits after ff82ace change documents, records,
-pictures and the base-digest value only. An earlier release run at ae5da2e
+pictures and the base-digest value, and add the 115 MHz grade's five-tap IR
+variants to `make check-ir-taps` (run on the release run's build). An earlier release run at ae5da2e
 failed the port check, which the box stream change since then fixed
 (`runs/box_ready_fanout.rst`).
 
