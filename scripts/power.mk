@@ -83,32 +83,37 @@ power-at-period:
 
 # The bench reads the box stream 1.3 ns before the next rising edge. With one box output's driver made later than
 # that in a copy of the timed SDF, the timed workload run must fail on a compared beat; made later than the falling
-# edge but not the read point, it must pass.
+# edge but not the read point, it must pass. Each grade runs at its own period, and the later of its two delays
+# lands 1.3 ns before that period's next edge less the port's clock-to-output of about 4.1 ns at slow.
 READ_POINT_DIR = $(POWER_DIR)/read_point
 READ_POINT_PORT = m_box_tdata[42]
 READ_POINT_LATE_NS ?= 3.6
-READ_POINT_EARLY_NS ?= 2.6
+READ_POINT_CASES = design.json:2.6 design_125.json:2.0
 read_point_run = $(simulate_timed) --sources $(POWER_DIR)/timed/files.f --root arendal_ogc_tb \
   --delays arendal_ogc_tb.dut=$(READ_POINT_DIR)/$(1).sdf --random-start 1 +test=workload +period_ns=$$period \
-  > $(READ_POINT_DIR)/$(1).log 2>&1
+  > $(READ_POINT_DIR)/$(1)_$$period.log 2>&1
 check-read-point-fails:
 	rm -rf $(READ_POINT_DIR) && mkdir -p $(READ_POINT_DIR)
 	python3 scripts/sdf_late_output.py --sdf $(POWER_DIR)/timed/$(TIMED_CORNER).sdf --netlist $(POWER_DIR)/timed/netlist.v \
 	  --port '$(READ_POINT_PORT)' --add-ns $(READ_POINT_LATE_NS) --out $(READ_POINT_DIR)/late.sdf
-	python3 scripts/sdf_late_output.py --sdf $(POWER_DIR)/timed/$(TIMED_CORNER).sdf --netlist $(POWER_DIR)/timed/netlist.v \
-	  --port '$(READ_POINT_PORT)' --add-ns $(READ_POINT_EARLY_NS) --out $(READ_POINT_DIR)/early.sdf
-	period=$$(python3 -c 'import json; print(json.load(open("$(SOURCE)/design.json"))["clocks"][0]["period_ns"])'); \
-	$(call read_point_run,late) & late=$$!; $(call read_point_run,early) & early=$$!; wait $$late; wait $$early; \
-	status=0; grep -m 1 "^BENCH FAIL" $(READ_POINT_DIR)/late.log; \
-	if tail -n 5 $(READ_POINT_DIR)/late.log | grep -q "^BENCH PASS"; then \
-	  echo "$(READ_POINT_PORT) $(READ_POINT_LATE_NS) ns late passed the timed workload run"; status=1; \
-	elif ! grep -q "^BENCH FAIL workload frame [0-9]* beat [0-9]* .*: got" $(READ_POINT_DIR)/late.log; then \
-	  echo "missed: a box stream beat compared wrong with $(READ_POINT_PORT) $(READ_POINT_LATE_NS) ns late"; status=1; fi; \
-	if ! tail -n 5 $(READ_POINT_DIR)/early.log | grep -q "^BENCH PASS"; then \
-	  grep -m 1 "BENCH FAIL\|rror" $(READ_POINT_DIR)/early.log; \
-	  echo "$(READ_POINT_PORT) $(READ_POINT_EARLY_NS) ns late, inside its budget, failed the timed workload run"; status=1; fi; \
+	status=0; for case in $(READ_POINT_CASES); do \
+	  design=$${case%%:*}; early_ns=$${case#*:}; \
+	  period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(SOURCE)/$$design); \
+	  python3 scripts/sdf_late_output.py --sdf $(POWER_DIR)/timed/$(TIMED_CORNER).sdf --netlist $(POWER_DIR)/timed/netlist.v \
+	    --port '$(READ_POINT_PORT)' --add-ns $$early_ns --out $(READ_POINT_DIR)/early.sdf || status=1; \
+	  $(call read_point_run,late) & late=$$!; $(call read_point_run,early) & early=$$!; wait $$late; wait $$early; \
+	  grep -m 1 "^BENCH FAIL" $(READ_POINT_DIR)/late_$$period.log; \
+	  if tail -n 5 $(READ_POINT_DIR)/late_$$period.log | grep -q "^BENCH PASS"; then \
+	    echo "$(READ_POINT_PORT) $(READ_POINT_LATE_NS) ns late passed the timed workload run at $$period ns"; status=1; \
+	  elif ! grep -q "^BENCH FAIL workload frame [0-9]* beat [0-9]* .*: got" $(READ_POINT_DIR)/late_$$period.log; then \
+	    echo "missed: a box stream beat compared wrong with $(READ_POINT_PORT) $(READ_POINT_LATE_NS) ns late at $$period ns"; status=1; fi; \
+	  if ! tail -n 5 $(READ_POINT_DIR)/early_$$period.log | grep -q "^BENCH PASS"; then \
+	    grep -m 1 "BENCH FAIL\|rror" $(READ_POINT_DIR)/early_$$period.log; \
+	    echo "$(READ_POINT_PORT) $$early_ns ns late, inside its budget, failed the timed workload run at $$period ns"; status=1; \
+	  else echo "read point at $$period ns: $(READ_POINT_PORT) $(READ_POINT_LATE_NS) ns late fails, $$early_ns ns late passes"; fi; \
+	done; \
 	test $$status -eq 0 && echo "the timed workload run failed $(READ_POINT_PORT) past the read point and passed it" \
-	  "inside its budget, as it should"
+	  "inside its budget at both periods, as it should"
 
 # idle-cycle access power of the moment slices over the load window, for power.macro_mw
 macro-load:
