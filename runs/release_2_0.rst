@@ -104,7 +104,10 @@ corner on the routed netlist with extracted parasitics (``make check-power``
 and ``make power-at-period``). The five-tap IR figure is the worst of both
 phases (``make check-ir-taps``), 0.88% and 0.95% at 1.25 times full load. The
 115 MHz variants were added at commit cb09d64, after the release run, and ran
-on the release run's build.
+on the release run's build. So did the read point's failing case at 8.0 ns
+(commit 37dfc60): with ``m_box_tdata[42]`` made 3.6 ns later the timed
+workload run fails at both periods, and with it 2.6 ns (8.695 ns) or 2.0 ns
+(8.0 ns) later it passes.
 
 Worst internal paths at 8.0 ns
 ------------------------------

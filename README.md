@@ -21,8 +21,9 @@ commit ff82ace gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core
 lock and its record of `runs/signoff.csv` included, and every own check
 passes; nothing stands in `signoff/pending`. The run is recorded in
 `runs/release_2_0.rst`; the commits after ff82ace change documents, records,
-pictures and the base-digest value, and add the 115 MHz grade's five-tap IR
-variants to `make check-ir-taps` (run on the release run's build). An earlier release run at ae5da2e
+pictures and the base-digest value, add the 115 MHz grade's five-tap IR
+variants to `make check-ir-taps` and the 8.0 ns case to `make
+check-read-point-fails` (both run on the release run's build). An earlier release run at ae5da2e
 failed the port check, which the box stream change since then fixed
 (`runs/box_ready_fanout.rst`).
 
@@ -64,7 +65,7 @@ mode and corner.
 | scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
 | stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
-| testbench read point in the timed runs | box stream 1.3 ns before the next rising edge | the timed workload run fails with `m_box_tdata[42]` 3.6 ns later and passes with 2.6 ns later | `make check-read-point-fails` |
+| testbench read point in the timed runs | box stream 1.3 ns before the next rising edge | the timed workload run fails with `m_box_tdata[42]` 3.6 ns later and passes with 2.6 ns later at 8.695 ns and 2.0 ns later at 8.0 ns | `make check-read-point-fails`; the 8.0 ns case at 37dfc60 on the release run's build |
 | sequence, core-reset and both-reset runs on the routed netlist | pass | pass at 8.695 and at 8.0 ns; fail with the sequence number's lowest flip-flop loading 0 | `make netlist-sequence`, `make netlist-sequence-fails` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
