@@ -16,7 +16,7 @@ beat 1 bits 63:60), which release 1.3 added as a metal-only change on release
 1.2's layout, is part of the RTL and of the base function from release 2.0 on.
 
 Figures in this document come from the release run of release 2.0 (``make
-signoff`` at commit ff82ace), unless they are marked as read from the
+signoff`` at commit eedbb3c), unless they are marked as read from the
 hand-off views, which ``make handoff`` wrote from the same build and ``make
 check-handoff`` checked. That run gives SIGNOFF PASS for both sign-off levels,
 each with 30 checks, the record of the sign-off figures included, and every
@@ -250,8 +250,7 @@ VSS     0.659% (0.82% at 1.25 times)    0.761% (0.95% at 1.25 times)
 ======  ==============================  ==============================
 
 At the 115 MHz grade's own full load the worst five-tap drop is 0.700% (0.88%
-at 1.25 times), on VSS with its outer taps south (``make check-ir-taps`` at
-commit cb09d64 on the release run's build). With five taps per rail the chip
+at 1.25 times), on VSS with its outer taps south (``make check-ir-taps``). With five taps per rail the chip
 grid's share at 1.25 times full load is therefore 2% less 0.95%, or 1.05%,
 for both grades, where the chip feeds each rail at only five of the ten pins.
 

@@ -326,7 +326,7 @@ own buffer tree. In shift and capture mode ``scan_mode`` opens every clock
 gate and switches every SRAM off. Unused spare flip-flops are on no chain (see
 Spare cells). The stitching stage's log is the chain record that the scan
 shift check holds the shifted lengths to. In the release run of release 2.0
-(``make signoff`` at commit ff82ace):
+(``make signoff`` at commit eedbb3c):
 
 ==========  ===========  =========
 chain       clock        flops
@@ -385,7 +385,7 @@ stream output comes from one. The routed wire from a stream pin to each
 register or gate that it reaches is at most 200 um. It is measured along each
 net of the path, from the net's driver to the load on the path, through
 buffers, delay cells and logic. In the release run of release 2.0 (``make
-signoff`` at commit ff82ace) the farthest stream register stands 88.0 um from
+signoff`` at commit eedbb3c) the farthest stream register stands 88.0 um from
 its pin (``s_pt_tdata[11]``), and the longest wire is 191.3 um
 (``m_box_tdata[60]``).
 
@@ -433,7 +433,7 @@ open in the cycle in which a beat arrives, because a ready stream without a
 beat keeps it closed, so the enable can't come from a register. The path has
 3.31 ns of setup slack at the slow corner and 0.78 ns of hold slack at the
 fast corner (``make check-ports`` in the release run of release 2.0, ``make
-signoff`` at commit ff82ace).
+signoff`` at commit eedbb3c).
 
 The power grid has TopMetal1 straps north to south over the whole block,
 Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The

@@ -10,9 +10,9 @@ outline, the pins and their positions, clk_fe, the scan shift clock and every
 port budget are those of release 1.3.
 
 The release run is ``make signoff`` with ``THREADS=8`` on a fresh clone of
-commit ff82ace, with an empty build folder and an empty HOME, followed by
+commit eedbb3c, with an empty build folder and an empty HOME, followed by
 ``make handoff``, ``make check-handoff`` and ``make check-handoff-fails``.
-``make signoff`` took 4,053 s on 8 threads. Both sign-off levels pass, each
+``make signoff`` took 3,718 s on 8 threads. Both sign-off levels pass, each
 with 30 checks, the lock and the record of ``runs/signoff.csv`` included, and
 every own check passes, so ``make signoff`` ends without an error:
 
@@ -22,14 +22,17 @@ every own check passes, so ``make signoff`` ends without an error:
    SIGNOFF PASS arendal_ogc_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The hand-off views were written and passed their check, and the damaged views
-failed it.
+failed it. ``make check-base``, run after it on the same build, passes.
 
 Its final DEF has sha256
 9ee876a2908efef210b47f641fe0b787a53a79fe04b81f63e1e7cc0fa9b1a434, the same as
-that of the working build of commit 9acdb19, whose design and flow sources are
-those of ff82ace, and from which ``runs/signoff.csv`` was recorded (``signoff
-run --record`` of each level, both SIGNOFF PASS). The figures below are the
-release run's, and the same build gave the same ones.
+that of the working build of commit 9acdb19, from which ``runs/signoff.csv``
+was recorded (``signoff run --record`` of each level, both SIGNOFF PASS), and
+that of an earlier release run at commit ff82ace (4,053 s, both levels
+SIGNOFF PASS, every own check of that commit passed, the same figures). The
+commits between ff82ace and eedbb3c change no design or flow source. They
+add the 115 MHz grade's five-tap IR variants and the read point's failing case
+at 8.0 ns to ``make signoff``, and both ran in the release run at eedbb3c.
 
 The first release run, at commit ae5da2e, passed both sign-off levels too but
 failed the port check (see What failed on the way).
@@ -103,11 +106,10 @@ same scaled by 8.695 / 8.0). Power figures are standard-cell power at the slow
 corner on the routed netlist with extracted parasitics (``make check-power``
 and ``make power-at-period``). The five-tap IR figure is the worst of both
 phases (``make check-ir-taps``), 0.88% and 0.95% at 1.25 times full load. The
-115 MHz variants were added at commit cb09d64, after the release run, and ran
-on the release run's build. So did the read point's failing case at 8.0 ns
-(commit 37dfc60): with ``m_box_tdata[42]`` made 3.6 ns later the timed
-workload run fails at both periods, and with it 2.6 ns (8.695 ns) or 2.0 ns
-(8.0 ns) later it passes.
+read point's failing case runs at both periods (``make
+check-read-point-fails``): with ``m_box_tdata[42]`` made 3.6 ns later the
+timed workload run fails, and with it 2.6 ns (8.695 ns) or 2.0 ns (8.0 ns)
+later it passes.
 
 Worst internal paths at 8.0 ns
 ------------------------------
@@ -213,7 +215,7 @@ The kit's density rules, because the block has no metal fill. The late-change
 procedure's netlist edit, route and splice, because release 2.0 has no late
 change yet; its base-digest and held-layer checks ran on their damaged inputs
 (``make check-base-fails``, ``make check-held-layers-fails``), and ``make
-check-base`` passes on the working build of the commit after the release run.
+check-base`` passes on the release run's build.
 The explicit clock gate on the box stream's output registers was tried outside
 the sources only. The placement attempts of ``runs/box_ready_fanout.rst``
 before the last had no whole sign-off run.

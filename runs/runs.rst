@@ -50,8 +50,10 @@ release_2_0 first, 125    ae5da2e, AZ_COLS 96       10_final  +0.626  0.00    +0
 box_ready_fanout, first   1c30fce, AZ_COLS 96       10_final  +0.612  0.00    +0.049  \-        not run     \-
 box_ready_fanout, after   cb572f0, AZ_COLS 96       10_final  +0.633  0.00    +0.077  \-        not run     776,545
 release_2_0, recording    9acdb19, AZ_COLS 96       10_final  +0.633  0.00    +0.077  \-        0           776,545
-release_2_0, 115 MHz      ff82ace, AZ_COLS 96       10_final  +1.119  0.00    +0.077  \-        0           776,545
-release_2_0, 125 MHz      ff82ace, AZ_COLS 96       10_final  +0.633  0.00    +0.077  \-        0           776,545
+release_2_0 ff82ace, 115  ff82ace, AZ_COLS 96       10_final  +1.119  0.00    +0.077  \-        0           776,545
+release_2_0 ff82ace, 125  ff82ace, AZ_COLS 96       10_final  +0.633  0.00    +0.077  \-        0           776,545
+release_2_0, 115 MHz      eedbb3c, AZ_COLS 96       10_final  +1.119  0.00    +0.077  \-        0           776,545
+release_2_0, 125 MHz      eedbb3c, AZ_COLS 96       10_final  +0.633  0.00    +0.077  \-        0           776,545
 ========================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The ``timing_8ns``, ``base_layer_2_0``, ``moment_loop`` and ``box_ready_fanout``
@@ -60,6 +62,8 @@ rows and the release 2.0 rehearsal give sign-off's figures at the 125 MHz level
 whole sign-off run of both levels on a working build of commit 8954909. The
 power check on the layout of the next commit, d0c1d03, gave a timed full load
 of 16.50 mW at 8.695 ns, over the 16.22 mW target, which led to the moment
-loop's select copies per 32 bits (``runs/release_2_0.rst``).
+loop's select copies per 32 bits (``runs/release_2_0.rst``). Release 2.0's
+release run is the one at eedbb3c; the one at ff82ace built the same final
+DEF, without the checks added after it.
 
 The record of a run that decided something is ``runs/NAME.rst``.

@@ -6,7 +6,7 @@ ECO_FLOW_DIR = $(ECO_BUILD)/flow
 ECO_SETTINGS ?= flow/eco1_settings.tcl
 ECO_FLOW = $(ECO_SETTINGS) $(FLOW_COMMON)
 
-# release 2.0's final DEF, as make rebuilds it from the commit of its release run (ff82ace) and later
+# release 2.0's final DEF, as make rebuilds it from the commit of its release run (eedbb3c) and later
 BASE_RELEASE = 2.0
 BASE_DEF_SHA256 = 9ee876a2908efef210b47f641fe0b787a53a79fe04b81f63e1e7cc0fa9b1a434
 

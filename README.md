@@ -13,19 +13,19 @@ clk_core on the same GDS: 115 MHz and 125 MHz.
 ![routed layout](runs/routed.png)
 
 *The routed layout of release 2.0 (`make picture` on the layout of commit
-ff82ace); the placed layout is `runs/placed.png`.*
+ff82ace, whose final DEF the release run rebuilt byte for byte); the placed
+layout is `runs/placed.png`.*
 
 The design is **release 2.0**, signed off. `make signoff` on a fresh clone of
-commit ff82ace gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core
+commit eedbb3c gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core
 8.695 ns) and `arendal_ogc_125` (clk_core 8.0 ns), each with 30 checks, the
 lock and its record of `runs/signoff.csv` included, and every own check
 passes; nothing stands in `signoff/pending`. The run is recorded in
-`runs/release_2_0.rst`; the commits after ff82ace change documents, records,
-pictures and the base-digest value, add the 115 MHz grade's five-tap IR
-variants to `make check-ir-taps` and the 8.0 ns case to `make
-check-read-point-fails` (both run on the release run's build). An earlier release run at ae5da2e
-failed the port check, which the box stream change since then fixed
-(`runs/box_ready_fanout.rst`).
+`runs/release_2_0.rst`; the commits after eedbb3c change documents and
+records only. An earlier release run at ff82ace built the same final DEF and
+passed too, before the 115 MHz five-tap variants and the read point's 8.0 ns
+case joined `make signoff`. A release run at ae5da2e failed the port check,
+which the box stream change since then fixed (`runs/box_ready_fanout.rst`).
 
 Releases 1.0 to 1.3 are rebuilt at their commits, each with its run record:
 
@@ -40,7 +40,7 @@ Releases 1.0 to 1.3 are rebuilt at their commits, each with its run record:
 ## Targets
 
 Every figure comes from the release run, `make signoff` with `THREADS=8` on a
-fresh clone of commit ff82ace, and `make handoff` and `make check-handoff` on
+fresh clone of commit eedbb3c, and `make handoff` and `make check-handoff` on
 its layout (`runs/release_2_0.rst`). Sign-off figures are the worst of every
 mode and corner.
 
@@ -59,13 +59,13 @@ mode and corner.
 | flip-flops behind clock gates | 90% at least | 99.46% (6,966 of 7,004; the 84 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
 | SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist | `make check-sram-enables`, `make check-sram-enables-routed` |
 | static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.53% worst at 125 MHz (0.421% at full load, limit 1.6%; 0.388% at 115 MHz) | sign-off ir, ten pins per rail |
-| the same with five taps per rail in all | 2% per rail | 0.95% worst at 125 MHz (0.761% at full load), 0.88% at 115 MHz (0.700%) | `make check-ir-taps`, both phases; the 115 MHz variants at cb09d64 on the release run's build |
+| the same with five taps per rail in all | 2% per rail | 0.95% worst at 125 MHz (0.761% at full load), 0.88% at 115 MHz (0.700%) | `make check-ir-taps`, both phases |
 | stream registers within 100 um of their pins | every stream port | farthest 88.0 um (`s_pt_tdata[11]`); the fe root gate's enable, 1,378 um away with 1,421 um of wire, is the stated exception | `make check-ports` |
 | routed wire from each stream pin to its registers or gates | 200 um | longest 191.3 um (`m_box_tdata[60]`); `m_box_tready` 160.1 um to its 11 gates and 2 registers | `make check-ports` |
 | scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
 | stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
-| testbench read point in the timed runs | box stream 1.3 ns before the next rising edge | the timed workload run fails with `m_box_tdata[42]` 3.6 ns later and passes with 2.6 ns later at 8.695 ns and 2.0 ns later at 8.0 ns | `make check-read-point-fails`; the 8.0 ns case at 37dfc60 on the release run's build |
+| testbench read point in the timed runs | box stream 1.3 ns before the next rising edge | the timed workload run fails with `m_box_tdata[42]` 3.6 ns later and passes with 2.6 ns later at 8.695 ns and 2.0 ns later at 8.0 ns | `make check-read-point-fails` |
 | sequence, core-reset and both-reset runs on the routed netlist | pass | pass at 8.695 and at 8.0 ns; fail with the sequence number's lowest flip-flop loading 0 | `make netlist-sequence`, `make netlist-sequence-fails` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
@@ -209,7 +209,7 @@ its damaged input.
 check on the final layout, among them power at both grades and the sequence,
 core-reset and both-reset runs on the routed netlist at both periods, and the
 failing cases of the late-change procedure's base-digest and held-layer
-checks; 4,053 s in all on 8 threads at ff82ace. Other targets:
+checks; 3,718 s in all on 8 threads at eedbb3c. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
