@@ -155,13 +155,13 @@ proc net_driver_of_inst {inst} {
   error "[$inst getName] has no output"
 }
 
-# the tree builder would move the gates of an anchored side back to the middle of their registers
+# The tree builder would move the stream registers' gates to the middle of their registers, away from the
+# port inputs that enable them, now that a gate drives its registers without a buffer of its own.
 proc hold_stream_gates {} {
   global port_registers root_gates
   set held 0
   foreach side $port_registers {
-    lassign $side edge patterns anchor
-    if {$anchor eq ""} continue
+    lassign $side edge patterns
     foreach inst [[block] getInsts] {
       if {[cell_class [$inst getMaster]] ne "flop"} continue
       set matched 0
@@ -186,5 +186,5 @@ proc hold_stream_gates {} {
       incr held
     }
   }
-  puts "stream ports: $held gates beside the anchor inputs held in place"
+  puts "stream ports: $held gates of the stream registers held in place"
 }
