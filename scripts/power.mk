@@ -150,3 +150,80 @@ power-split-fails:
 	test $$status -ne 0 || { echo "a damaged report line passed the split"; exit 1; }; \
 	grep -q "unparsed line 20 of" $(POWER_SPLIT_DIR)/damaged.log || { echo "missed: the damaged report line"; exit 1; }
 	@echo "the power split failed the wrong window and the damaged report as it should"
+
+# the same split on the power check's timed activity, whose annotated share is the check's own
+POWER_SPLIT_TIMED_DIR ?= $(POWER_SPLIT_DIR)/timed
+.PHONY: power-split-timed power-split-nets power-glitch power-split-stage power-split-views-fails
+
+power-split-timed:
+	python3 scripts/power_split.py --source $(SOURCE) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) \
+	  --power-dir $(POWER_SPLIT_ACTIVITY)/timed --activity timed --out $(POWER_SPLIT_TIMED_DIR) --threads $(POWER_THREADS)
+
+# buffers and delay cells off the clock network by source net, with their ends' slack in each mode
+power-split-nets:
+	python3 scripts/power_split.py --source $(SOURCE) $(POWER_SPLIT_INPUTS) --by-net --show workload \
+	  --out $(POWER_SPLIT_DIR) --threads $(POWER_THREADS)
+
+# timed less zero-delay power by unit and kind, from the two splits of one layout
+POWER_GLITCH_DIR ?= $(POWER_SPLIT_DIR)/glitch
+power-glitch:
+	python3 scripts/power_glitch.py --zero-delay $(POWER_SPLIT_DIR) --timed $(POWER_SPLIT_TIMED_DIR) --out $(POWER_GLITCH_DIR)
+
+# A placed or clock-tree layout with placement parasitics, on the zero-delay activity that the power check
+# made on that DEF (check-power with --def only).
+STAGE_DEF ?= $(PLACED_DEF)
+STAGE_ACTIVITY ?=
+STAGE_SPLIT_DIR ?= $(POWER_SPLIT_DIR)_$(basename $(notdir $(STAGE_DEF)))
+power-split-stage:
+	@test -n "$(STAGE_ACTIVITY)" || { echo "STAGE_ACTIVITY must name the power check's folder for $(STAGE_DEF)"; exit 1; }
+	python3 scripts/power_split.py --source $(SOURCE) --def $(STAGE_DEF) --power-dir $(STAGE_ACTIVITY) --show workload \
+	  --out $(STAGE_SPLIT_DIR) --threads $(POWER_THREADS)
+
+# On the reports of the runs above: the timed split given the zero-delay power.csv, the glitch table given a
+# stage split for the zero-delay one and given no timed split, a damaged line of a by-net slack report, and
+# the stage split given the routed activity must all fail.
+power-split-views-fails:
+	rm -rf $(POWER_SPLIT_DIR)/views_fails && mkdir -p $(POWER_SPLIT_DIR)/views_fails/activity \
+	  $(POWER_SPLIT_DIR)/views_fails/timed $(POWER_SPLIT_DIR)/views_fails/nets/nets $(POWER_SPLIT_DIR)/views_fails/stage
+	for window in workload idle binning; do \
+	  ln -s $(abspath $(POWER_SPLIT_ACTIVITY))/timed/$$window.saif $(POWER_SPLIT_DIR)/views_fails/activity/; done
+	ln -s $(abspath $(POWER_SPLIT_ACTIVITY))/power.csv $(POWER_SPLIT_DIR)/views_fails/activity/power.csv
+	cp $(POWER_SPLIT_TIMED_DIR)/connectivity.txt $(POWER_SPLIT_TIMED_DIR)/*.split.log $(POWER_SPLIT_TIMED_DIR)/*.rpt \
+	  $(POWER_SPLIT_DIR)/views_fails/timed/
+	python3 scripts/power_split.py --source $(SOURCE) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) --activity timed \
+	  --power-dir $(POWER_SPLIT_DIR)/views_fails/activity --out $(POWER_SPLIT_DIR)/views_fails/timed --reuse \
+	  > $(POWER_SPLIT_DIR)/views_fails/timed.log 2>&1; \
+	status=$$?; grep "^power split" $(POWER_SPLIT_DIR)/views_fails/timed.log; \
+	test $$status -ne 0 || { echo "the timed split passed on the zero-delay power.csv"; exit 1; }; \
+	grep -q "power.csv is the power check's zero-delay table, the split runs on the timed activity" \
+	  $(POWER_SPLIT_DIR)/views_fails/timed.log || { echo "missed: the zero-delay power.csv under the timed split"; exit 1; }
+	python3 scripts/power_glitch.py --zero-delay $(STAGE_SPLIT_DIR) --timed $(POWER_SPLIT_TIMED_DIR) \
+	  --out $(POWER_SPLIT_DIR)/views_fails/glitch > $(POWER_SPLIT_DIR)/views_fails/glitch.log 2>&1; \
+	status=$$?; cat $(POWER_SPLIT_DIR)/views_fails/glitch.log; \
+	test $$status -ne 0 || { echo "the glitch table passed on splits of two layouts"; exit 1; }; \
+	grep -q "the splits are of different layouts" $(POWER_SPLIT_DIR)/views_fails/glitch.log || \
+	  { echo "missed: splits of two layouts"; exit 1; }
+	python3 scripts/power_glitch.py --zero-delay $(POWER_SPLIT_DIR) --timed $(POWER_SPLIT_DIR)/views_fails/absent \
+	  --out $(POWER_SPLIT_DIR)/views_fails/glitch > $(POWER_SPLIT_DIR)/views_fails/glitch_absent.log 2>&1; \
+	status=$$?; cat $(POWER_SPLIT_DIR)/views_fails/glitch_absent.log; \
+	test $$status -ne 0 || { echo "the glitch table passed without a timed split"; exit 1; }; \
+	grep -q "record of the timed split is missing" $(POWER_SPLIT_DIR)/views_fails/glitch_absent.log || \
+	  { echo "missed: the absent timed split"; exit 1; }
+	cp $(POWER_SPLIT_DIR)/connectivity.txt $(POWER_SPLIT_DIR)/*.split.log $(POWER_SPLIT_DIR)/*.rpt $(POWER_SPLIT_DIR)/views_fails/nets/
+	cp $(POWER_SPLIT_DIR)/nets/pins.txt $(POWER_SPLIT_DIR)/nets/*.tsv $(POWER_SPLIT_DIR)/views_fails/nets/nets/
+	sed -i '40s/\t[^\t]*$$/\tlate/' $(POWER_SPLIT_DIR)/views_fails/nets/nets/shift_fast.tsv
+	python3 scripts/power_split.py --source $(SOURCE) $(POWER_SPLIT_INPUTS) --by-net --out $(POWER_SPLIT_DIR)/views_fails/nets \
+	  --reuse > $(POWER_SPLIT_DIR)/views_fails/nets.log 2>&1; \
+	status=$$?; grep "^power split" $(POWER_SPLIT_DIR)/views_fails/nets.log; \
+	test $$status -ne 0 || { echo "a damaged slack line passed the by-net report"; exit 1; }; \
+	grep -q "by net: unparsed line 40 of .*shift_fast.tsv" $(POWER_SPLIT_DIR)/views_fails/nets.log || \
+	  { echo "missed: the damaged slack line"; exit 1; }
+	cp $(STAGE_SPLIT_DIR)/connectivity.txt $(STAGE_SPLIT_DIR)/*.split.log $(STAGE_SPLIT_DIR)/*.rpt \
+	  $(POWER_SPLIT_DIR)/views_fails/stage/
+	python3 scripts/power_split.py --source $(SOURCE) --def $(STAGE_DEF) --power-dir $(POWER_SPLIT_ACTIVITY) \
+	  --out $(POWER_SPLIT_DIR)/views_fails/stage --reuse > $(POWER_SPLIT_DIR)/views_fails/stage.log 2>&1; \
+	status=$$?; grep "^power split" $(POWER_SPLIT_DIR)/views_fails/stage.log; \
+	test $$status -ne 0 || { echo "the stage split passed on the routed layout's activity"; exit 1; }; \
+	grep -q "the split ran with estimated parasitics, the power check with extracted" \
+	  $(POWER_SPLIT_DIR)/views_fails/stage.log || { echo "missed: the stage split on the routed activity"; exit 1; }
+	@echo "the timed split, the glitch table, the by-net report and the stage split failed their bad inputs as they should"

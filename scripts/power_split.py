@@ -3,6 +3,9 @@
 import argparse
 import concurrent.futures
 import csv
+import hashlib
+import json
+import math
 import os
 import re
 import sys
@@ -14,9 +17,19 @@ from power_ratios import NUMBER, CheckError, need_file, need_tool, parse_power, 
 WINDOWS = ["workload", "idle", "binning"]
 UNITS = (["ingress", "ingress fifo", "binner"] + [f"slice {bank}" for bank in range(8)]
          + ["labeler", "moments", "boxer", "top", "top clock trunk", "spare"])
-KINDS = ["clock-tree buffers", "root delay cells", "clock gates", "flop clock pins", "flop data",
-         "combinational", "sram-interface registers"]
-SHORT = ["tree", "root", "gates", "ff clk", "ff data", "comb", "sram if"]
+KINDS = ["clock buffers", "root delay cells", "clock gates", "flop clock pins", "flop data",
+         "sram-interface registers", "logic", "buffers", "delay cells"]
+SHORT = ["tree", "root", "gates", "ff clk", "ff data", "sram if", "logic", "bufs", "dly"]
+CELL_KINDS = ["clock buffer", "root delay cell", "clock gate", "flop", "flop", "sram-interface register",
+              "logic", "buffer", "delay cell"]
+TREE, ROOT, GATE, FLOP_CLOCK, FLOP_DATA, INTERFACE, LOGIC, BUFFER, DELAY = range(len(KINDS))
+ACTIVITIES = ["zero-delay", "timed"]
+STAGES = {"6_place": "placed", "7_cts": "clock tree", "8_route": "routed", "10_final": "routed"}
+
+# Names the layout's repair gives the buffers it inserts. An inverter with one of them is half of an
+# inverting buffer pair, where the synthesized inverters keep their _N_ names.
+REPAIR_BUFFER = re.compile(r"(rebuffer|split|wire|fanout|hold|load_slew|max_cap|max_length|input|output)\d+$"
+                           r"|eco_port_buffer|scan_in_buffer")
 SCAN = len(UNITS)
 TOLERANCE_PCT = 0.1
 REPORT_HEADER = [re.compile(r"^\s*Internal\s+Switching\s+Leakage\s+Total$"),
@@ -64,6 +77,7 @@ class Layout:
         self.loads = defaultdict(list)
         self.ports = {}
         self.clock_pin = {}
+        self.raw = {}
         instance = None
         with open(need_file(path, "connectivity")) as handle:
             for line in handle:
@@ -71,6 +85,7 @@ class Layout:
                 if fields[0] == "I" and len(fields) == 4:
                     instance = clean(fields[1])
                     self.master[instance] = fields[2]
+                    self.raw[instance] = fields[1]
                     if fields[3] == "block":
                         self.block.add(instance)
                 elif fields[0] == "P" and len(fields) == 4 and instance:
@@ -114,6 +129,23 @@ class Layout:
             if pin == wanted:
                 return net
         raise CheckError(f"{instance} has no pin {wanted}")
+
+    # unused spares stay logic, whatever their master
+    def cell_kind(self, name):
+        if name in self.root_delay:
+            return ROOT
+        if name in self.gates:
+            return GATE
+        if name in self.tree_parent:
+            return TREE
+        master = self.master[name]
+        if name in self.spares:
+            return LOGIC
+        if master.startswith("sg13g2_dlygate"):
+            return DELAY
+        if master.startswith("sg13g2_buf_") or master.startswith("sg13g2_inv_") and REPAIR_BUFFER.match(name):
+            return BUFFER
+        return LOGIC
 
     # A spare cell is in use once a metal change has connected it: a flop whose clock pin is off its
     # tie, a gate with an input off a tie or a loaded output, a tie that feeds a cell in use. Spares
@@ -439,7 +471,7 @@ def count_of(log_text, label, path):
     return int(match.group(1))
 
 
-def run_window(window, layout_def, spef, power_dir, out, threads, connectivity):
+def run_window(window, layout_def, spef, power_dir, out, threads, connectivity, activity):
     saif = need_file(os.path.join(power_dir, f"{window}.saif"), f"window SAIF of {window}")
     pins = read_saif_pins(saif)
     duty_path = os.path.join(out, f"{window}.duty")
@@ -448,24 +480,53 @@ def run_window(window, layout_def, spef, power_dir, out, threads, connectivity):
             if instance:
                 low, high, z, x = values[:4]
                 handle.write(f"{instance}/{pin}\t{high / (low + high + z + x)!r}\n")
+
+    # The timed activity holds connected pins only. A flop pin without a duty is then left to
+    # the propagated activity in the held report too, as it is in the window's own report.
     env = dict(os.environ, POWER_THREADS=str(threads), POWER_DEF=layout_def, POWER_SPEF=spef,
                POWER_SCOPE="arendal_ogc_tb/dut", POWER_SAIF=saif, SPLIT_OUT=out, SPLIT_WINDOW=window,
-               SPLIT_DUTY=duty_path, SPLIT_CONNECTIVITY=connectivity)
+               SPLIT_DUTY=duty_path, SPLIT_CONNECTIVITY=connectivity,
+               SPLIT_UNANNOTATED="keep" if activity == "timed" else "fail")
     log_path = os.path.join(out, f"{window}.split.log")
     run_logged([need_tool("openroad"), "-threads", str(threads), "-exit", "scripts/power_split.tcl"],
                log_path, f"per-instance power of {window}", env=env)
     return log_path
 
 
-def read_window(window, out, power_dir, layout):
+def read_check(power_dir, activity):
+    path = need_file(os.path.join(power_dir, "power.csv"), "power check results")
+    with open(path) as handle:
+        reader = csv.DictReader(handle)
+        rows = {row["run"]: row for row in reader}
+        columns = reader.fieldnames or []
+    timed = "toggle_ratio" in columns
+    if timed != (activity == "timed"):
+        raise CheckError(f"{path} is the power check's {'timed' if timed else 'zero-delay'} table, "
+                         f"the split runs on the {activity} activity")
+    return path, rows
+
+
+def read_window(window, out, power_dir, layout, activity, spef):
     log_path = os.path.join(out, f"{window}.split.log")
     groups = parse_power(log_path)
     with open(log_path) as handle:
         text = handle.read()
-    if groups["parasitics"] != "extracted":
-        raise CheckError(f"{window}: the split needs the routed layout with extracted parasitics")
-    if groups["annotated_pct"] < 100.0:
-        raise CheckError(f"{window}: the SAIF annotates {groups['annotated_pct']:.2f}% of the pins")
+    check_path, check_rows = read_check(power_dir, activity)
+    if window not in check_rows:
+        raise CheckError(f"no {window} row in {check_path}")
+    check = check_rows[window]
+    wanted = "extracted" if spef else "estimated"
+    if groups["parasitics"] != wanted:
+        raise CheckError(f"{window}: the split ran with {groups['parasitics']} parasitics, {wanted} expected")
+    if check["parasitics"] != groups["parasitics"]:
+        raise CheckError(f"{window}: the split ran with {groups['parasitics']} parasitics, the power check "
+                         f"with {check['parasitics']} ({check_path})")
+
+    # the timed activity leaves unconnected pins out, so its share is the power check's own
+    share = 100.0 if activity == "zero-delay" else float(check["annotated_pct"])
+    if abs(groups["annotated_pct"] - share) > 0.001:
+        raise CheckError(f"{window}: the SAIF annotates {groups['annotated_pct']:.3f}% of the pins, "
+                         f"the power check {share:.3f}%")
     cells = parse_instances(os.path.join(out, f"{window}.cells.rpt"), count_of(text, "cells", log_path))
     held = parse_instances(os.path.join(out, f"{window}.held.rpt"), count_of(text, "flops", log_path))
     clock_group = re.search(rf"^Clock\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}\s+{NUMBER}", text, re.M)
@@ -483,12 +544,7 @@ def read_window(window, out, power_dir, layout):
         if abs(parts[2] - cells[name][2]) > 1e-5 * abs(cells[name][2]) + 1e-12:
             raise CheckError(f"{window}: leakage of {name} moved from {cells[name][2]:.6e} to {parts[2]:.6e} mW "
                              f"with its pins held, so the held duty differs from the window's")
-
-    with open(need_file(os.path.join(power_dir, "power.csv"), "power check results")) as handle:
-        check_rows = {row["run"]: row for row in csv.DictReader(handle)}
-    if window not in check_rows:
-        raise CheckError(f"no {window} row in {power_dir}/power.csv")
-    return {"cells": cells, "held": held, "check_mw": float(check_rows[window]["cells_mw"]),
+    return {"cells": cells, "held": held, "check_mw": float(check["cells_mw"]), "annotated_pct": share,
             "group_mw": groups["total"], "clock_group_mw": float(clock_group.group(4)) * 1000.0}
 
 
@@ -506,21 +562,13 @@ def split_window(layout, result, interface):
         if name in layout.flops:
             clock_part = result["held"][name][3]
             if name in interface:
-                table[unit][6] += power[3]
+                table[unit][INTERFACE] += power[3]
             else:
-                table[unit][3] += clock_part
-                table[unit][4] += power[3] - clock_part
+                table[unit][FLOP_CLOCK] += clock_part
+                table[unit][FLOP_DATA] += power[3] - clock_part
             parts[name] = (clock_part, power[3] - clock_part)
             continue
-        if name in layout.root_delay:
-            kind = 1
-        elif name in layout.gates:
-            kind = 2
-        elif name in layout.tree_parent:
-            kind = 0
-        else:
-            kind = 5
-        table[unit][kind] += power[3]
+        table[unit][layout.cell_kind(name)] += power[3]
         parts[name] = (power[3], 0.0)
     return table, macro, parts
 
@@ -538,7 +586,8 @@ def group_of(layout, name, gate_label):
         gate = layout.gate_above(name)
         return gate_label[gate] if gate else f"ungated clock tree, {layout.unit[name]}"
     unit = "slices" if layout.unit[name].startswith("slice") else layout.unit[name]
-    return f"logic into {layout.sink_stem(name)} ({unit})"
+    kind = {BUFFER: "buffers", DELAY: "delay cells"}.get(layout.cell_kind(name), "logic")
+    return f"{kind} into {layout.sink_stem(name)} ({unit})"
 
 
 def gate_labels(layout):
@@ -558,7 +607,7 @@ def gate_labels(layout):
     return labels
 
 
-def consumers(layout, results, saifs, clocks, parts, count):
+def consumers(layout, results, pins, clocks, parts, count, shown):
     labels = gate_labels(layout)
     groups = defaultdict(lambda: {"members": [], "power": defaultdict(float)})
     for window, result in results.items():
@@ -566,11 +615,10 @@ def consumers(layout, results, saifs, clocks, parts, count):
             if name in layout.master and name not in layout.block:
                 group = groups[group_of(layout, name, labels)]
                 group["power"][window] += power[3]
-                if window == "binning":
+                if window == shown:
                     group["members"].append(name)
-    ranked = sorted(groups.items(), key=lambda item: -item[1]["power"]["binning"])[:count]
+    ranked = sorted(groups.items(), key=lambda item: -item[1]["power"][shown])[:count]
 
-    pins = saifs["binning"]
     toggles = {clock: pins[("", clock)][5] for clock in clocks}
 
     def duty_of(gate):
@@ -597,7 +645,7 @@ def consumers(layout, results, saifs, clocks, parts, count):
             cause.append("ungated, on every root clock edge")
         if flops:
             cycles = sum(toggles[layout.domain[name]] for name in flops) / 2.0
-            data = sum(pins[(name, "Q")][5] for name in flops) / cycles
+            data = sum(pins.get((name, "Q"), [0] * 6)[5] for name in flops) / cycles
             clock_part = sum(parts[name][0] for name in flops)
             data_part = sum(parts[name][1] for name in flops)
             cause.append(f"{len(flops)} flops, Q toggles {data:.3f} per cycle, clock pins {clock_part:.3f} mW, "
@@ -623,22 +671,264 @@ def write_table(path, table, macro, total):
         writer.writerow(["total"] + [f"{value:.6f}" for value in sums] + [f"{total:.6f}", f"{sum(macro.values()):.6f}"])
 
 
+# buffers and delay cells by the net they sit on
+
+MODES = ["func", "capture", "shift"]
+END_CLASSES = ["scan", "register D", "SRAM", "output port", "other logic"]
+END_LABELS = {"scan": "scan path", "register D": "register inputs", "SRAM": "SRAM inputs",
+              "output port": "output ports", "other logic": "logic inputs"}
+ORIGINS = [("hold", re.compile(r"hold\d+$")), ("setup", re.compile(r"(rebuffer|split)\d+$")),
+           ("port", re.compile(r"(input|output)\d+$|eco_port_buffer|scan_in_buffer")),
+           ("slew", re.compile(r"(fanout|load_slew|max_cap|max_length|wire)\d+$"))]
+SLACK_LINE = re.compile(rf"^(\S+)\t({NUMBER}|-?INF)\t({NUMBER}|-?INF)$", re.I)
+
+
+def origin_of(name):
+    return next((origin for origin, pattern in ORIGINS if pattern.match(name)), "synthesis")
+
+
+# modes whose worst slack is within a picosecond of the worst
+def modes_near(slacks, worst):
+    near = [mode for mode in MODES if slacks[mode] - slacks[worst] <= 0.001]
+    return "every mode" if len(near) == len(MODES) else " and ".join(near)
+
+
+def end_class(layout, instance, pin):
+    if not instance:
+        return "output port"
+    if instance in layout.block:
+        return "SRAM"
+    if (instance in layout.flops or instance in layout.gates) and pin in ("SCD", "SCE"):
+        return "scan"
+    if instance in layout.flops and pin == "D":
+        return "register D"
+    return "other logic"
+
+
+def chain_groups(layout):
+    chain = {name for name in layout.master if layout.cell_kind(name) in (BUFFER, DELAY)}
+    source_of = {}
+    for name in sorted(chain):
+        path = []
+        node = name
+        while node not in source_of:
+            path.append(node)
+            inputs = layout.inputs(node)
+            if len(inputs) != 1:
+                raise CheckError(f"{node} ({layout.master[node]}) has {len(inputs)} inputs, a buffer has one")
+            net = inputs[0][1]
+            if net not in layout.driver:
+                raise CheckError(f"the input net {net} of {node} has no driver")
+            driver = layout.driver[net]
+            if driver[0] not in chain:
+                source_of[node] = (net, driver)
+                break
+            if len(path) > len(chain):
+                raise CheckError(f"buffer loop through {node}")
+            node = driver[0]
+        for cell in path:
+            source_of[cell] = source_of[node]
+
+    groups = {}
+    for name in sorted(chain):
+        net, driver = source_of[name]
+        groups.setdefault(net, {"driver": driver, "members": [], "ends": []})["members"].append(name)
+    for net, group in groups.items():
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            for instance, pin in layout.loads[current]:
+                if instance in chain:
+                    stack.extend(layout.outputs(instance))
+                elif current != net and not (instance and layout.master[instance].startswith("sg13g2_antenna")):
+                    group["ends"].append((instance, pin))
+    return groups
+
+
+def run_timing(layout_def, spef, pins_path, out, mode, corner, threads):
+    report = os.path.join(out, f"{mode}_{corner}.tsv")
+    env = dict(os.environ, NETS_DEF=layout_def, NETS_SPEF=spef, NETS_PINS=pins_path, NETS_REPORT=report,
+               NETS_MODE=mode, NETS_CORNER=corner, NETS_THREADS=str(threads))
+    run_logged([need_tool("openroad"), "-threads", str(threads), "-exit", "scripts/power_split_timing.tcl"],
+               os.path.join(out, f"{mode}_{corner}.log"), f"slack of the chain ends, {mode} at {corner}", env=env)
+
+
+def read_slacks(path, names):
+    slacks = {}
+    with open(need_file(path, "slack report of the chain ends")) as handle:
+        for number, line in enumerate(handle, 1):
+            match = SLACK_LINE.match(line.rstrip("\n"))
+            if not match:
+                raise CheckError(f"unparsed line {number} of {path}: {line.strip()}")
+            slacks[match.group(1)] = (float(match.group(2)), float(match.group(4)))
+    if set(slacks) != set(names):
+        raise CheckError(f"{path} holds {len(slacks)} pins, {len(names)} asked for")
+    return slacks
+
+
+def by_net(layout, results, options, layout_def, spef):
+    groups = chain_groups(layout)
+    out = os.path.join(options.out, "nets")
+    os.makedirs(out, exist_ok=True)
+
+    def pin_name(instance, pin):
+        return f"{layout.raw[instance]}/{pin}" if instance else pin
+
+    names = sorted({pin_name(*end) for group in groups.values() for end in group["ends"]})
+    pins_path = os.path.join(out, "pins.txt")
+    with open(pins_path, "w") as handle:
+        handle.write("".join(f"{name}\n" for name in names))
+
+    # hold at fast and setup at slow, each mode a session, two sessions at a time
+    sessions = [(mode, corner) for mode in MODES for corner in ("fast", "slow")]
+    if not options.reuse:
+        threads = max(1, options.threads // 2)
+        with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+            jobs = [pool.submit(run_timing, layout_def, spef, pins_path, out, mode, corner, threads)
+                    for mode, corner in sessions]
+            for job in jobs:
+                job.result()
+    slacks = {(mode, corner): read_slacks(os.path.join(out, f"{mode}_{corner}.tsv"), names)
+              for mode, corner in sessions}
+
+    rows = []
+    for net, group in groups.items():
+        members = group["members"]
+        delays = [name for name in members if layout.cell_kind(name) == DELAY]
+        origins = {}
+        for name in members:
+            origins[origin_of(name)] = origins.get(origin_of(name), 0) + 1
+        power = {window: sum(results[window]["cells"][name][3] for name in members) for window in options.windows}
+        ends = defaultdict(int)
+        for end in group["ends"]:
+            ends[end_class(layout, *end)] += 1
+        hold = {mode: min((slacks[(mode, "fast")][pin_name(*end)][0] for end in group["ends"]), default=math.inf)
+                for mode in MODES}
+        setup = {mode: min((slacks[(mode, "slow")][pin_name(*end)][1] for end in group["ends"]), default=math.inf)
+                 for mode in MODES}
+
+        def worst_end(mode, corner, index):
+            end = min(group["ends"], key=lambda end: slacks[(mode, corner)][pin_name(*end)][index])
+            return END_LABELS[end_class(layout, *end)]
+
+        instance, pin = group["driver"]
+        from_port = "input port to " if not instance else ""
+        if not any(math.isfinite(value) for value in list(hold.values()) + list(setup.values())):
+            need = "no timed path in any mode, fan-out"
+        elif delays or origins.get("hold"):
+            mode = min(MODES, key=lambda mode: hold[mode])
+            need = f"{modes_near(hold, mode)} hold at fast, {from_port}{worst_end(mode, 'fast', 0)}"
+        elif origins.get("setup"):
+            mode = min(MODES, key=lambda mode: setup[mode])
+            need = f"{modes_near(setup, mode)} setup at slow, {from_port}{worst_end(mode, 'slow', 1)}"
+        elif origins.get("port"):
+            need = "port buffer"
+        else:
+            need = f"fan-out and slew, {from_port}{END_LABELS[max(sorted(ends), key=lambda key: ends[key])]}"
+        driver = f"{instance}/{pin}" if instance else f"port {pin}"
+        rows.append({"net": net, "driver": driver, "master": layout.master.get(instance, "port"),
+                     "unit": layout.unit[members[0]], "buffers": len(members) - len(delays),
+                     "delay_cells": len(delays), "power": power, "ends": ends, "hold": hold, "setup": setup,
+                     "origins": origins, "need": need})
+    rows.sort(key=lambda row: -row["power"][options.windows[0]])
+
+    def slack_text(value):
+        return f"{value:.4f}" if math.isfinite(value) else "inf"
+
+    with open(os.path.join(options.out, "nets.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["source_net", "driver", "driver_master", "unit", "buffers", "delay_cells"] +
+                        [f"{window}_mw" for window in options.windows] +
+                        [f"ends_{name.replace(' ', '_').lower()}" for name in END_CLASSES] +
+                        [f"hold_fast_{mode}_ns" for mode in MODES] + [f"setup_slow_{mode}_ns" for mode in MODES] +
+                        ["origins", "needed_by"])
+        for row in rows:
+            writer.writerow([row["net"], row["driver"], row["master"], row["unit"], row["buffers"], row["delay_cells"]] +
+                            [f"{row['power'][window]:.6f}" for window in options.windows] +
+                            [row["ends"][name] for name in END_CLASSES] +
+                            [slack_text(row["hold"][mode]) for mode in MODES] +
+                            [slack_text(row["setup"][mode]) for mode in MODES] +
+                            [" ".join(f"{key} {value}" for key, value in sorted(row["origins"].items())), row["need"]])
+
+    first = options.windows[0]
+    print(f"\n  buffers and delay cells off the clock network by source net: {len(rows)} nets, "
+          f"{sum(row['buffers'] for row in rows)} buffers, {sum(row['delay_cells'] for row in rows)} delay cells, "
+          f"slacks in ns (hold at fast, setup at slow; func/capture/shift), CORE_PERIOD_NS "
+          f"{os.environ.get('CORE_PERIOD_NS', 'unset')}")
+    print(f"  largest {min(15, len(rows))} by {first} power, mW ({', '.join(options.windows)})")
+    for rank, row in enumerate(rows[:15], 1):
+        figures = " ".join(f"{row['power'][window]:.4f}" for window in options.windows)
+        ends = ", ".join(f"{name} {row['ends'][name]}" for name in END_CLASSES if row["ends"][name])
+        print(f"  {rank:>2} {row['net']} from {row['driver']} ({row['master']}): {row['buffers']} buffers, "
+              f"{row['delay_cells']} delay cells, {figures}\n       ends {ends}; hold "
+              f"{'/'.join(slack_text(row['hold'][mode]) for mode in MODES)}, setup "
+              f"{'/'.join(slack_text(row['setup'][mode]) for mode in MODES)}; {row['need']}")
+
+    summary = defaultdict(lambda: {"nets": 0, "buffers": 0, "delay_cells": 0, "buffer_power": defaultdict(float),
+                                   "delay_power": defaultdict(float)})
+    for row in rows:
+        entry = summary[row["need"]]
+        entry["nets"] += 1
+        entry["buffers"] += row["buffers"]
+        entry["delay_cells"] += row["delay_cells"]
+    member_need = {member: row["need"] for row in rows for member in groups[row["net"]]["members"]}
+    for member, need in member_need.items():
+        part = "delay_power" if layout.cell_kind(member) == DELAY else "buffer_power"
+        for window in options.windows:
+            summary[need][part][window] += results[window]["cells"][member][3]
+    with open(os.path.join(options.out, "nets_summary.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["needed_by", "nets", "delay_cells", "buffers"] +
+                        [f"delay_{window}_mw" for window in options.windows] +
+                        [f"buffer_{window}_mw" for window in options.windows])
+        print(f"\n  by need: nets, delay cells, buffers, then their {first} power in mW")
+        for need, entry in sorted(summary.items(),
+                                  key=lambda item: -item[1]["delay_power"][first] - item[1]["buffer_power"][first]):
+            writer.writerow([need, entry["nets"], entry["delay_cells"], entry["buffers"]] +
+                            [f"{entry['delay_power'][window]:.6f}" for window in options.windows] +
+                            [f"{entry['buffer_power'][window]:.6f}" for window in options.windows])
+            print(f"  {need:<58} {entry['nets']:>5} {entry['delay_cells']:>6} {entry['buffers']:>6} "
+                  f"{entry['delay_power'][first]:>9.4f} {entry['buffer_power'][first]:>9.4f}")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def stage_of(layout_def, label):
+    if label:
+        return label
+    name = os.path.basename(layout_def).removesuffix(".def")
+    return f"{name} ({STAGES[name]})" if name in STAGES else name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout_def", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", default="", help="extracted parasitics; without them placement estimates")
     parser.add_argument("--power-dir", required=True, help="window SAIFs and power.csv of the power check")
+    parser.add_argument("--activity", choices=ACTIVITIES, default="zero-delay",
+                        help="timed when --power-dir is the power check's timed folder")
+    parser.add_argument("--stage", default="", help="name of the layout stage, from the DEF's name by default")
     parser.add_argument("--out", required=True)
     parser.add_argument("--source", default=".", help="folder of the design.json that names the clocks")
     parser.add_argument("--windows", nargs="+", default=WINDOWS, choices=WINDOWS)
+    parser.add_argument("--show", choices=WINDOWS, default="binning", help="window of the printed table and ranking")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--top", type=int, default=10)
+    parser.add_argument("--by-net", action="store_true", help="buffers and delay cells by the net they sit on")
     parser.add_argument("--reuse", action="store_true", help="take the reports of an earlier run in --out")
     options = parser.parse_args()
 
     try:
         layout_def = need_file(options.layout_def, "layout DEF")
-        spef = need_file(options.spef, "extracted parasitics")
+        spef = need_file(options.spef, "extracted parasitics") if options.spef else ""
+        if options.by_net and not spef:
+            raise CheckError("the by-net slacks need the routed layout's extracted parasitics")
         os.makedirs(options.out, exist_ok=True)
         clocks = [clock["port"] for clock in read_design(options.source)["clocks"]]
         connectivity = os.path.join(options.out, "connectivity.txt")
@@ -647,26 +937,44 @@ def main():
             share = max(1, options.threads // len(options.windows))
             with concurrent.futures.ThreadPoolExecutor(max_workers=len(options.windows)) as pool:
                 jobs = [pool.submit(run_window, window, layout_def, spef, options.power_dir, options.out, share,
-                                    connectivity if index == 0 else "")
+                                    connectivity if index == 0 else "", options.activity)
                         for index, window in enumerate(options.windows)]
                 for job in jobs:
                     job.result()
 
         layout = Layout(connectivity, clocks)
         interface = {flop for flop in layout.flops if flop not in layout.spares and layout.sram_interface(flop)}
-        results = {window: read_window(window, options.out, options.power_dir, layout) for window in options.windows}
-        saifs = {window: read_saif_pins(os.path.join(options.power_dir, f"{window}.saif"))
-                 for window in options.windows if window == "binning"}
+        results = {window: read_window(window, options.out, options.power_dir, layout, options.activity, spef)
+                   for window in options.windows}
+        shown = options.show if options.show in options.windows else options.windows[-1]
+        saifs = {shown: read_saif_pins(os.path.join(options.power_dir, f"{shown}.saif"))}
     except CheckError as error:
         print(f"power split: FAIL, {error}")
         return 1
 
+    stage = stage_of(layout_def, options.stage)
+    parasitics = f"extracted ({spef})" if spef else "estimated from placement"
+    record = {"def": os.path.abspath(layout_def), "def_sha256": digest(layout_def), "stage": stage,
+              "spef": os.path.abspath(spef) if spef else "", "spef_sha256": digest(spef) if spef else "",
+              "parasitics": "extracted" if spef else "estimated", "activity": options.activity,
+              "power_dir": os.path.abspath(options.power_dir), "windows": options.windows,
+              "annotated_pct": {window: results[window]["annotated_pct"] for window in options.windows},
+              "core_period_ns": os.environ.get("CORE_PERIOD_NS", "")}
+    with open(os.path.join(options.out, "split.json"), "w") as handle:
+        json.dump(record, handle, indent=1)
+
     rules = defaultdict(int)
     for name in layout.logic:
         rules[layout.rule[name]] += 1
+    kinds = defaultdict(int)
+    for name in layout.master:
+        if name not in layout.flops and name not in layout.block:
+            kinds[layout.cell_kind(name)] += 1
     print(f"power split: {layout_def}, {len(layout.master)} cells, {len(layout.flops)} registers, "
           f"{len(layout.gates)} clock gates, {len(layout.tree_parent) - len(layout.gates)} clock buffers and delay cells")
+    print(f"  stage {stage}, parasitics {parasitics}, {options.activity} activity of {options.power_dir}")
     print("  combinational cells by rule: " + ", ".join(f"{rule} {count}" for rule, count in sorted(rules.items())))
+    print("  cells by kind: " + ", ".join(f"{KINDS[kind]} {kinds[kind]}" for kind in sorted(kinds)))
     print(f"  sram-interface registers: {len(interface)}")
 
     faults = []
@@ -684,10 +992,10 @@ def main():
             tables[window] = (table, macro, total)
             write_table(os.path.join(options.out, f"{window}_split.csv"), table, macro, total)
             error_pct = 100.0 * (total - result["check_mw"]) / result["check_mw"]
-            tree = sum(table[unit][kind] for unit in table for kind in (0, 1, 2))
+            tree = sum(table[unit][kind] for unit in table for kind in (TREE, ROOT, GATE))
             print(f"  {window}: split {total:.4f} mW, power check {result['check_mw']:.4f} mW ({error_pct:+.4f}%), "
                   f"own group report {result['group_mw']:.4f} mW; clock kinds {tree:.4f} mW against the "
-                  f"Clock group {result['clock_group_mw']:.4f} mW")
+                  f"Clock group {result['clock_group_mw']:.4f} mW; annotated {result['annotated_pct']:.3f}%")
             if not abs(error_pct) <= TOLERANCE_PCT:
                 faults.append(f"{window}: the split adds up to {total:.4f} mW, {error_pct:+.3f}% off the power "
                               f"check's {result['check_mw']:.4f} mW (limit {TOLERANCE_PCT}%)")
@@ -696,21 +1004,14 @@ def main():
                 kind = "macro"
             elif name in layout.flops:
                 kind = "sram-interface register" if name in interface else "flop"
-            elif name in layout.root_delay:
-                kind = "root delay"
-            elif name in layout.gates:
-                kind = "clock gate"
-            elif name in layout.tree_parent:
-                kind = "clock-tree buffer"
             else:
-                kind = "combinational"
+                kind = CELL_KINDS[layout.cell_kind(name)]
             values = []
             for window in options.windows:
                 clock_part, data_part = parts_of[window].get(name, (results[window]["cells"][name][3], 0.0))
                 values += [f"{clock_part:.6e}", f"{data_part:.6e}"]
             writer.writerow([name, layout.master[name], layout.unit[name], layout.rule[name], kind] + values)
 
-    shown = "binning" if "binning" in tables else options.windows[-1]
     table, macro, total = tables[shown]
     others = [window for window in options.windows if window != shown]
     print(f"\n  {shown} window, mW at slow 1.08 V 125 C; unit totals of the other windows on the right")
@@ -727,23 +1028,28 @@ def main():
         print(f"  {'all, ' + window:<16}" + "".join(f"{value:>8.3f}" for value in sums) +
               f"{tables[window][2]:>9.3f}" + " " * (10 * len(others)) + f"{sum(tables[window][1].values()):>9.3f}")
 
-    if "binning" in results:
-        print(f"\n  largest consumers in the binning window, mW ({', '.join(options.windows)})")
-        lines = consumers(layout, results, saifs, clocks, parts_of["binning"], options.top)
-        with open(os.path.join(options.out, "consumers.csv"), "w", newline="") as handle:
-            writer = csv.writer(handle)
-            writer.writerow(["group"] + [f"{window}_mw" for window in options.windows] + ["cause"])
-            for rank, (label, power, cause) in enumerate(lines, 1):
-                figures = " ".join(f"{power[window]:.3f}" for window in options.windows)
-                print(f"  {rank:>2} {label}: {figures}\n       {cause}")
-                writer.writerow([label] + [f"{power[window]:.6f}" for window in options.windows] + [cause])
+    print(f"\n  largest consumers in the {shown} window, mW ({', '.join(options.windows)})")
+    lines = consumers(layout, results, saifs[shown], clocks, parts_of[shown], options.top, shown)
+    with open(os.path.join(options.out, "consumers.csv"), "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["group"] + [f"{window}_mw" for window in options.windows] + ["cause"])
+        for rank, (label, power, cause) in enumerate(lines, 1):
+            figures = " ".join(f"{power[window]:.3f}" for window in options.windows)
+            print(f"  {rank:>2} {label}: {figures}\n       {cause}")
+            writer.writerow([label] + [f"{power[window]:.6f}" for window in options.windows] + [cause])
+
+    if options.by_net:
+        try:
+            by_net(layout, results, options, layout_def, spef)
+        except CheckError as error:
+            faults.append(f"by net: {error}")
 
     for fault in faults:
         print(f"power split: {fault}")
     if faults:
         print(f"power split: FAIL, {len(faults)} faults")
         return 1
-    print(f"power split: PASS, every window within {TOLERANCE_PCT}% of the power check")
+    print(f"power split: PASS, every window within {TOLERANCE_PCT}% of the power check ({options.activity}, {stage})")
     return 0
 
 

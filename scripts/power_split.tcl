@@ -52,16 +52,21 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 set flops [all_registers -edge_triggered]
 set held 0
+set unannotated 0
 foreach flop $flops {
   foreach pin [get_pins -of_objects $flop] {
     set name [get_full_name $pin]
     if {[dict exists $clock_pins $name]} continue
     if {![dict exists $duty $name]} {
-      error "split: no window duty for $name"
+      if {$::env(SPLIT_UNANNOTATED) ne "keep"} {
+        error "split: no window duty for $name"
+      }
+      incr unannotated
+      continue
     }
     set_power_activity -pins $pin -density 0 -duty [dict get $duty $name]
     incr held
   }
 }
-puts "split flops: [llength $flops], held pins $held"
+puts "split flops: [llength $flops], held pins $held, left unannotated $unannotated"
 report_power -instances $flops -digits 6 > $out/$window.held.rpt
