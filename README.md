@@ -212,6 +212,8 @@ failing cases of the late-change procedure's base-digest and held-layer
 checks; 3,718 s in all on 8 threads at eedbb3c. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
+`power-split-timed`, `power-split-nets`, `power-glitch`, `power-split-stage`,
+`power-split-views-fails`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
 `check-read-point-fails`, `check-macro-clocks-fails`, `report-paths`,
