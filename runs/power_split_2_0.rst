@@ -339,12 +339,17 @@ kinds against 7_cts and not against the routed figures.
 Failing cases
 -------------
 
-``make power-split-views-fails`` gave:
+``make power-split-views-fails`` fails the timed split on the zero-delay
+``power.csv``, the glitch table on a clock-tree split against the routed
+timed one, on the 125 MHz timed split against the 115 MHz zero-delay one and
+on a missing timed split, the by-net report on a damaged slack line, and the
+stage split on the routed layout's activity. It gave:
 
 .. code-block:: text
 
    power split: FAIL, build/checks/power_split/views_fails/activity/power.csv is the power check's zero-delay table, the split runs on the timed activity
    power glitch: FAIL, the splits are of different layouts: .../flow/7_cts.def (bb6920d843b9) and .../flow/10_final.def (9ee876a2908e)
+   power glitch: FAIL, workload: the splits' windows differ, [128699.0, 272410.0] ns zero-delay and [118444.0, 250668.0] ns timed
    power glitch: FAIL, record of the timed split is missing: build/checks/power_split/views_fails/absent/split.json
    power split: by net: unparsed line 40 of build/checks/power_split/views_fails/nets/nets/shift_fast.tsv: _21279_/A	1.136698	late
    power split: FAIL, workload: the split ran with estimated parasitics, the power check with extracted (.../checks/power/power.csv)

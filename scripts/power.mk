@@ -180,8 +180,9 @@ power-split-stage:
 	  --out $(STAGE_SPLIT_DIR) --threads $(POWER_THREADS)
 
 # On the reports of the runs above: the timed split given the zero-delay power.csv, the glitch table given a
-# stage split for the zero-delay one and given no timed split, a damaged line of a by-net slack report, and
-# the stage split given the routed activity must all fail.
+# stage split for the zero-delay one, the other grade's timed split and no timed split, a damaged line of a
+# by-net slack report, and the stage split given the routed activity must all fail.
+GLITCH_OTHER_GRADE ?= $(POWER_SPLIT_DIR)_$(POWER_PERIOD_NS)ns/timed
 power-split-views-fails:
 	rm -rf $(POWER_SPLIT_DIR)/views_fails && mkdir -p $(POWER_SPLIT_DIR)/views_fails/activity \
 	  $(POWER_SPLIT_DIR)/views_fails/timed $(POWER_SPLIT_DIR)/views_fails/nets/nets $(POWER_SPLIT_DIR)/views_fails/stage
@@ -203,6 +204,12 @@ power-split-views-fails:
 	test $$status -ne 0 || { echo "the glitch table passed on splits of two layouts"; exit 1; }; \
 	grep -q "the splits are of different layouts" $(POWER_SPLIT_DIR)/views_fails/glitch.log || \
 	  { echo "missed: splits of two layouts"; exit 1; }
+	python3 scripts/power_glitch.py --zero-delay $(POWER_SPLIT_DIR) --timed $(GLITCH_OTHER_GRADE) \
+	  --out $(POWER_SPLIT_DIR)/views_fails/glitch > $(POWER_SPLIT_DIR)/views_fails/glitch_grade.log 2>&1; \
+	status=$$?; cat $(POWER_SPLIT_DIR)/views_fails/glitch_grade.log; \
+	test $$status -ne 0 || { echo "the glitch table passed on timed activity of another grade"; exit 1; }; \
+	grep -q "workload: the splits' windows differ" $(POWER_SPLIT_DIR)/views_fails/glitch_grade.log || \
+	  { echo "missed: timed activity of another grade"; exit 1; }
 	python3 scripts/power_glitch.py --zero-delay $(POWER_SPLIT_DIR) --timed $(POWER_SPLIT_DIR)/views_fails/absent \
 	  --out $(POWER_SPLIT_DIR)/views_fails/glitch > $(POWER_SPLIT_DIR)/views_fails/glitch_absent.log 2>&1; \
 	status=$$?; cat $(POWER_SPLIT_DIR)/views_fails/glitch_absent.log; \

@@ -16,6 +16,8 @@ def read_split(folder, activity):
         record = json.load(handle)
     if record.get("activity") != activity:
         raise CheckError(f"{record_path} is a split of the {record.get('activity')} activity, {activity} expected")
+    if not record.get("passed"):
+        raise CheckError(f"{record_path} records a split that failed its own check")
     tables = {}
     for window in record["windows"]:
         path = need_file(os.path.join(folder, f"{window}_split.csv"), f"{activity} split of {window}")
@@ -49,6 +51,12 @@ def main():
         windows = [window for window in zero["windows"] if window in timed["windows"]]
         if not windows:
             raise CheckError("the two splits share no window")
+
+        # another grade or bench seed moves the windows
+        for window in windows:
+            if zero["window_ns"][window] != timed["window_ns"][window]:
+                raise CheckError(f"{window}: the splits' windows differ, {zero['window_ns'][window]} ns zero-delay "
+                                 f"and {timed['window_ns'][window]} ns timed")
     except CheckError as error:
         print(f"power glitch: FAIL, {error}")
         return 1

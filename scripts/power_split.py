@@ -545,6 +545,7 @@ def read_window(window, out, power_dir, layout, activity, spef):
             raise CheckError(f"{window}: leakage of {name} moved from {cells[name][2]:.6e} to {parts[2]:.6e} mW "
                              f"with its pins held, so the held duty differs from the window's")
     return {"cells": cells, "held": held, "check_mw": float(check["cells_mw"]), "annotated_pct": share,
+            "window_ns": [float(check["start_ns"]), float(check["end_ns"])],
             "group_mw": groups["total"], "clock_group_mw": float(clock_group.group(4)) * 1000.0}
 
 
@@ -959,9 +960,11 @@ def main():
               "parasitics": "extracted" if spef else "estimated", "activity": options.activity,
               "power_dir": os.path.abspath(options.power_dir), "windows": options.windows,
               "annotated_pct": {window: results[window]["annotated_pct"] for window in options.windows},
-              "core_period_ns": os.environ.get("CORE_PERIOD_NS", "")}
-    with open(os.path.join(options.out, "split.json"), "w") as handle:
-        json.dump(record, handle, indent=1)
+              "window_ns": {window: results[window]["window_ns"] for window in options.windows},
+              "core_period_ns": os.environ.get("CORE_PERIOD_NS", ""), "passed": False}
+    record_path = os.path.join(options.out, "split.json")
+    if os.path.exists(record_path):
+        os.remove(record_path)
 
     rules = defaultdict(int)
     for name in layout.logic:
@@ -1043,6 +1046,10 @@ def main():
             by_net(layout, results, options, layout_def, spef)
         except CheckError as error:
             faults.append(f"by net: {error}")
+
+    record["passed"] = not faults
+    with open(record_path, "w") as handle:
+        json.dump(record, handle, indent=1)
 
     for fault in faults:
         print(f"power split: {fault}")
