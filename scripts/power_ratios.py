@@ -108,7 +108,7 @@ def check_models(netlist, models):
         raise CheckError("no simulation model for " + ", ".join(missing))
 
 
-def build_simulation(netlist, out):
+def build_simulation(netlist, out, trace="--trace-saif"):
     kit, _ = kit_paths()
     cells = write_cell_models(out)
     srams = [os.path.join(kit, "sg13g2_sram", "verilog", master + ".v") for master in SRAM_MASTERS]
@@ -121,7 +121,7 @@ def build_simulation(netlist, out):
     check_models(netlist, [cells, "scripts/clock_gate_model.v"] + srams)
 
     # zero-delay netlist simulation with unique random start values, as sign-off's own runs
-    command = [need_tool("verilator"), "--binary", "--timing", "--trace-saif", "--trace-underscore",
+    command = [need_tool("verilator"), "--binary", "--timing", trace, "--trace-underscore",
                "-Wno-fatal", "-Wno-lint", "-j", "4", "--x-initial", "unique", "--x-assign", "unique",
                "--top-module", "arendal_ogc_tb", "--Mdir", os.path.join(out, "obj"), "-o", "netlist_tb"]
     command += defines(design) + sources
