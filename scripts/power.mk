@@ -150,3 +150,36 @@ power-split-fails:
 	test $$status -ne 0 || { echo "a damaged report line passed the split"; exit 1; }; \
 	grep -q "unparsed line 20 of" $(POWER_SPLIT_DIR)/damaged.log || { echo "missed: the damaged report line"; exit 1; }
 	@echo "the power split failed the wrong window and the damaged report as it should"
+
+# power of the moment unit's standard cells in the busy and the idle cycles of the workload window
+MOMENT_CYCLES_DIR ?= $(or $(BUILD),build)/checks/moment_cycles
+MOMENT_CYCLES_POWER ?= $(POWER_DIR)
+MOMENT_CYCLES_UNITS ?= $(POWER_SPLIT_DIR)/instances.csv
+MOMENT_CYCLES_INPUTS = --power-dir $(MOMENT_CYCLES_POWER) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) \
+  --units $(MOMENT_CYCLES_UNITS) --threads $(POWER_THREADS)
+
+.PHONY: moment-cycles moment-cycles-fails
+
+moment-cycles:
+	python3 scripts/moment_cycles.py --source $(SOURCE) $(MOMENT_CYCLES_INPUTS) --timed-simulator "$(simulate_timed)" \
+	  --timed-corner $(TIMED_CORNER) --out $(MOMENT_CYCLES_DIR)
+
+# flags from the macros' BIST enable, which is tied low, and the last run's idle SAIF priced as its busy one
+# must both fail
+moment-cycles-fails:
+	rm -rf $(MOMENT_CYCLES_DIR)/never $(MOMENT_CYCLES_DIR)/swapped && mkdir -p $(MOMENT_CYCLES_DIR)/swapped/zero_delay
+	python3 scripts/moment_cycles.py --source $(SOURCE) $(MOMENT_CYCLES_INPUTS) --flag-pin A_BIST_EN --skip-power \
+	  --build $(MOMENT_CYCLES_DIR)/zero_delay --out $(MOMENT_CYCLES_DIR)/never > $(MOMENT_CYCLES_DIR)/never.log 2>&1; \
+	status=$$?; grep "^moment cycles" $(MOMENT_CYCLES_DIR)/never.log; \
+	test $$status -ne 0 || { echo "flags that are never high passed the split"; exit 1; }; \
+	grep -q "zero-delay: 0 of [0-9]* cycles are busy" $(MOMENT_CYCLES_DIR)/never.log || \
+	  { echo "missed: no busy cycle"; exit 1; }
+	sed 's|zero_delay/busy\.saif|zero_delay/idle.saif|' $(MOMENT_CYCLES_DIR)/zero_delay/activity.json \
+	  > $(MOMENT_CYCLES_DIR)/swapped/zero_delay/activity.json
+	python3 scripts/moment_cycles.py --source $(SOURCE) $(MOMENT_CYCLES_INPUTS) --reuse-activity \
+	  --out $(MOMENT_CYCLES_DIR)/swapped > $(MOMENT_CYCLES_DIR)/swapped.log 2>&1; \
+	status=$$?; grep "^moment cycles\|summed cell by cell" $(MOMENT_CYCLES_DIR)/swapped.log; \
+	test $$status -ne 0 || { echo "the idle SAIF priced as the busy one passed the split"; exit 1; }; \
+	grep -q "zero-delay: busy and idle add up to .* off the power check's" $(MOMENT_CYCLES_DIR)/swapped.log || \
+	  { echo "missed: busy and idle off the window"; exit 1; }
+	@echo "the moment cycle split failed the flags that are never high and the swapped SAIF as it should"
