@@ -276,12 +276,12 @@ def timed(options, window, period, zero_out, out):
     command = power_ratios.shlex.split(options.timed_simulator) + [
         "--sources", files, "--root", "arendal_ogc_tb", "--delays", f"{power_ratios.TIMED_SCOPE}={sdf}",
         "--random-start", "1", "+test=workload", f"+period_ns={period}",
-        f"+vcd_start_ns={start_ns - period / 4}", f"+vcd_end_ns={end_ns + 1.25 * period}"]
+        f"+vcd_start_ns={start_ns - period / 4}", f"+vcd_end_ns={end_ns + 2.25 * period}"]
 
     # The cycles keep the zero-delay run's flags: the bench edges are the same, and the macros' enables
     # settle in the timed run well after the edges that the flags belong to.
-    lines = split_run(command, "+vcd=", os.path.join(out, "window.log"),
-                      split_command(out, window, flag_nets, ["--flags", os.path.join(zero_out, "cycles.tsv")]),
+    extra = ["--flags", os.path.join(zero_out, "cycles.tsv"), "--offset", str(round(options.timed_offset_ns * 1000))]
+    lines = split_run(command, "+vcd=", os.path.join(out, "window.log"), split_command(out, window, flag_nets, extra),
                       out, "window")
     if not any(line.startswith("window dump: stopped at") for line in lines):
         raise CheckError(f"the window run did not stop at the dump's end, see {out}/window.log")
@@ -323,8 +323,9 @@ def report(label, activity, power, check_mw, options):
     period = activity["period"]
     faults = []
 
-    print(f"moment cycles, {label}: {cycles} cycles of {period} ns from {int(summary['first_edge']) / 1000:.4f} ns, "
-          f"busy {busy_cycles}, idle {cycles - busy_cycles}")
+    offset = int(summary.get("offset", 0)) / 1000
+    print(f"moment cycles, {label}: {cycles} cycles of {period} ns from {int(summary['first_edge']) / 1000:.4f} ns"
+          + (f" plus {offset} ns" if offset else "") + f", busy {busy_cycles}, idle {cycles - busy_cycles}")
     if "own_masks_differ" in summary:
         print(f"  flags of the zero-delay run; the enables of this run at the bench's clk_core edges differ from "
               f"them in {summary['own_masks_differ']} cycles")
@@ -414,6 +415,8 @@ def main():
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--timed-simulator", default="", help="command line of the simulator with delays")
     parser.add_argument("--timed-corner", default="slow_1p08V_125C")
+    parser.add_argument("--timed-offset-ns", type=float, default=0.0,
+                        help="start of the timed cycles after the bench's clk_core edges")
     parser.add_argument("--reuse", action="store_true", help="keep the simulation build of an earlier run in --out")
     parser.add_argument("--build", default="", help="zero-delay folder of an earlier run whose build is taken")
     parser.add_argument("--reuse-activity", action="store_true", help="price the SAIFs of an earlier run in --out")

@@ -155,6 +155,9 @@ power-split-fails:
 MOMENT_CYCLES_DIR ?= $(or $(BUILD),build)/checks/moment_cycles
 MOMENT_CYCLES_POWER ?= $(POWER_DIR)
 MOMENT_CYCLES_UNITS ?= $(POWER_SPLIT_DIR)/instances.csv
+# the timed cycles may start later than the bench's edges, by about the clock insertion delay, to see how the
+# split moves with the cycle boundary
+MOMENT_CYCLES_OFFSET_NS ?= 0
 MOMENT_CYCLES_INPUTS = --power-dir $(MOMENT_CYCLES_POWER) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) \
   --units $(MOMENT_CYCLES_UNITS) --threads $(POWER_THREADS)
 
@@ -162,7 +165,7 @@ MOMENT_CYCLES_INPUTS = --power-dir $(MOMENT_CYCLES_POWER) --def $(ROUTED_DEF) --
 
 moment-cycles:
 	python3 scripts/moment_cycles.py --source $(SOURCE) $(MOMENT_CYCLES_INPUTS) --timed-simulator "$(simulate_timed)" \
-	  --timed-corner $(TIMED_CORNER) --out $(MOMENT_CYCLES_DIR)
+	  --timed-corner $(TIMED_CORNER) --timed-offset-ns $(MOMENT_CYCLES_OFFSET_NS) --out $(MOMENT_CYCLES_DIR)
 
 # flags from the macros' BIST enable, which is tied low, and the last run's idle SAIF priced as its busy one
 # must both fail

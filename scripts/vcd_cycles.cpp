@@ -65,6 +65,10 @@ struct Splitter {
   int64_t busyBefore = 0, idleBefore = 0;
   std::vector<std::pair<int64_t, unsigned>> cycles;
   int64_t firstEdge = -1, closeEdge = -1;
+  int64_t offset = 0;
+  bool pending = false, pendingClose = false;
+  int64_t pendingTime = 0;
+  unsigned pendingMask = 0;
 
   int64_t busy_until(int64_t t) const {
     if (phase == 1 && busy) return busyBefore + (t - cycleStart);
@@ -97,16 +101,17 @@ struct Splitter {
 
   // A cycle runs from a rising clock edge to the next, and the changes at an edge belong to the cycle
   // that it opens. Only edges after --from up to --to open a cycle, so the last one ends at the first
-  // edge after --to.
+  // edge after --to. With --offset, each cycle starts that long after its edge, and its flags are
+  // still those at the edge.
   void edge(int64_t t) {
-    if (phase == 2 || t <= from) return;
-    int64_t busyNow = busy_until(t), idleNow = idle_until(t);
-    busyBefore = busyNow;
-    idleBefore = idleNow;
+    if (t <= from || phase == 2 || closeEdge >= 0) return;
+    if (pending) fail("a clock edge at " + std::to_string(t) + " before the last one's cycle began");
     if (t > to) {
-      if (phase == 0) fail("no clock edge inside the window");
-      phase = 2;
+      if (phase == 0 && !pending) fail("no clock edge inside the window");
       closeEdge = t;
+      pending = true;
+      pendingTime = t + offset;
+      pendingClose = true;
       return;
     }
     unsigned mask = 0;
@@ -124,11 +129,27 @@ struct Splitter {
       if (given[cycles.size()].second != mask) ownMasksDiffer++;
       mask = given[cycles.size()].second;
     }
-    if (phase == 0) firstEdge = t;
-    phase = 1;
-    busy = (mask & flagMask) != 0;
-    cycleStart = t;
+    if (firstEdge < 0) firstEdge = t;
     cycles.emplace_back(t, mask);
+    pending = true;
+    pendingTime = t + offset;
+    pendingClose = false;
+    pendingMask = mask;
+  }
+
+  void start_pending(int64_t now) {
+    if (!pending || pendingTime > now) return;
+    int64_t t = pendingTime;
+    busyBefore = busy_until(t);
+    idleBefore = idle_until(t);
+    pending = false;
+    if (pendingClose) {
+      phase = 2;
+      return;
+    }
+    phase = 1;
+    busy = (pendingMask & flagMask) != 0;
+    cycleStart = t;
   }
 };
 
@@ -161,6 +182,7 @@ int main(int argc, char **argv) {
     else if (option == "--clock") clockName = value;
     else if (option == "--flag") flagNames.push_back(value);
     else if (option == "--also") alsoNames.push_back(value);
+    else if (option == "--offset") split.offset = std::stoll(value);
     else if (option == "--from") split.from = std::stoll(value);
     else if (option == "--to") split.to = std::stoll(value);
     else if (option == "--out") outPath = value;
@@ -171,7 +193,7 @@ int main(int argc, char **argv) {
   }
   if (scope.empty() || clockName.empty() || outPath.empty() || cyclesPath.empty() || split.to <= split.from)
     fail("usage: vcd_cycles --scope A.B [--cells 1] --clock NET --flag NET... [--also NET...] --from T --to T "
-         "[--flags FILE] [--window T T] --out FILE --cycles FILE < DUMP");
+         "[--flags FILE] [--offset T] [--window T T] --out FILE --cycles FILE < DUMP");
   if (flagNames.empty()) fail("no --flag net");
   if (flagNames.size() + alsoNames.size() > 32) fail("at most 32 flag and other nets");
   split.flagMask = (1u << flagNames.size()) - 1;
@@ -283,12 +305,14 @@ int main(int argc, char **argv) {
       initial = false;
     } else {
       Bit &clock = split.bits[split.clock];
+      split.start_pending(now);
       for (auto &[index, value] : step) {
         if (index == split.clock && clock.value == LOW && value == HIGH) {
           split.edge(now);
           break;
         }
       }
+      split.start_pending(now);
       for (auto &[index, value] : step) split.change(index, value, now);
     }
     step.clear();
@@ -332,11 +356,11 @@ int main(int argc, char **argv) {
     }
   }
   apply();
-  if (split.phase != 2) fail("the dump ends before the first clock edge after the window");
+  if (split.phase != 2) fail("the dump ends before the last cycle of the window does");
   if (split.useGiven && split.cycles.size() != split.given.size())
     fail("the dump holds " + std::to_string(split.cycles.size()) + " cycles, the flag file " +
          std::to_string(split.given.size()));
-  for (auto &bit : split.bits) split.settle(bit, split.closeEdge);
+  for (auto &bit : split.bits) split.settle(bit, split.closeEdge + split.offset);
 
   std::ofstream cycles(cyclesPath);
   for (auto &[t, mask] : split.cycles) cycles << t << "\t" << mask << "\n";
@@ -347,6 +371,7 @@ int main(int argc, char **argv) {
   out << "timescale\t" << timescale << "\n";
   out << "first_edge\t" << split.firstEdge << "\n";
   out << "close_edge\t" << split.closeEdge << "\n";
+  out << "offset\t" << split.offset << "\n";
   out << "cycles\t" << split.cycles.size() << "\n";
   out << "busy_cycles\t" << busyCycles << "\n";
   out << "busy_time\t" << split.busyBefore << "\n";
