@@ -170,6 +170,12 @@ Open and known weaknesses:
   reported as missed, and `make check-sram-hold` shows the layout's Liberty
   hold slack positive at every such pin. Full load adds an estimate of the
   moment macros' idle-cycle power.
+- Full load takes the moment unit's standard cells at the workload window's
+  activity, in which the moment slices are idle in 9,944 of 16,528 cycles.
+  With those cells at their busy-cycle power in every cycle, the estimate is
+  16.47 / 17.34 mW at 115 MHz and 17.84 / 18.79 mW at 125 MHz (zero-delay /
+  with delays), above the full-load targets (`make moment-cycles`; run
+  record "Moment unit power in busy and idle cycles, release 2.0").
 - The testbench reads outputs at the neighbor's edge (3.0 ns at slow) less
   the output delay, 0.5 ns later than the constraints' output budgets, which
   count from the block's own mean arrival; sign-off's setup check holds those
@@ -212,6 +218,7 @@ failing cases of the late-change procedure's base-digest and held-layer
 checks; 3,718 s in all on 8 threads at eedbb3c. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
+`moment-cycles`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
 `check-read-point-fails`, `check-macro-clocks-fails`, `report-paths`,
