@@ -234,3 +234,39 @@ power-split-views-fails:
 	grep -q "the split ran with estimated parasitics, the power check with extracted" \
 	  $(POWER_SPLIT_DIR)/views_fails/stage.log || { echo "missed: the stage split on the routed activity"; exit 1; }
 	@echo "the timed split, the glitch table, the by-net report and the stage split failed their bad inputs as they should"
+
+# power of the moment unit's standard cells in the busy and the idle cycles of the workload window
+MOMENT_CYCLES_DIR ?= $(or $(BUILD),build)/checks/moment_cycles
+MOMENT_CYCLES_POWER ?= $(POWER_DIR)
+MOMENT_CYCLES_UNITS ?= $(POWER_SPLIT_DIR)/instances.csv
+# the timed cycles may start later than the bench's edges, by about the clock insertion delay, to see how the
+# split moves with the cycle boundary
+MOMENT_CYCLES_OFFSET_NS ?= 0
+MOMENT_CYCLES_INPUTS = --power-dir $(MOMENT_CYCLES_POWER) --def $(ROUTED_DEF) --spef $(ROUTED_SPEF) \
+  --units $(MOMENT_CYCLES_UNITS) --threads $(POWER_THREADS)
+
+.PHONY: moment-cycles moment-cycles-fails
+
+moment-cycles:
+	python3 scripts/moment_cycles.py --source $(SOURCE) $(MOMENT_CYCLES_INPUTS) --timed-simulator "$(simulate_timed)" \
+	  --timed-corner $(TIMED_CORNER) --timed-offset-ns $(MOMENT_CYCLES_OFFSET_NS) --out $(MOMENT_CYCLES_DIR)
+
+# flags from the macros' BIST enable, which is tied low, and the last run's idle SAIF priced as its busy one
+# must both fail
+moment-cycles-fails:
+	rm -rf $(MOMENT_CYCLES_DIR)/never $(MOMENT_CYCLES_DIR)/swapped && mkdir -p $(MOMENT_CYCLES_DIR)/swapped/zero_delay
+	python3 scripts/moment_cycles.py --source $(SOURCE) $(MOMENT_CYCLES_INPUTS) --flag-pin A_BIST_EN --skip-power \
+	  --build $(MOMENT_CYCLES_DIR)/zero_delay --out $(MOMENT_CYCLES_DIR)/never > $(MOMENT_CYCLES_DIR)/never.log 2>&1; \
+	status=$$?; grep "^moment cycles" $(MOMENT_CYCLES_DIR)/never.log; \
+	test $$status -ne 0 || { echo "flags that are never high passed the split"; exit 1; }; \
+	grep -q "zero-delay: 0 of [0-9]* cycles are busy" $(MOMENT_CYCLES_DIR)/never.log || \
+	  { echo "missed: no busy cycle"; exit 1; }
+	sed 's|zero_delay/busy\.saif|zero_delay/idle.saif|' $(MOMENT_CYCLES_DIR)/zero_delay/activity.json \
+	  > $(MOMENT_CYCLES_DIR)/swapped/zero_delay/activity.json
+	python3 scripts/moment_cycles.py --source $(SOURCE) $(MOMENT_CYCLES_INPUTS) --reuse-activity \
+	  --out $(MOMENT_CYCLES_DIR)/swapped > $(MOMENT_CYCLES_DIR)/swapped.log 2>&1; \
+	status=$$?; grep "^moment cycles\|summed cell by cell" $(MOMENT_CYCLES_DIR)/swapped.log; \
+	test $$status -ne 0 || { echo "the idle SAIF priced as the busy one passed the split"; exit 1; }; \
+	grep -q "zero-delay: busy and idle add up to .* off the power check's" $(MOMENT_CYCLES_DIR)/swapped.log || \
+	  { echo "missed: busy and idle off the window"; exit 1; }
+	@echo "the moment cycle split failed the flags that are never high and the swapped SAIF as it should"
