@@ -317,9 +317,9 @@ def timed_sources(netlist, out, kit_primitives=False):
     return files
 
 
-def simulate_timed(simulator, files, sdf, test, period, log_path, extra=(), plusargs=()):
+def simulate_timed(simulator, files, sdf, test, period, log_path, extra=(), plusargs=(), start_seed=1):
     command = shlex.split(simulator) + ["--sources", files, "--root", "arendal_ogc_tb",
-                                        "--delays", f"{TIMED_SCOPE}={sdf}", "--random-start", "1"]
+                                        "--delays", f"{TIMED_SCOPE}={sdf}", "--random-start", str(start_seed)]
     command += list(extra) + [f"+test={test}", f"+period_ns={period}"] + list(plusargs)
     started = time.monotonic()
     text = run_logged(command, log_path, f"timed simulation of {test}", timeout=3600)
@@ -518,7 +518,7 @@ def timed_activity(options, layout_def, period, figures, out):
         sdf = options.timed_sdf
     sdf = need_file(sdf, "SDF of the routed layout")
     files = timed_sources(netlist, out, options.kit_primitives)
-    simulate = functools.partial(simulate_timed, options.timed_simulator, files, sdf)
+    simulate = functools.partial(simulate_timed, options.timed_simulator, files, sdf, start_seed=options.timed_start_seed)
     tests = [test for test, _, _ in RUNS]
 
     # full runs: the bench must pass and print the zero-delay run's figures
@@ -608,6 +608,7 @@ def main():
     parser.add_argument("--timed-spef", default="", help="parasitics of the SDF, those of --spef by default")
     parser.add_argument("--timed-sdf", default="", help="an SDF to simulate in place of the one written")
     parser.add_argument("--timed-out", default="", help="folder of the timed activity, OUT/timed by default")
+    parser.add_argument("--timed-start-seed", type=int, default=1, help="seed of the timed runs' random start state")
     parser.add_argument("--timed-plusarg", action="append", default=[], help="a plusarg of the timed runs only")
     parser.add_argument("--period-ns", type=float, default=0.0, help="clk_core period of every run, design.json's by default")
     parser.add_argument("--rerun-timed", action="store_true", help="with --reuse, redo the timed activity")
