@@ -169,6 +169,7 @@ signoff:
 	$(MAKE) check-sram-hold || status=1; \
 	$(MAKE) check-sram-hold-fails || status=1; \
 	$(MAKE) power-split || status=1; \
+	$(MAKE) power-views || status=1; \
 	$(MAKE) check-ports || status=1; \
 	$(MAKE) check-ports-fails || status=1; \
 	$(MAKE) check-formal || status=1; \

@@ -270,3 +270,32 @@ moment-cycles-fails:
 	grep -q "zero-delay: busy and idle add up to .* off the power check's" $(MOMENT_CYCLES_DIR)/swapped.log || \
 	  { echo "missed: busy and idle off the window"; exit 1; }
 	@echo "the moment cycle split failed the flags that are never high and the swapped SAIF as it should"
+
+# Every split of the last power checks' layout: both activities at both grades with their glitch tables,
+# buffers and delay cells by net, the placed and clock-tree stages on their own zero-delay activity, and the
+# moment unit's busy and idle cycles at both grades, with the failing cases of each.
+POWER_STAGES = 6_place 7_cts
+POWER_SPLIT_PERIOD_DIR = $(POWER_SPLIT_DIR)_$(POWER_PERIOD_NS)ns
+.PHONY: power-views
+power-views:
+	status=0; \
+	{ $(MAKE) power-split-timed && $(MAKE) power-glitch && $(MAKE) power-split-nets; } > $(POWER_SPLIT_DIR).views.log 2>&1 & first=$$!; \
+	{ $(MAKE) power-split power-split-timed power-glitch POWER_DIR=$(POWER_PERIOD_DIR) POWER_SPLIT_DIR=$(POWER_SPLIT_PERIOD_DIR); } \
+	  > $(POWER_SPLIT_PERIOD_DIR).views.log 2>&1 & second=$$!; \
+	{ for stage in $(POWER_STAGES); do \
+	    python3 scripts/power_ratios.py --source $(SOURCE) --def $(POWER_FLOW_DIR)/$$stage.def $(POWER_LIMITS) \
+	      --out $(POWER_DIR)_$$stage --threads $(POWER_THREADS) && \
+	    $(MAKE) power-split-stage STAGE_DEF=$(POWER_FLOW_DIR)/$$stage.def STAGE_ACTIVITY=$(POWER_DIR)_$$stage || exit 1; \
+	  done; } > $(POWER_SPLIT_DIR)_stages.views.log 2>&1 & third=$$!; \
+	wait $$first || status=1; wait $$second || status=1; wait $$third || status=1; \
+	for log in $(POWER_SPLIT_DIR).views.log $(POWER_SPLIT_PERIOD_DIR).views.log $(POWER_SPLIT_DIR)_stages.views.log; do \
+	  grep "^power split:\|^power glitch:\|^power check:\|^  workload:" $$log; done; \
+	test $$status -eq 0 || { echo "power views: a split failed, see the logs above"; exit 1; }
+	$(MAKE) power-split-views-fails STAGE_DEF=$(POWER_FLOW_DIR)/7_cts.def
+	status=0; \
+	$(MAKE) moment-cycles > $(MOMENT_CYCLES_DIR).log 2>&1 & first=$$!; \
+	$(MAKE) moment-cycles MOMENT_CYCLES_POWER=$(POWER_PERIOD_DIR) MOMENT_CYCLES_DIR=$(MOMENT_CYCLES_DIR)_$(POWER_PERIOD_NS)ns \
+	  > $(MOMENT_CYCLES_DIR)_$(POWER_PERIOD_NS)ns.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	grep "^moment cycles" $(MOMENT_CYCLES_DIR).log $(MOMENT_CYCLES_DIR)_$(POWER_PERIOD_NS)ns.log; exit $$status
+	$(MAKE) moment-cycles-fails

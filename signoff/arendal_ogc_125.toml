@@ -92,7 +92,6 @@ names = ["s_pt_tdata[56]", "s_pt_tdata[57]", "s_pt_tdata[58]", "s_pt_tdata[59]"]
 reason = "flags bits 11:8 are ignored on every beat type (Arendal-OGC interface, Point stream and Configuration)"
 
 # full load adds each moment slice's idle-cycle access power over the 8.0 ns window (Arendal-OGC
-# specification, Power); the
-# figure goes to every 512 x 64 macro, which overstates the grid banks
+# specification, Power); the figure goes to every 512 x 64 macro, which overstates the grid banks
 [power]
 macro_mw.RM_IHPSG13_1P_512x64_c2_bm_bist = 5.0
