@@ -87,7 +87,8 @@ check-clocks-fails: $(FLOW_DIR)/10_final.odb
 	CHECK_MODE=func CHECK_CORNER=fast DAMAGE=tests/cases/tight_clock_limits.tcl $(call lay_out,flow/check_clocks.tcl) \
 	  > $(FLOW_DIR)/check_clocks_damaged.log 2>&1; status=$$?; grep "^clock check" $(FLOW_DIR)/check_clocks_damaged.log | grep -v "^clock check: slew" ; \
 	test $$status -ne 0 || { echo "the tightened limits passed the clock check"; exit 1; }; \
-	for expected in "insertion 1.1.* is over 1.0 ns" "skew 0.1.* is over 0.1 ns" "over 0.050 ns in func at fast"; do \
+	for expected in "insertion 1.1.* is over 1.0 ns" "skew 0.1.* is over 0.1 ns" "clock pins of cells, .* [1-9][0-9]* over 0.050 ns in func at fast" \
+	  "other pins of the clock network, .* [1-9][0-9]* over 0.050 ns in func at fast"; do \
 	  grep -q "$$expected" $(FLOW_DIR)/check_clocks_damaged.log || { echo "missed: $$expected"; exit 1; }; \
 	done; echo "the clock check failed the tightened limits as it should"
 

@@ -232,24 +232,36 @@ foreach file $sdc_files {
 if {$slew_limit eq ""} {
   puts "clock check: the constraints of $mode set no clock slew limit, so clock slew is not read"
 } else {
-  set pins 0
-  set worst 0.0
-  set over 0
+  # every pin of the clock network: the cells' clock inputs, and the pins of buffers, delay cells and gate
+  # outputs between them, which carry no clock attribute of their own
+  set pins {cell 0 network 0}
+  set worst {cell {0.0 ""} network {0.0 ""}}
+  set over {cell 0 network 0}
   foreach pin [get_pins -hierarchical *] {
-    if {![get_property $pin is_clock]} continue
-    incr pins
+    if {![sta::is_clock $pin]} continue
+    set kind [expr {[get_property $pin is_clock] ? "cell" : "network"}]
+    dict incr pins $kind
     set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
+    if {$slew > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slew [get_full_name $pin]]
     }
     if {$slew > $slew_limit} {
-      if {$over < 10} {
+      if {[dict get $over cell] + [dict get $over network] < 10} {
         puts [format "clock check: slew %.3f ns at %s is over %.3f ns in %s at %s" $slew [get_full_name $pin] $slew_limit $mode $corner]
       }
-      incr over
+      dict incr over $kind
     }
   }
-  puts [format "clock check: %d clock pins, worst slew %.3f ns, %d over %.3f ns in %s at %s" $pins $worst $over $slew_limit $mode $corner]
+  foreach {kind label} {cell "clock pins of cells" network "other pins of the clock network"} {
+    lassign [dict get $worst $kind] slew name
+    puts [format "clock check: %d %s, worst slew %.3f ns at %s, %d over %.3f ns in %s at %s" \
+      [dict get $pins $kind] $label $slew $name [dict get $over $kind] $slew_limit $mode $corner]
+  }
+  if {[dict get $pins network] == 0} {
+    puts "clock check: no pin of the clock network besides the cells' clock pins was found in $mode at $corner"
+    incr faults
+  }
+  set over [expr {[dict get $over cell] + [dict get $over network]}]
   incr faults $over
 }
 
