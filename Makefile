@@ -154,6 +154,7 @@ signoff:
 	wait $$slow || status=1; wait $$fast || status=1; \
 	cat $(BUILD)/signoff/$(DESIGN).log $(BUILD)/signoff/$(DESIGN)_125.log; \
 	$(MAKE) check-clocks || status=1; \
+	$(MAKE) check-clocks-fails || status=1; \
 	$(MAKE) check-macro-clocks-fails || status=1; \
 	$(MAKE) report-paths || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
