@@ -82,14 +82,17 @@ check-clocks: $(FLOW_DIR)/10_final.odb
 	  grep "^clock check" $(FLOW_DIR)/check_clocks_$${mode}_$$corner.log || { echo "clock check: no result in $$mode at $$corner"; status=1; }; \
 	done; done; exit $$status
 
-# limits tightened below the tree that was built must fail
+# limits tightened below the tree that was built must fail, the slew limit written in either order
+CLOCK_LIMIT_CASES = tight_clock_limits tight_clock_limits_reordered
 check-clocks-fails: $(FLOW_DIR)/10_final.odb
-	CHECK_MODE=func CHECK_CORNER=fast DAMAGE=tests/cases/tight_clock_limits.tcl $(call lay_out,flow/check_clocks.tcl) \
-	  > $(FLOW_DIR)/check_clocks_damaged.log 2>&1; status=$$?; grep "^clock check" $(FLOW_DIR)/check_clocks_damaged.log | grep -v "^clock check: slew" ; \
-	test $$status -ne 0 || { echo "the tightened limits passed the clock check"; exit 1; }; \
-	for expected in "insertion 1.1.* is over 1.0 ns" "skew 0.1.* is over 0.1 ns" "clock pins of cells, .* [1-9][0-9]* over 0.050 ns in func at fast" \
-	  "other pins of the clock network, .* [1-9][0-9]* over 0.050 ns in func at fast"; do \
-	  grep -q "$$expected" $(FLOW_DIR)/check_clocks_damaged.log || { echo "missed: $$expected"; exit 1; }; \
+	for case in $(CLOCK_LIMIT_CASES); do \
+	  CHECK_MODE=func CHECK_CORNER=fast DAMAGE=tests/cases/$$case.tcl $(call lay_out,flow/check_clocks.tcl) \
+	    > $(FLOW_DIR)/check_clocks_$$case.log 2>&1; status=$$?; grep "^clock check" $(FLOW_DIR)/check_clocks_$$case.log | grep -v "^clock check: slew" ; \
+	  test $$status -ne 0 || { echo "the tightened limits of $$case passed the clock check"; exit 1; }; \
+	  for expected in "insertion 1.1.* is over 1.0 ns" "skew 0.1.* is over 0.1 ns" "clock pins of cells, .* [1-9][0-9]* over 0.050 ns in func at fast" \
+	    "other pins of the clock network, .* [1-9][0-9]* over 0.050 ns in func at fast"; do \
+	    grep -q "$$expected" $(FLOW_DIR)/check_clocks_$$case.log || { echo "missed in $$case: $$expected"; exit 1; }; \
+	  done; \
 	done; echo "the clock check failed the tightened limits as it should"
 
 # the stream inputs at both corners, and the worst register to register paths of the final layout at slow with

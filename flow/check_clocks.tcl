@@ -214,16 +214,24 @@ foreach macro [[ord::get_db_block] getInsts] {
 
 # clock slew, where the constraints limit it
 set slew_limit ""
-foreach file $sdc_files {
+set pending $sdc_files
+set read_files {}
+while {[llength $pending]} {
+  set pending [lassign $pending file]
+  if {$file in $read_files} continue
+  lappend read_files $file
   set text [read [set channel [open $file]]]
   close $channel
-  foreach source [regexp -all -inline -line {^\s*source\s+(constraints/\S+)} $text] {
-    if {[string match constraints/* $source]} {
-      append text [read [set channel [open $source]]]
-      close $channel
-    }
+  foreach {-> source} [regexp -all -inline -line {^\s*source\s+(constraints/\S+)} $text] {
+    lappend pending $source
   }
-  foreach {-> value} [regexp -all -inline -line {^\s*set_max_transition\s+([0-9.]+)\s+-clock_path} $text] {
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} continue
+    if {![regexp {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s} $line -> value]} {
+      puts "clock check: a clock slew limit in $file is not read: [string trim $line]"
+      incr faults
+      continue
+    }
     if {$slew_limit eq "" || $value < $slew_limit} {
       set slew_limit $value
     }
