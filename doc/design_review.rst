@@ -384,3 +384,115 @@ every case below was answered before the release run.
 53  low       Several new comments strung facts along with   Rewritten as plain sentences.         reading only
               colons and semicolons.
 ==  ========  =============================================  ====================================  ==================================
+
+Review of the power recovery (release 2.1)
+-------------------------------------------
+
+The plan for release 2.1, a new base layout of the same function with less
+power in every activity at both grades, was read against the requirements,
+the specification and release 2.0's records. The margins, the goal and the
+ratios were recomputed from release 2.0's figures. The cases below were fixed
+in the plan before any layout run.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+54  high      Fixes judged on the placed or tree-stage       Release 2.0's placed and tree-stage   ``make power-views`` (stage splits
+              database against a goal from the routed,       databases are rebuilt from its        of both releases in
+              extracted, timed release run: release 2.0's    release commit and split the same     ``runs/power_recovery_2_1.rst``)
+              placed database has 10 delay cells against     way; each fix is judged against 2.0
+              1,495 routed and no tree, and no stage before  at the same stage and accepted only
+              routing has glitches, so an unchanged layout   on routed, extracted, timed figures
+              reads far from 15.995 mW there and a fix can   at both grades.
+              be misjudged.
+55  medium    In the full-load window each moment slice is   The moment unit's power is split      ``make moment-cycles`` at both
+              idle in 9,944 of 16,528 cycles, so a saving    into busy and idle cycles, savings    grades in ``make power-views``
+              that acts only in idle cycles could meet the   of idle cycles alone are listed
+              goal through the window, not through less      apart, and the full load with the
+              power at the specification's full load.        unit busy in every cycle is
+                                                             estimated with its five-tap IR.
+56  medium    Binning is capped in mW but full load has no   Binning at 115 MHz with delays is     ``make check-power`` and ``make
+              floor: at 15.20 mW full load the binning       named as the binding case, and both   power-at-period``
+              ratio with delays at 115 MHz is 30.15%, and    ratios stay inside their bars in
+              it crosses 31.5% below 14.55 mW unless         both activities at both grades.
+              binning falls too.
+57  medium    Every bar sat at its limit, so every margin    Only setup at 125 MHz may be spent,   sign-off hold with the neighbour
+              could be spent: taking 0.4 ns of root delay    down to +0.40 ns; the root delay      clocks; ``make check-ports``;
+              out at slow passes insertion, skew and setup,  cells stay, clock savings come from   ``make check-clocks``
+              but takes ``m_box_tdata[44]``'s neighbour      below the unit root gates, and port
+              hold below zero, and its repair puts delay     hold against the neighbour clocks
+              cells on port wires already at 191.3 of 200    holds at every corner.
+              um.
+58  medium    A fallback that shipped any saving with the    2.1 ships only with SIGNOFF PASS at   the release run of 2.1
+              miss in the pending list could replace a       both levels, nothing pending, every   (``runs/release_2_1.rst``)
+              signed-off block with one that is not, for a   own check passing and a saving of at
+              saving within the timed runs' spread.          least 2% at both grades above the
+                                                             measured spread between two start
+                                                             seeds.
+==  ========  =============================================  ====================================  ==================================
+
+Review of the clock tree and ECO changes (release 2.1)
+------------------------------------------------------
+
+The constraint and flow changes of release 2.1 (the clock slew limit, the
+read registers' clock buffers, the stream gates held from the tree and the
+ECO's hold floor) were read against the specification and the interface
+document on the layout that they built. The findings were fixed before the
+release run as stated.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+59  high      With the clock slew limit of 0.3 ns,           The clock check reads every pin of    ``make check-clocks`` (fails the
+              ``clk_fe``'s last root delay cell drove the    the clock network, and a buffer now   earlier layout) and
+              long trunk wire at 1.142 ns at slow, and the   drives each trunk with the delay      ``make check-clocks-fails`` in
+              clock check passed because it read only the    cells between pin and buffer.         ``make signoff``
+              cells' own clock pins.
+60  medium    The limit of 0.3 ns had no stated reason, and  Kept, with the reason in the          sign-off ``clocks`` at both levels
+              sign-off's bar of 150 ps at the registers'     constraints; a limit of 0.22 ns at    (135.4 ps)
+              clock pins at the typical corner binds first   slow was tried, and it broke the
+              (138 ps on the first layout).                  goal (15.30 mW with delays at 115
+                                                             MHz) and its own limit at one gate.
+61  medium    The ECO's hold floor equals the bar of 0.05    Not changed: a margin above the       sign-off ``slack`` at both levels
+              ns while the ECO times one RC model without    floor padded port paths with
+              case analysis; sign-off read 0.010 ns less     hundreds of buffers. Sign-off's hold
+              than the ECO on the first layout.              at fast is the figure that the
+                                                             release reports and holds to the
+                                                             bar.
+62  low       The ECO ran its hold repair whenever it        The hold repair runs only below the   the ECO log; ``make check-ports``
+              repaired anything, also with hold above the    floor, and the stream ports' paths
+              floor, and padded 373 endpoints with 309       are held from it.
+              buffers.
+==  ========  =============================================  ====================================  ==================================
+
+Review of the fixes to the clock check and the ECO (release 2.1)
+----------------------------------------------------------------
+
+The fixes of cases 59 and 62 (the clock check's pins, the trunk buffers, the
+ECO's hold repair and its held stream nets) were read on the layout that they
+built, by a reviewer who had not seen them.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+63  medium    Holding the stream chains' nets from the       The comment and the specification     ``make check-ports`` (longest wire
+              ECO's hold repair kept new cells off them,     say that cells on those nets may be   163.0 um)
+              but the repair still resized four of their     resized; the wire limit is judged on
+              delay cells (``m_box_tdata[16]``, ``[46]``,    the result.
+              ``[55]``, ``[57]``), so the comment and the
+              specification promised more than the flow
+              did.
+64  medium    The held nets include the port registers' Q    The ECO stops with the worst path     the ECO stage (seen stopping with
+              nets, which also feed the next flop's scan     when hold stays below the floor       a floor of 0.3 ns on this layout)
+              data pin, so a hold shortfall on such a scan   after its repair. Not otherwise
+              hop could not be repaired and the ECO ended    changed, because this layout meets
+              without error below the floor.                 the floor there.
+65  low       Only chains of single buffers and delay cells  Stated in the specification.          ``make check-ports``
+              are held; the repair may add cells after the
+              logic of ``s_pt_tvalid`` or ``m_box_tready``.
+66  medium    The clock check found the slew limit only in   Both orders and nested constraint     ``make check-clocks-fails`` (both
+              the form ``set_max_transition VALUE            files are read, and a limit that      orders); a limit written through
+              -clock_path`` one source level deep; the       cannot be read fails the check.       ``expr`` fails
+              other order, a variable or a nested file gave
+              no limit, and the check then read no slew.
+==  ========  =============================================  ====================================  ==================================

@@ -286,7 +286,31 @@ builder would otherwise move each gate to the middle of its sinks and run the
 long branches from the pins ungated. The eight slice gates stand beside the
 binner's root gate, so that the branches out to the banks lie behind them and
 run only while their bank is addressed. The tree is built from
-``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``.
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``, and a
+``sg13g2_buf_8`` at each clock pin drives the trunk, with the root delay cells
+between the pin and it.
+
+The constraints limit the slew at every pin of the clock network to 0.3 ns
+(``set_max_transition -clock_path`` in ``constraints/margins.sdc``), and
+``make check-clocks`` reads it at every such pin in each mode at both corners.
+The leaves are therefore built slower than the library's own pace, about
+0.19 ns at slow, so that each inferred clock gate drives its four to eight
+registers directly. In release 2.0 a ``sg13g2_buf_8`` stood behind almost every
+gate, and the clock buffers drew a third of full load (see Power). The
+registers' clock pins stay within sign-off's 150 ps at the typical corner,
+which binds first.
+
+A macro is never clocked after its read registers, because a read register
+clocked early takes that time from the read, the block's longest path. After
+the tree is built, a buffer goes on the clock net of any read registers
+clocked less than 0.08 ns after their macro at the slow corner. The gates of
+the stream registers are held in place while the tree is built, so that the
+gates that ``s_pt_tvalid`` and ``m_box_tready`` enable stay near their pins.
+The last stage repairs hold on the extracted layout where it is below 0.05 ns,
+and stops if hold stays below that. Its repair adds no cell on the nets of a
+stream port's chain of buffers and delay cells, though it may resize the cells
+on them, because the cells that it would add there are placed off the line
+from pin to register. Paths through the ports' logic are not held.
 
 The testbench drives every input at the falling edge of its clock and reads
 every output at the latest time that the interface allows. That time is the
@@ -597,6 +621,14 @@ At 125 MHz the same idle cycles fall in a window of 16,528 x 8.0 ns =
 dynamic figure of that grade rises by 8.695 / 8.0, and the idle and binning
 ratios hold at both grades in both activities (``make check-power`` at 8.695
 ns, ``make power-at-period`` at 8.0 ns).
+
+The testbench has no frame that keeps the moment unit busy in every cycle, so
+the full load with its standard cells busy in every cycle is an estimate.
+``make moment-cycles`` splits the full-load window into the cycles in which a
+moment macro is enabled at the clock edge (6,584) and the others (9,944),
+prices each set on its own, and adds the moment unit's busy-cycle power less
+its window power to the window's full load. The integration notes give that
+figure at both grades with the five-tap IR drop at 1.25 times it.
 
 The counts come from ``make macro-load``, a register-transfer-level run of the
 workload at commit d1b292a with a window monitor on every 512 x 64 macro.
