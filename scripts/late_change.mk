@@ -6,9 +6,9 @@ ECO_FLOW_DIR = $(ECO_BUILD)/flow
 ECO_SETTINGS ?= flow/eco1_settings.tcl
 ECO_FLOW = $(ECO_SETTINGS) $(FLOW_COMMON)
 
-# release 2.0's final DEF, as make rebuilds it from the commit of its release run (eedbb3c) and later
-BASE_RELEASE = 2.0
-BASE_DEF_SHA256 = 9ee876a2908efef210b47f641fe0b787a53a79fe04b81f63e1e7cc0fa9b1a434
+# release 2.1's final DEF, as make rebuilds it from the commit of its release run (d616b88) and later
+BASE_RELEASE = 2.1
+BASE_DEF_SHA256 = 288a9f41c58a55ecd504679c26b7989a39b5940dc8c1dc8494d624b3a3e53062
 
 .PHONY: check-base check-base-fails late-change eco-report check-held-layers check-held-layers-fails
 
