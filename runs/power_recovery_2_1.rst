@@ -142,42 +142,49 @@ Release 2.1's figures
 ---------------------
 
 Standard-cell power at the slow corner on the routed netlist with extracted
-parasitics, release 2.0 (its release run) against the release 2.1 layout
-(``make check-power`` and ``make power-at-period`` on the recording build,
-whose final DEF the release run rebuilds):
+parasitics, release 2.0 (its release run) against release 2.1 (its release
+run at d616b88, ``make check-power`` and ``make power-at-period``):
 
-=======================  ===========  ===========  ===========  ===========  =======  =======
-window                   2.0, 115     2.1, 115     2.0, 125     2.1, 125     change   change
-=======================  ===========  ===========  ===========  ===========  =======  =======
-full load, zero-delay    15.290       13.695       16.563       14.841       -10.4%   -10.4%
-full load, with delays   15.995       14.383       17.331       15.590       -10.1%   -10.0%
-idle, zero-delay         0.704        0.580        0.710        0.585        -17.6%   -17.6%
-idle, with delays        0.720        0.588        0.728        0.595        -18.3%   -18.2%
-binning, zero-delay      4.256        3.946        4.544        4.280        -7.3%    -5.8%
-binning, with delays     4.583        4.324        4.899        4.627        -5.7%    -5.5%
-=======================  ===========  ===========  ===========  ===========  =======  =======
+=======================  ========  ========  ========  ========  =======  =======
+window                   2.0, 115  2.1, 115  2.0, 125  2.1, 125  change   change
+=======================  ========  ========  ========  ========  =======  =======
+full load, zero-delay    15.290    13.709    16.563    14.854    -10.3%   -10.3%
+full load, with delays   15.995    14.382    17.331    15.586    -10.1%   -10.1%
+idle, zero-delay         0.704     0.592     0.710     0.598     -15.9%   -15.8%
+idle, with delays        0.720     0.600     0.728     0.607     -16.7%   -16.6%
+binning, zero-delay      4.256     4.031     4.544     4.308     -5.3%    -5.2%
+binning, with delays     4.583     4.356     4.899     4.661     -5.0%    -4.9%
+=======================  ========  ========  ========  ========  =======  =======
 
 The goal (15.20 mW at 115 MHz and 16.46 mW at 125 MHz with delays) is met
-with 0.82 and 0.87 mW to spare. The saving is four to five orders above the
-seeds' spread at full load. The binning ratio rises from 28.65% to 30.06%
-with delays at 115 MHz, inside 31.5%.
+with 0.82 and 0.87 mW to spare, and the saving lies far above the start
+seeds' spread at full load. The binning ratio rises from 28.65% to 30.29%
+with delays at 115 MHz, inside 31.5%. At the tree stage the saving reads
+10.7% (13.966 to 12.466 mW), and at placement the two releases differ by
+0.2%.
 
 By kind, full load, 115 MHz, with delays, mW:
 
 ==========================  ======  ======
 kind                        2.0     2.1
 ==========================  ======  ======
-clock buffers               5.029   3.118
-root delay cells            0.056   0.060
-clock gates                 2.297   2.614
+clock buffers               5.029   3.169
+root delay cells            0.056   0.014
+clock gates                 2.297   2.606
 flop clock pins             3.677   3.677
-flop data                   2.356   2.335
+flop data                   2.356   2.331
 SRAM-interface registers    0.601   0.603
-logic                       1.268   1.239
-buffers                     0.675   0.695
+logic                       1.268   1.243
+buffers                     0.675   0.697
 delay cells                 0.035   0.041
-total                       15.995  14.383
+total                       15.995  14.382
 ==========================  ======  ======
+
+The clock gates now drive their registers' clock pins and wires themselves,
+so their share rises by 0.31 mW while the clock buffers fall by 1.86 mW. The
+root delay cells fell because a buffer drives each trunk, with two delay
+cells per clock in place of six; the registers' mean arrival stays near
+2.5 ns. Glitches (timed less zero-delay) fell from 0.705 to 0.673 mW.
 
 Busy and idle cycles of the moment unit
 ---------------------------------------
@@ -188,21 +195,21 @@ Busy and idle cycles of the moment unit
 figure                                     2.0     2.1     2.0     2.1
                                            115     115     125     125
 =========================================  ======  ======  ======  ======
-moment unit, busy cycle                    7.145   6.513   7.765   7.079
-moment unit, idle cycle                    4.917   4.512   5.343   4.904
-rest of the block, busy cycle              10.311  9.178   11.155  9.933
-rest of the block, idle cycle              10.111  9.006   10.937  9.746
-full load, moment unit busy every cycle    17.335  15.587  18.789  16.899
+moment unit, busy cycle                    7.145   6.515   7.765   7.080
+moment unit, idle cycle                    4.917   4.507   5.343   4.898
+rest of the block, busy cycle              10.311  9.178   11.155  9.932
+rest of the block, idle cycle              10.111  9.007   10.937  9.745
+full load, moment unit busy every cycle    17.335  15.590  18.789  16.899
 =========================================  ======  ======  ======  ======
 
-The saving is 0.63 mW in the moment unit's busy cycles and 0.41 mW in its
-idle ones, and 1.13 and 1.11 mW in the rest of the block, so it does not come
-from the idle cycles alone. Savings that only the idle cycles give are the
-difference of the two moment rows, 0.22 mW at 115 MHz weighted by the idle
-share (0.13 mW over the window); they are listed here and not counted. The
-estimate with the moment unit's standard cells busy in every cycle falls by
-10.1% at both grades, and at 15.587 and 16.899 mW it now lies below the
-full-load targets, where release 2.0's (17.335 and 18.789 mW) lay above them.
+At 115 MHz the moment unit saves 0.630 mW in a busy cycle and 0.410 mW in
+an idle one, and the rest of the block 1.133 and 1.104 mW, so the saving is
+not confined to the cycles in which the moment slices are idle. The part
+that only idle cycles give, the moment unit's idle-cycle saving beyond its
+busy-cycle one, is none. Counted through the estimate with the moment unit's
+standard cells busy in every cycle, the saving is 10.1% at both grades, and
+at 15.590 and 16.899 mW that estimate now lies below the full-load targets,
+where release 2.0's lay above them.
 
 What was not run
 ----------------
