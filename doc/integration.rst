@@ -5,18 +5,22 @@ Arendal-OGC is one flat hard block, ``arendal_ogc``, in IHP SG13G2. It takes
 lidar points on a 64-bit AXI4-Stream from the front-end on the west side and
 sends oriented boxes on a second 64-bit AXI4-Stream to the fabric on the east
 side. The die is 2,746.08 x 1,829.52 um. The block contains 14 SRAM macros and
-37,829 standard cells, 1,512 of them spare cells in 84 clusters. It uses
+37,612 standard cells, 1,512 of them spare cells in 84 clusters. It uses
 Metal1 to TopMetal1, and TopMetal2 is left to the chip. One GDS serves two
 speed grades, with clk_core at 115 MHz or at 125 MHz. What the ports do is
 given in the interface document (Arendal-OGC interface), and the floorplan and
 clocking in the specification (Arendal-OGC specification).
 
-Release 2.0 is a new base layout. The status record's sequence number (status
-beat 1 bits 63:60), which release 1.3 added as a metal-only change on release
-1.2's layout, is part of the RTL and of the base function from release 2.0 on.
+Release 2.1 is a new base layout of release 2.0's function, pins and
+abstract that draws about 10% less standard-cell power at full load at both
+grades. Its clock tree drives the registers from the clock gates without a
+buffer of its own behind each gate (Arendal-OGC specification, Clocks,
+resets and modes). The status record's sequence number (status beat 1 bits
+63:60), which release 1.3 added as a metal-only change on release 1.2's
+layout, is part of the RTL and of the base function from release 2.0 on.
 
-Figures in this document come from the release run of release 2.0 (``make
-signoff`` at commit eedbb3c), unless they are marked as read from the
+Figures in this document come from the release run of release 2.1 (``make
+signoff`` at commit d616b88), unless they are marked as read from the
 hand-off views, which ``make handoff`` wrote from the same build and ``make
 check-handoff`` checked. That run gives SIGNOFF PASS for both sign-off levels,
 each with 30 checks, the record of the sign-off figures included, and every
@@ -44,9 +48,9 @@ in setup margin and in power.
 ===========================  ==============  ==============
 figure                       115 MHz         125 MHz
 ===========================  ==============  ==============
-setup slack, slow corner     1.119 ns        0.633 ns
-hold slack, fast corner      0.077 ns        0.077 ns
-power, typical corner        79.14 mW        85.99 mW
+setup slack, slow corner     1.054 ns        0.588 ns
+hold slack, fast corner      0.070 ns        0.070 ns
+power, typical corner        77.10 mW        83.78 mW
 ===========================  ==============  ==============
 
 The power is that of sign-off's power check at full load, with the moment
@@ -119,7 +123,7 @@ minimum delay on them.
 (``tests/cases/damaged_handoff.py``) and passes only if the check fails on each
 planted fault.
 
-Clock-to-output by interface, read from the timing models of release 2.0 at
+Clock-to-output by interface, read from the timing models of release 2.1 at
 the least load and input slew of their tables (``make handoff-timing``). The
 slowest figure is the late arc, the fastest the early one. The models are the
 same for both grades.
@@ -127,21 +131,20 @@ same for both grades.
 ============  ===============  ============  ===================  ============  ===================
 interface     corner           slowest (ns)  port                 fastest (ns)  port
 ============  ===============  ============  ===================  ============  ===================
-point stream  slow_1p08V_125C  4.425         ``s_pt_tready``      4.346         ``s_pt_tready``
-box stream    slow_1p08V_125C  4.190         ``m_box_tdata[58]``  3.705         ``m_box_tdata[51]``
-scan          slow_1p08V_125C  4.992         ``scan_out[1]``      3.496         ``scan_out[0]``
-point stream  typ_1p20V_25C    2.788         ``s_pt_tready``      2.740         ``s_pt_tready``
-box stream    typ_1p20V_25C    2.647         ``m_box_tdata[58]``  2.341         ``m_box_tdata[51]``
-scan          typ_1p20V_25C    3.159         ``scan_out[1]``      2.219         ``scan_out[0]``
-point stream  fast_1p32V_m40C  1.833         ``s_pt_tready``      1.799         ``s_pt_tready``
-box stream    fast_1p32V_m40C  1.757         ``m_box_tdata[58]``  1.555         ``m_box_tdata[51]``
-scan          fast_1p32V_m40C  2.062         ``scan_out[1]``      1.471         ``scan_out[0]``
+point stream  slow_1p08V_125C  4.019         ``s_pt_tready``      3.930         ``s_pt_tready``
+box stream    slow_1p08V_125C  3.921         ``m_box_tdata[45]``  3.545         ``m_box_tdata[62]``
+scan          slow_1p08V_125C  5.110         ``scan_out[7]``      3.405         ``scan_out[0]``
+point stream  typ_1p20V_25C    2.540         ``s_pt_tready``      2.466         ``s_pt_tready``
+box stream    typ_1p20V_25C    2.488         ``m_box_tdata[10]``  2.243         ``m_box_tdata[62]``
+scan          typ_1p20V_25C    3.228         ``scan_out[7]``      2.177         ``scan_out[0]``
+point stream  fast_1p32V_m40C  1.698         ``s_pt_tready``      1.651         ``s_pt_tready``
+box stream    fast_1p32V_m40C  1.650         ``m_box_tdata[10]``  1.488         ``m_box_tdata[62]``
+scan          fast_1p32V_m40C  2.122         ``scan_out[7]``      1.471         ``scan_out[0]``
 ============  ===============  ============  ===================  ============  ===================
 
 The scan outputs are the slowest because each chain ends on a register far
-from the south edge (chain 1 on a read register of grid bank 0 in channel N,
-about 1.7 mm north of its pin). In shift mode they keep more than 15 ns of the
-20 ns budget. In release 1.1 the slowest scan output was 4.928 ns at slow, because
+from the south edge (chain 7 on a read register of grid bank 2). In shift
+mode they keep more than 14.8 ns of the 20 ns budget. In release 1.1 the slowest scan output was 4.928 ns at slow, because
 its chain-end register had become a single-drive flip-flop with a weaker first
 repeater and a clock 0.18 ns later, which added 0.64 ns to that arc.
 
@@ -170,13 +173,13 @@ The point stream's pins are spread so that the registers behind them fit on
 the rows beside them, and ``s_pt_tvalid`` (y 959.70) and ``m_box_tready``
 (y 902.58) stand in the middle of their edges, because each reaches registers
 all along its stream. Every stream register stands within 100 um of its pin
-(Arendal-OGC specification, Floorplan), the farthest at 88.0 um
-(``s_pt_tdata[11]``). The routed wire from a stream pin to each of its
-registers and gates is at most 200 um, the longest at 191.3 um
-(``m_box_tdata[60]``). ``m_box_tready`` reaches the enables of 11 clock gates
-and two registers of the skid buffer, with 160.1 um of wire at most.
+(Arendal-OGC specification, Floorplan), the farthest at 84.6 um
+(``s_pt_tdata[50]``). The routed wire from a stream pin to each of its
+registers and gates is at most 200 um, the longest at 163.0 um
+(``s_pt_tdata[49]``). ``m_box_tready`` reaches the enables of 11 clock gates
+and two registers of the skid buffer, with 154.2 um of wire at most.
 ``s_pt_tvalid`` also enables the clk_fe root gate on the die's center line,
-1,421.4 um of wire away, which the check accepts as the one exception
+1,438.9 um of wire away, which the check accepts as the one exception
 (Arendal-OGC specification, Floorplan).
 
 The abstract gives each signal pin its antenna gate and metal areas, so the
@@ -211,7 +214,7 @@ Floorplan).
 
 The static IR drop of the block is given with ideal supplies at its 20 taps.
 The sign-off run of each level charges the moment macros with full-load power
-(Arendal-OGC specification, Power), 79.14 mW at 115 MHz and 85.99 mW at
+(Arendal-OGC specification, Power), 77.10 mW at 115 MHz and 83.78 mW at
 125 MHz at the typical corner, and found the drops below. The macros'
 idle-cycle charge in full load is an estimate. The limit of 2% holds at 1.25
 times full load, which is 1.6% at full load. The figures at 1.25 times full
@@ -221,17 +224,17 @@ load itself.
 ======  =======  ======================  ========================
 rail    grade    drop at full load       at 1.25 times full load
 ======  =======  ======================  ========================
-VDD     125 MHz  0.421% (5.05 mV)        0.53%
-VSS     125 MHz  0.388% (4.65 mV)        0.48%
-VDD     115 MHz  0.388% (4.65 mV)        0.48%
-VSS     115 MHz  0.357% (4.28 mV)        0.45%
+VDD     125 MHz  0.400% (4.80 mV)        0.50%
+VSS     125 MHz  0.367% (4.41 mV)        0.46%
+VDD     115 MHz  0.368% (4.41 mV)        0.46%
+VSS     115 MHz  0.339% (4.06 mV)        0.42%
 ======  =======  ======================  ========================
 
 The chip's drop up to the taps adds to the block's drop, so the chip grid must
 keep its own share within 2% less the block's figure at 1.25 times full load.
 The share is taken from the 125 MHz figures, the higher ones, and holds for
 both grades. Where the chip feeds all ten pins of each rail, it is 2% less
-0.53%, or 1.47%, set by VDD.
+0.50%, or 1.50%, set by VDD, and 1.49% with the estimate of full load below.
 
 The requirement of five taps per rail can also be read as five in all, one at
 each position and not at both edges. ``make check-ir-taps`` judges that case
@@ -245,14 +248,23 @@ about the die's center line.
 rail    outer taps south for VDD,       outer taps north for VDD,
         north for VSS                   south for VSS
 ======  ==============================  ==============================
-VDD     0.728% (0.91% at 1.25 times)    0.696% (0.87% at 1.25 times)
-VSS     0.659% (0.82% at 1.25 times)    0.761% (0.95% at 1.25 times)
+VDD     0.710% (0.89% at 1.25 times)    0.676% (0.85% at 1.25 times)
+VSS     0.637% (0.80% at 1.25 times)    0.727% (0.91% at 1.25 times)
 ======  ==============================  ==============================
 
-At the 115 MHz grade's own full load the worst five-tap drop is 0.700% (0.88%
-at 1.25 times), on VSS with its outer taps south (``make check-ir-taps``). With five taps per rail the chip
-grid's share at 1.25 times full load is therefore 2% less 0.95%, or 1.05%,
-for both grades, where the chip feeds each rail at only five of the ten pins.
+At the 115 MHz grade's own full load the worst five-tap drop is 0.671% (0.84%
+at 1.25 times), on VSS with its outer taps south (``make check-ir-taps``).
+
+The testbench's full load keeps the moment unit idle in 9,944 of its 16,528
+cycles. With the unit's standard cells busy in every cycle, full load is
+estimated at 1.313 mW more at 125 MHz with delays at the slow corner
+(``make moment-cycles``; 1.208 mW at 115 MHz), or about 1.62 mW at the
+typical corner's supply, 1.9% of the sign-off figure. That estimate is the
+chip's worst case. Scaled by it, the worst five-tap drop at 1.25 times full
+load is 0.93% at 125 MHz and 0.86% at 115 MHz, and with ten pins 0.51%. With
+five taps per rail the chip grid's share at 1.25 times full load is therefore
+2% less 0.93%, or 1.07%, for both grades, where the chip feeds each rail at
+only five of the ten pins.
 
 Power
 -----
@@ -269,16 +281,19 @@ for the zero-delay and the timed activity.
 ==========  ========  ===============  ===============  ==================
 window      grade     zero-delay       with delays      share of full load
 ==========  ========  ===============  ===============  ==================
-full load   115 MHz   15.290 mW        15.995 mW
-idle        115 MHz   0.704 mW         0.720 mW         4.61% / 4.50%
-binning     115 MHz   4.256 mW         4.583 mW         27.84% / 28.65%
-full load   125 MHz   16.563 mW        17.331 mW
-idle        125 MHz   0.711 mW         0.728 mW         4.29% / 4.20%
-binning     125 MHz   4.544 mW         4.899 mW         27.44% / 28.26%
+full load   115 MHz   13.709 mW        14.382 mW
+idle        115 MHz   0.592 mW         0.600 mW         4.32% / 4.17%
+binning     115 MHz   4.031 mW         4.356 mW         29.40% / 30.29%
+full load   125 MHz   14.854 mW        15.586 mW
+idle        125 MHz   0.598 mW         0.607 mW         4.03% / 3.89%
+binning     125 MHz   4.308 mW         4.661 mW         29.00% / 29.91%
 ==========  ========  ===============  ===============  ==================
 
 A supply budget for partial load can take the figures with delays, which are
-the higher ones. Full load for the IR check also adds each moment macro's
+the higher ones. With the moment unit's standard cells busy in every cycle,
+full load with delays is estimated at 15.590 mW at 115 MHz and 16.899 mW at
+125 MHz (Arendal-OGC specification, Power), above the measured figures, and a
+supply budget for full load should take these. Full load for the IR check also adds each moment macro's
 idle-cycle access power (Arendal-OGC specification, Power), an estimate from
 the access counts of a register-transfer-level run.
 
@@ -301,8 +316,7 @@ that each clock port is driven by an ``sg13g2_buf_8``.
 
 Both streams cross to the neighbors without retiming, and the neighbors' trees
 are built to 3.0 ns. The block's own tree therefore delivers the clock to the
-port registers at about 2.5 ns (clk_core) and 2.6 ns (clk_fe) at the slow
-corner, below the 3.0 ns insertion cap. The block's port hold is checked against a neighbor clock that arrives at
+port registers at about 2.5 ns at the slow corner, below the 3.0 ns insertion cap. The block's port hold is checked against a neighbor clock that arrives at
 3.0 ns at the slow corner, 2.0 ns at the typical and 1.35 ns at the fast one
 (Arendal-OGC specification, Clocks, resets and modes). The chip's trees to the
 front-end and the fabric must arrive no later than these figures. The tree is
@@ -311,19 +325,21 @@ the same in both grades.
 =============  =========  ==============  ==============  ============
 clock          corner     mean arrival    port skew       port regs
 =============  =========  ==============  ==============  ============
-``clk_core``   slow       2.456 ns        0.080 ns        82
-``clk_core``   typical    1.515 ns        0.053 ns        82
-``clk_core``   fast       0.976 ns        0.047 ns        82
-``clk_fe``     slow       2.602 ns        0.025 ns        248
-``clk_fe``     typical    1.592 ns        0.017 ns        248
-``clk_fe``     fast       1.015 ns        0.024 ns        248
+``clk_core``   slow       2.526 ns        0.124 ns        82
+``clk_core``   typical    1.568 ns        0.076 ns        82
+``clk_core``   fast       1.017 ns        0.054 ns        82
+``clk_fe``     slow       2.507 ns        0.028 ns        248
+``clk_fe``     typical    1.577 ns        0.031 ns        248
+``clk_fe``     fast       1.056 ns        0.027 ns        248
 =============  =========  ==============  ==============  ============
 
 Over all clock sinks at the slow corner, flip-flops and macros, the largest
-insertion delay is 2.707 ns for clk_core and 2.748 ns for clk_fe, with a skew
-of 0.357 ns and 0.048 ns (``make check-clocks``). Every SRAM macro is clocked
-ahead of its read registers, by at least 0.113 ns at the slow corner and
-0.054 ns at the fast one. The port skew and mean arrival are those
+insertion delay is 2.754 ns for clk_core and 2.641 ns for clk_fe, with a skew
+of 0.380 ns and 0.078 ns (``make check-clocks``). Every SRAM macro is clocked
+ahead of its read registers, by at least 0.031 ns at the slow corner and
+0.021 ns at the fast one. The slew at every pin of the clock network is at
+most 0.243 ns at slow, under the constraints' 0.3 ns, and 135.4 ps at the
+registers' clock pins at the typical corner. The port skew and mean arrival are those
 of sign-off's clocks check.
 
 Port budgets
@@ -471,7 +487,7 @@ By unit, the areas hold 10 clusters of the ingress, 37 of the binner and its
 slices, 16 of the labeler, 11 of the moment accumulator and 10 of the box
 extractor, so each unit has at least ten flip-flops and 120 gates within
 about 200 um of its logic. The cells are FIRM in the final database and
-dont_touch apart from the flip-flops. Every cluster of release 2.0 is unused,
+dont_touch apart from the flip-flops. Every cluster of release 2.1 is unused,
 since the sequence number that release 1.3 built from spare cells is now in
 the RTL.
 

@@ -349,8 +349,8 @@ lockup latch is needed because no chain mixes the clocks. ``scan_en`` has its
 own buffer tree. In shift and capture mode ``scan_mode`` opens every clock
 gate and switches every SRAM off. Unused spare flip-flops are on no chain (see
 Spare cells). The stitching stage's log is the chain record that the scan
-shift check holds the shifted lengths to. In the release run of release 2.0
-(``make signoff`` at commit eedbb3c):
+shift check holds the shifted lengths to. In the release run of release 2.1
+(``make signoff`` at commit d616b88):
 
 ==========  ===========  =========
 chain       clock        flops
@@ -408,10 +408,10 @@ Every stream input goes to a register within 100 um of its pin, and every
 stream output comes from one. The routed wire from a stream pin to each
 register or gate that it reaches is at most 200 um. It is measured along each
 net of the path, from the net's driver to the load on the path, through
-buffers, delay cells and logic. In the release run of release 2.0 (``make
-signoff`` at commit eedbb3c) the farthest stream register stands 88.0 um from
-its pin (``s_pt_tdata[11]``), and the longest wire is 191.3 um
-(``m_box_tdata[60]``).
+buffers, delay cells and logic. In the release run of release 2.1 (``make
+signoff`` at commit d616b88) the farthest stream register stands 84.6 um from
+its pin (``s_pt_tdata[50]``), and the longest wire is 163.0 um
+(``s_pt_tdata[49]``).
 
 The point stream's pins are spread over about 460 um of the west edge, so that
 each pin has rows of its own beside it, and before the timing-driven global
@@ -452,12 +452,12 @@ then reaches all 67 box stream registers through six to seven levels of logic.
 
 One long path remains. ``s_pt_tvalid`` also enables the clk_fe root gate
 ``u_ingress.u_fe_gate``, which stands on the centre line with the other unit
-root gates, 1,378 um from the pin, with 1,421 um of routed wire. The gate must
+root gates, 1,378 um from the pin, with 1,439 um of routed wire. The gate must
 open in the cycle in which a beat arrives, because a ready stream without a
 beat keeps it closed, so the enable can't come from a register. The path has
-3.31 ns of setup slack at the slow corner and 0.78 ns of hold slack at the
-fast corner (``make check-ports`` in the release run of release 2.0, ``make
-signoff`` at commit eedbb3c).
+3.13 ns of setup slack at the slow corner and 0.81 ns of hold slack at the
+fast corner (``make check-ports`` in the release run of release 2.1, ``make
+signoff`` at commit d616b88).
 
 The power grid has TopMetal1 straps north to south over the whole block,
 Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The
