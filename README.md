@@ -12,25 +12,25 @@ clk_core on the same GDS: 115 MHz and 125 MHz.
 
 ![routed layout](runs/routed.png)
 
-*The routed layout of release 2.0 (`make picture` on the layout of commit
-ff82ace, whose final DEF the release run rebuilt byte for byte); the placed
-layout is `runs/placed.png`.*
+*The routed layout of release 2.1 (`make picture` on the layout of commit
+abaaa11's flow, whose final DEF the release run at d616b88 rebuilt byte for
+byte); the placed layout is `runs/placed.png`.*
 
-The design is **release 2.0**, signed off. `make signoff` on a fresh clone of
-commit eedbb3c gives SIGNOFF PASS for both levels, `arendal_ogc` (clk_core
-8.695 ns) and `arendal_ogc_125` (clk_core 8.0 ns), each with 30 checks, the
-lock and its record of `runs/signoff.csv` included, and every own check
-passes; nothing stands in `signoff/pending`. The run is recorded in
-`runs/release_2_0.rst`; the commits after eedbb3c change documents and
-records only. An earlier release run at ff82ace built the same final DEF and
-passed too, before the 115 MHz five-tap variants and the read point's 8.0 ns
-case joined `make signoff`. A release run at ae5da2e failed the port check,
-which the box stream change since then fixed (`runs/box_ready_fanout.rst`).
+The design is **release 2.1**, signed off: a new base layout of release 2.0's
+function that draws about 10% less standard-cell power at full load at both
+grades. `make signoff` on a fresh clone of commit d616b88 gives SIGNOFF PASS
+for both levels, `arendal_ogc` (clk_core 8.695 ns) and `arendal_ogc_125`
+(clk_core 8.0 ns), each with 30 checks, the lock and its record of
+`runs/signoff.csv` included, and every own check passes; nothing stands in
+`signoff/pending`. The run is recorded in `runs/release_2_1.rst`, and the
+power recovery that led to it in `runs/power_recovery_2_1.rst`; the commits
+after d616b88 change documents, records and the base-digest check only.
 
-Releases 1.0 to 1.3 are rebuilt at their commits, each with its run record:
+Earlier releases are rebuilt at their commits, each with its run record:
 
 | release | commit | command | record |
 |---|---|---|---|
+| 2.0 | eedbb3c | `git checkout eedbb3c && make signoff` | `runs/release_2_0.rst` |
 | 1.3 (release run) | 5ea15ad | `git checkout 5ea15ad && make signoff` | `runs/release_1_3.rst` |
 | 1.3, testbench read point | 00fc1e9 | `git checkout 00fc1e9 && make signoff` | `runs/bench_read_point.rst` |
 | 1.2 | 6b97e73 | `git checkout 6b97e73 && make signoff` | `runs/release_1_2.rst` |
@@ -40,28 +40,30 @@ Releases 1.0 to 1.3 are rebuilt at their commits, each with its run record:
 ## Targets
 
 Every figure comes from the release run, `make signoff` with `THREADS=8` on a
-fresh clone of commit eedbb3c, and `make handoff` and `make check-handoff` on
-its layout (`runs/release_2_0.rst`). Sign-off figures are the worst of every
+fresh clone of commit d616b88, and `make handoff` and `make check-handoff` on
+its layout (`runs/release_2_1.rst`). Sign-off figures are the worst of every
 mode and corner.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off, every mode and corner, at 115 and at 125 MHz | SIGNOFF PASS | SIGNOFF PASS for `arendal_ogc` and `arendal_ogc_125` (30 checks each, the record of `runs/signoff.csv` and the kit's extra DRC rules included) | `signoff run` |
-| setup slack, 115 / 125 MHz | met | +1.119 / +0.633 ns | sign-off |
-| hold slack | met | +0.077 ns (both grades) | sign-off |
+| setup slack, 115 / 125 MHz | met | +1.054 / +0.588 ns | sign-off |
+| hold slack | met | +0.070 ns (both grades) | sign-off |
 | die area, frozen at RTL freeze | 5,024,010 um2 at most | 5,024,008 um2 (2,746.08 x 1,829.52 um) | sign-off goal |
-| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.707 / 2.748 ns (slow) | `make check-clocks` |
-| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.357 / 0.048 ns (slow) | `make check-clocks` |
-| no macro clocked after its read registers | margin 0 or more | +0.113 ns at slow, +0.054 ns at fast; every read register within 23.4 um of its pin | `make check-clocks` |
-| idle standard-cell power, zero-delay / with delays | 15% of full load | 4.61% / 4.50% at 115 MHz, 4.29% / 4.20% at 125 MHz | `make check-power`, `make power-at-period` |
-| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 27.84% / 28.65% at 115 MHz, 27.44% / 28.26% at 125 MHz | the same |
-| full-load standard-cell power, zero-delay / with delays | 16.22 mW at 115 MHz, 17.63 mW at 125 MHz | 15.290 / 15.995 mW, and 16.563 / 17.331 mW | the same |
+| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.754 / 2.641 ns (slow) | `make check-clocks` |
+| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.380 / 0.078 ns (slow) | `make check-clocks` |
+| clock slew at every pin of the clock network | 0.3 ns (constraints) | 0.243 ns at slow; 135.4 ps at the registers' clock pins at typical, against sign-off's 150 ps | `make check-clocks`, sign-off clocks |
+| no macro clocked after its read registers | margin 0 or more | +0.031 ns at slow, +0.021 ns at fast; every read register within 23.4 um of its pin | `make check-clocks` |
+| idle standard-cell power, zero-delay / with delays | 15% of full load, and release 2.0's mW | 0.592 / 0.600 mW (4.32% / 4.17%) at 115 MHz, 0.598 / 0.607 mW (4.03% / 3.89%) at 125 MHz; 2.0: 0.704 / 0.720 and 0.710 / 0.728 mW | `make check-power`, `make power-at-period` |
+| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1, and release 2.0's mW | 4.031 / 4.356 mW (29.40% / 30.29%) at 115 MHz, 4.308 / 4.661 mW (29.00% / 29.91%) at 125 MHz; 2.0: 4.256 / 4.583 and 4.544 / 4.899 mW | the same |
+| full-load standard-cell power, zero-delay / with delays | 16.22 mW at 115 MHz, 17.63 mW at 125 MHz; release goal 15.20 / 16.46 mW with delays | 13.709 / 14.382 mW, and 14.854 / 15.586 mW (-10.1% with delays at both grades; 2.0: 15.290 / 15.995 and 16.563 / 17.331 mW) | the same |
+| full load with the moment unit's standard cells busy in every cycle, with delays (estimate) | 16.22 / 17.63 mW | 15.590 / 16.899 mW (2.0: 17.335 / 18.789 mW) | `make moment-cycles` |
 | flip-flops behind clock gates | 90% at least | 99.46% (6,966 of 7,004; the 84 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
 | SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist | `make check-sram-enables`, `make check-sram-enables-routed` |
-| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.53% worst at 125 MHz (0.421% at full load, limit 1.6%; 0.388% at 115 MHz) | sign-off ir, ten pins per rail |
-| the same with five taps per rail in all | 2% per rail | 0.95% worst at 125 MHz (0.761% at full load), 0.88% at 115 MHz (0.700%) | `make check-ir-taps`, both phases |
-| stream registers within 100 um of their pins | every stream port | farthest 88.0 um (`s_pt_tdata[11]`); the fe root gate's enable, 1,378 um away with 1,421 um of wire, is the stated exception | `make check-ports` |
-| routed wire from each stream pin to its registers or gates | 200 um | longest 191.3 um (`m_box_tdata[60]`); `m_box_tready` 160.1 um to its 11 gates and 2 registers | `make check-ports` |
+| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.50% worst at 125 MHz (0.400% at full load, limit 1.6%; 0.368% at 115 MHz) | sign-off ir, ten pins per rail |
+| the same with five taps per rail in all | 2% per rail | 0.91% worst at 125 MHz (0.727% at full load), 0.84% at 115 MHz (0.671%); 0.93% scaled to the busy-cycle estimate | `make check-ir-taps`, both phases |
+| stream registers within 100 um of their pins | every stream port | farthest 84.6 um (`s_pt_tdata[50]`); the fe root gate's enable, 1,378 um away with 1,439 um of wire, is the stated exception | `make check-ports` |
+| routed wire from each stream pin to its registers or gates | 200 um | longest 163.0 um (`s_pt_tdata[49]`); `m_box_tready` 154.2 um to its 11 gates and 2 registers | `make check-ports` |
 | scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
 | stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
@@ -69,7 +71,7 @@ mode and corner.
 | sequence, core-reset and both-reset runs on the routed netlist | pass | pass at 8.695 and at 8.0 ns; fail with the sequence number's lowest flip-flop loading 0 | `make netlist-sequence`, `make netlist-sequence-fails` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
-| cells | about 31,000, ceiling 62,000 | 37,829 in the final layout with clock tree, hold buffers and 1,512 spare cells | flow, final stage |
+| cells | about 31,000, ceiling 62,000 | 37,612 in the final layout with clock tree, hold buffers and 1,512 spare cells (2.0: 37,829) | flow, final stage |
 | coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | sign-off |
 | mutants caught | 85%, 70% in control | 93.3% (28 of 30), 90.0% in control | sign-off |
 
@@ -88,14 +90,15 @@ Closed:
 - Specification, interface and design review table (`doc/`), with the cases
   of both plan reviews, of the reviews of release 1.1's gating, release 1.2's
   base layers, the late-change procedure, the release 1.3 change, the 125 MHz
-  grade's plan, its moment loop change and its box stream ready change.
+  grade's plan, its moment loop change and its box stream ready change, and
+  release 2.1's power recovery plan and its clock tree and ECO changes.
 - Release 1.3's metal-only change, signed off at its commits, is folded into
   the sources: the sequence number is base function in the RTL, the model, the
   testbench and the cases. The late-change procedure stays for the next change
-  on release 2.0 (`scripts/late_change.mk`, `flow/eco1_*.tcl`: netlist edit
+  on release 2.1 (`scripts/late_change.mk`, `flow/eco1_*.tcl`: netlist edit
   on spares by query, routing of the touched nets with every other net held,
   splice, held-layer and base-digest checks). The digest check holds release
-  2.0's final DEF and fails on a damaged DEF.
+  2.1's final DEF and fails on a damaged DEF.
 - Two speed grades on one layout: both grades' constraints come from the same
   mode files through `CORE_PERIOD_NS`, the 125 MHz level names its own design
   description (`design_125.json`, held to `design.json` but for the clk_core
@@ -116,7 +119,8 @@ Closed:
   and the hand-off check requires the neighbor clocks.
 - Bit-exact reference model and its generated cases.
 - RTL of all five units at full size, frozen with the outline
-  (`runs/rtl_freeze.rst`), with the later changes of releases 1.0 to 2.0.
+  (`runs/rtl_freeze.rst`), with the later changes of releases 1.0 to 2.0;
+  release 2.1 changes no RTL.
 - Top-level testbench with twelve runs and the extra runs `last_point` and
   `sequence`, coverage and mutants at their bars; unit benches of the box
   extractor (`make unit-boxer`) and the lookahead adder (`make unit-adder`),
@@ -127,7 +131,7 @@ Closed:
   trees with the unit gates held on the centre line and the port registers
   near the neighbors' 3.0 ns, routing, ECO, GDS, and whole sign-off runs of
   both grades that pass, the kit's extra DRC rules included.
-- Hand-off views of release 2.0 (`make handoff`: GDS, LEF, Liberty and SPEF
+- Hand-off views of release 2.1 (`make handoff`: GDS, LEF, Liberty and SPEF
   per corner, netlist, SDC per mode for each grade, power and IR reports of
   the 125 MHz run), their check (`make check-handoff`), and integration notes
   (`doc/integration.rst`).
@@ -141,13 +145,37 @@ Closed:
   shown failing on a damaged input.
 - IR with five taps per rail in all, judged by sign-off's ir check on two
   variants of the 125 MHz level's configuration (`signoff/taps/`).
+- Power recovery of release 2.1: the power split on both activities at both
+  grades by unit, kind and net, with the glitch tables, the placed and
+  tree-stage databases and the moment unit's busy and idle cycles (`make
+  power-views`, in `make signoff`), taken first on release 2.0
+  (`runs/power_split_2_0.rst`, `runs/moment_cycles_2_0.rst`). The cause read
+  from it, a `sg13g2_buf_8` behind almost every inferred clock gate, was
+  removed by letting the tree's leaves be slower under a clock slew limit of
+  0.3 ns that the clock check reads at every pin of the clock network
+  (`runs/power_recovery_2_1.rst`).
 
 Open and known weaknesses:
-- The port check passes with narrow margins: the longest stream wire is
-  191.3 um of 200 and the farthest stream register 88.0 um of 100. They were
-  reached by placement rules read from this floorplan and pin order
-  (`runs/box_ready_fanout.rst`), and a change of either must be judged again
+- The port check's margins (longest stream wire 163.0 um of 200, farthest
+  stream register 84.6 um of 100) come from placement rules read from this
+  floorplan and pin order (`runs/box_ready_fanout.rst`) and from the ECO
+  leaving the stream chains alone; a change of either must be judged again
   by `make check-ports`.
+- The margins that release 2.1 spent: every macro is clocked ahead of its
+  read registers by +0.031 ns at slow and +0.021 ns at fast (2.0: +0.113 and
+  +0.054 ns), the registers' clock slew at the typical corner is 135.4 ps of
+  sign-off's 150 ps, and hold is +0.070 ns against the release's 0.05 ns.
+- The line buffer of the labeler, shifted as a whole every other cycle, is
+  the largest consumer left (about 2 mW of clock pins and data at full load).
+  Its remedy is an RTL change, which release 2.1 does not make. A second
+  attempt, up to 64 bits behind one inferred gate, saved 1.5% more at 115 MHz
+  but raised idle and binning power and was not taken; it was measured at
+  115 MHz only (`runs/power_recovery_2_1.rst`).
+- The ECO stage holds the nets of the stream ports' chains of buffers and
+  delay cells from its hold repair, but may resize their cells, and paths
+  through the ports' logic are not held. Its hold floor of 0.05 ns is the
+  bar itself, and sign-off reads hold 0.007 ns lower than the ECO's own
+  timing (+0.070 against +0.077 ns).
 - The mutant that drops the carried part of a group generate in the lookahead
   adder survives the design's locked bench, which never carries from Sx bit 16
   through bits 17 to 19; the adder's unit bench catches it. The labeler's
@@ -161,9 +189,11 @@ Open and known weaknesses:
 - The lookahead adder keeps its structure through synthesis only because its
   group and span signals carry `keep` attributes.
 - Equivalence in CI takes RTL x values as any value
-  (`runs/ci_equivalence.rst`); sign-off's rtl check rests 47 of 24,744
-  compare points on random cycles, all middle product bits of
-  multiplier-fed registers in the moment accumulator.
+  (`runs/ci_equivalence.rst`); sign-off's rtl check rests 49 of 24,744
+  compare points on random cycles in the release run of 2.1, all middle
+  product bits of multiplier-fed registers in the moment accumulator. The
+  count varies between runs of one netlist (40 in the recording run of the
+  same layout; 47 and 43 in two runs of release 2.0), for a reason not known.
 - The timed power activity holds the cell models' notifiers at rest and
   starts the flops from random values through a run-time copy of the kit's
   flop primitive with added rows. The SRAM models' flat 1 ns hold limits are
@@ -173,9 +203,10 @@ Open and known weaknesses:
 - Full load takes the moment unit's standard cells at the workload window's
   activity, in which the moment slices are idle in 9,944 of 16,528 cycles.
   With those cells at their busy-cycle power in every cycle, the estimate is
-  16.47 / 17.34 mW at 115 MHz and 17.84 / 18.79 mW at 125 MHz (zero-delay /
-  with delays), above the full-load targets (`make moment-cycles`; run
-  record "Moment unit power in busy and idle cycles, release 2.0").
+  14.77 / 15.59 mW at 115 MHz and 16.00 / 16.90 mW at 125 MHz (zero-delay /
+  with delays), below the full-load targets; release 2.0's lay above them
+  (`make moment-cycles`, `runs/moment_cycles_2_0.rst`). It is an estimate,
+  since the testbench has no frame that keeps the unit busy.
 - The testbench reads outputs at the neighbor's edge (3.0 ns at slow) less
   the output delay, 0.5 ns later than the constraints' output budgets, which
   count from the block's own mean arrival; sign-off's setup check holds those
@@ -215,11 +246,12 @@ its damaged input.
 check on the final layout, among them power at both grades and the sequence,
 core-reset and both-reset runs on the routed netlist at both periods, and the
 failing cases of the late-change procedure's base-digest and held-layer
-checks; 3,718 s in all on 8 threads at eedbb3c. Other targets:
+checks, and every power split (`make power-views`); 4,058 s in all on 8
+threads at d616b88. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `power-split-timed`, `power-split-nets`, `power-glitch`, `power-split-stage`,
-`power-split-views-fails`, `moment-cycles`, `moment-cycles-fails`,
+`power-split-views-fails`, `power-views`, `moment-cycles`, `moment-cycles-fails`,
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
 `check-read-point-fails`, `check-macro-clocks-fails`, `report-paths`,
