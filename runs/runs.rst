@@ -54,6 +54,11 @@ release_2_0 ff82ace, 115  ff82ace, AZ_COLS 96       10_final  +1.119  0.00    +0
 release_2_0 ff82ace, 125  ff82ace, AZ_COLS 96       10_final  +0.633  0.00    +0.077  \-        0           776,545
 release_2_0, 115 MHz      eedbb3c, AZ_COLS 96       10_final  +1.119  0.00    +0.077  \-        0           776,545
 release_2_0, 125 MHz      eedbb3c, AZ_COLS 96       10_final  +0.633  0.00    +0.077  \-        0           776,545
+power_recovery, first     eedbb3c, AZ_COLS 96       9_eco     +0.420  0.00    +0.036  \-        not run     755,159
+power_recovery, record 1  eedbb3c, AZ_COLS 96       10_final  +0.521  0.00    +0.086  \-        0           760,867
+release_2_1, recording    eedbb3c, AZ_COLS 96       10_final  +0.588  0.00    +0.070  \-        0           760,680
+release_2_1, 115 MHz      eedbb3c, AZ_COLS 96       10_final  +1.054  0.00    +0.070  \-        0           760,680
+release_2_1, 125 MHz      eedbb3c, AZ_COLS 96       10_final  +0.588  0.00    +0.070  \-        0           760,680
 ========================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The ``timing_8ns``, ``base_layer_2_0``, ``moment_loop`` and ``box_ready_fanout``
@@ -65,5 +70,12 @@ of 16.50 mW at 8.695 ns, over the 16.22 mW target, which led to the moment
 loop's select copies per 32 bits (``runs/release_2_0.rst``). Release 2.0's
 release run is the one at eedbb3c; the one at ff82ace built the same final
 DEF, without the checks added after it.
+
+Release 2.1 keeps release 2.0's RTL (eedbb3c) and changes constraints and
+flow. ``power_recovery, first`` is the first layout with the clock slew limit
+(the flow's own slack at 8.0 ns), ``record 1`` the layout recorded at 8d2a684
+and dropped after a review, and ``release_2_1, recording`` the layout recorded
+at 8921c35, whose final DEF the release run at d616b88 rebuilt byte for byte
+(``runs/power_recovery_2_1.rst``, ``runs/release_2_1.rst``).
 
 The record of a run that decided something is ``runs/NAME.rst``.

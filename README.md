@@ -12,9 +12,9 @@ clk_core on the same GDS: 115 MHz and 125 MHz.
 
 ![routed layout](runs/routed.png)
 
-*The routed layout of release 2.1 (`make picture` on the layout of commit
-abaaa11's flow, whose final DEF the release run at d616b88 rebuilt byte for
-byte); the placed layout is `runs/placed.png`.*
+*The routed layout of release 2.1 (`make picture` on the recording build,
+whose final DEF the release run at d616b88 rebuilt byte for byte); the placed
+layout is `runs/placed.png`.*
 
 The design is **release 2.1**, signed off: a new base layout of release 2.0's
 function that draws about 10% less standard-cell power at full load at both
