@@ -122,6 +122,14 @@ lies far above the start seeds' spread on release 2.0 (0.001% at full load,
 fell more than binning, and stays 1.2 points inside 31.5% at 115 MHz with
 delays.
 
+Cells that serve scan shift alone but switch with their registers in every
+functional cycle: the hold cells on the scan path (from a register's Q to the
+next register's scan data pin) are 66 delay cells and 418 buffers drawing
+0.033 mW at full load at 115 MHz, against 60 and 231 drawing 0.011 mW in
+release 2.0 (``make power-split-nets``). Most of the new ones came from the
+ECO's hold repair at the SRAM inputs' floor. At 0.2% of full load they were
+left; chain order by clock leaf would remove them.
+
 Sign-off's rtl check rested 49 of 24,744 compare points on random cycles in
 this run and 40 in the recording run of the same netlist; release 2.0's
 release run gave 47 and a rerun of it 43. The count varies between runs of
