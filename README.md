@@ -171,6 +171,10 @@ Open and known weaknesses:
   attempt, up to 64 bits behind one inferred gate, saved 1.5% more at 115 MHz
   but raised idle and binning power and was not taken; it was measured at
   115 MHz only (`runs/power_recovery_2_1.rst`).
+- Hold cells on the scan path (66 delay cells and 418 buffers) switch with
+  their registers in every functional cycle for a need of scan shift alone,
+  0.033 mW at full load (release 2.0: 0.011 mW); chain order by clock leaf
+  would remove them (`runs/release_2_1.rst`).
 - The ECO stage holds the nets of the stream ports' chains of buffers and
   delay cells from its hold repair, but may resize their cells, and paths
   through the ports' logic are not held. Its hold floor of 0.05 ns is the
