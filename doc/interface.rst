@@ -144,9 +144,13 @@ then hold ``s_pt_tready`` low, for as long as ``m_box_tready`` is held low.
 ======================  =======================================================
 phase                   duration in clk_core cycles
 ======================  =======================================================
-binning                 2 per point beat, dropped or not
+binning                 2 per beat of any type, points dropped or not, and 3
+                        per trig entry. A deferred beat is taken no sooner
+                        than 7 cycles after the last point before it that was
+                        not dropped.
 labeling                2 per cell, at most 16 of fill, at most 6 per merge
-extraction              at most about 460 per box, 5 per non-root label
+extraction              at most about 460 per box, 10 per root without a box,
+                        5 per non-root label
 ======================  =======================================================
 
 Labeling
@@ -248,10 +252,12 @@ beat    bits           status field
 0       9:0            boxes sent in this frame
 0       23:10          occupied cells left unlabeled
 0       37:24          merges
-0       55:38          ``label_cycles``: clk_core cycles from the first to the
-                       last cycle of the labeling pass, waits excluded
-0       59:56          frames abandoned since the previous status record
-                       (saturates at 15)
+0       55:38          ``label_cycles``: clk_core cycles of the labeling pass,
+                       from the cycle whose stamp is ``label_start`` to its
+                       last cycle, both included (16,336 for a frame without
+                       merges)
+0       59:56          frames abandoned after the previous frame was closed
+                       and before this one was (saturates at 15)
 0       63:60          0
 1       23:0           ``label_start``: the stamp of the first labeling cycle
 1       43:24          ``bin_cycles``: stamp of the frame's last point beat taken
@@ -260,8 +266,8 @@ beat    bits           status field
 1       63:60          sequence number of the status record
 ======  =============  =======================================================
 
-The stamp is a 24-bit count of clk_core cycles, 0 in the first cycle after
-``rst_core_n`` is released and wrapping. A frame without point beats reports
+The stamp is a 24-bit count of clk_core cycles, 0 in the clk_core cycle that
+begins at the first rising edge that samples ``rst_core_n`` 1, and wrapping. A frame without point beats reports
 ``bin_cycles`` 0.
 
 The sequence number is 0 in the first status record after ``rst_core_n`` is
@@ -293,8 +299,8 @@ while the other side samples it.
   ``rst_fe_n`` is sampled 0 until the handshake has completed after release.
 - Beats in the FIFO, and a beat that the binner has not taken yet, are
   discarded.
-- The frame being binned is abandoned. If any of its point beats had been
-  binned, the grid is cleared (512 cycles) and the abandoned-frame count of the
+- The frame being binned is abandoned. If any of its point beats, dropped ones
+  included, had been taken by the binner, the grid is cleared (512 cycles) and the abandoned-frame count of the
   status record of the next frame to be closed is incremented. A closed frame that is waiting for, or in,
   labeling or extraction is kept, and its output is complete.
 - Configuration registers and the box stream are not affected, the status
@@ -307,10 +313,12 @@ while the other side samples it.
 - Every frame in the block is abandoned, registers return to their reset
   values, and the grid is cleared after release (512 cycles) before any beat is
   binned. No status record is sent for an abandoned frame. The next status
-  record carries sequence number 0.
-- ``s_pt_tready`` is 0 from the cycle in which the registered reset reaches the
-  clk_fe side until the handshake has completed after release. Beats accepted
-  before that cycle are discarded with the FIFO.
+  record carries sequence number 0. The abandoned-frame count is cleared, and
+  the frames that the core reset abandons are not counted.
+- ``s_pt_tready`` is 0 from the third rising edge of clk_fe after the rising
+  edge of clk_core that first samples ``rst_core_n`` 0 (the fourth if the
+  synchronizer resolves late) until the handshake has completed after release.
+  Beats accepted before then are discarded with the FIFO.
 - The front-end side remembers whether a revolution had begun, that is whether
   a point beat had been accepted since the last frame end. If it had, every
   point and end of frame beat after the reset is discarded up to and including
