@@ -24,7 +24,7 @@ export FLOW_DIR NETLIST THREADS
 LAYOUT_PERIOD_NS = 8.0
 export CORE_PERIOD_NS = $(LAYOUT_PERIOD_NS)
 
-.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-macro-clocks-fails report-paths check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells moment-loop clean-flow
+.PHONY: synth floorplan place cts route final signoff check-clocks check-clocks-fails check-macro-clocks-fails report-paths report-scan-enable report-scan-enable-fails check-antenna-strict check-antenna-strict-fails check-ir-taps ci-flow check-floorplan check-floorplan-fails check-design-fails equivalence early picture cells moment-loop clean-flow
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/3_power_grid.odb
@@ -105,6 +105,22 @@ report-paths: $(FLOW_DIR)/10_final.odb
 	done
 	grep "^worst paths" $(FLOW_DIR)/worst_paths_slow.log
 
+# scan_en into every scan enable pin of each clock's flops, setup and hold in shift at both corners
+report-scan-enable: $(FLOW_DIR)/10_final.odb
+	for corner in slow fast; do \
+	  PATHS_CORNER=$$corner $(call lay_out,flow/report_scan_enable.tcl) > $(FLOW_DIR)/scan_enable_$$corner.log 2>&1 \
+	    || { tail -5 $(FLOW_DIR)/scan_enable_$$corner.log; exit 1; }; \
+	  grep "^scan enable" $(FLOW_DIR)/scan_enable_$$corner.log; \
+	done
+
+# scan_en held constant in shift leaves its pins untimed, which must fail
+report-scan-enable-fails: $(FLOW_DIR)/10_final.odb
+	SHIFT_SDC=tests/cases/shift_scan_en_constant.sdc $(call lay_out,flow/report_scan_enable.tcl) \
+	  > $(FLOW_DIR)/scan_enable_fails.log 2>&1 && { echo "the scan enable report passed a constant scan_en"; exit 1; }; \
+	grep -q "scan enable: 0 of 5750 clk_core scan enable pins timed" $(FLOW_DIR)/scan_enable_fails.log \
+	  || { tail -5 $(FLOW_DIR)/scan_enable_fails.log; echo "missed: no clk_core scan enable pin timed"; exit 1; }; \
+	echo "the scan enable report failed a constant scan_en as it should"
+
 # a macro clocked after its read registers, and a read register away from its pin, must fail
 check-macro-clocks-fails: $(FLOW_DIR)/10_final.odb
 	CHECK_MODE=func CHECK_CORNER=fast DAMAGE=tests/cases/late_macro_clock.tcl $(call lay_out,flow/check_clocks.tcl) \
@@ -160,6 +176,8 @@ signoff:
 	$(MAKE) check-clocks-fails || status=1; \
 	$(MAKE) check-macro-clocks-fails || status=1; \
 	$(MAKE) report-paths || status=1; \
+	$(MAKE) report-scan-enable || status=1; \
+	$(MAKE) report-scan-enable-fails || status=1; \
 	$(MAKE) checks GATED_NETLIST=$(FLOW_DIR)/10_final.v || status=1; \
 	$(MAKE) check-sram-enables-routed || status=1; \
 	$(MAKE) check-sram-enables-routed-fails || status=1; \
