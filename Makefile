@@ -273,10 +273,11 @@ ci-model:
 	python3 model/gen_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases || { echo "tests/cases differ from what model/gen_cases.py writes"; exit 1; }
 
-# coverage and mutants do not depend on the clock period, so the 125 MHz level runs its bench alone
+# mutants do not depend on the clock period; the 125 MHz level runs coverage too, because only that check
+# runs the extra bench runs, the core reset pairs among them, at its period
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)
-	signoff run signoff/$(DESIGN)_125.toml --only lock,design,bench --out $(SIGNOFF_CI)_125
+	signoff run signoff/$(DESIGN)_125.toml --only lock,design,bench,coverage --out $(SIGNOFF_CI)_125
 	$(MAKE) check-grade-design
 
 # the grade's design description is the block's with clk_core at 8.0 ns; one with another file list must fail

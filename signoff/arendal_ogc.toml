@@ -83,7 +83,7 @@ reason = "FIFO words, read only once the synchronized write Gray pointer shows t
 top = "arendal_ogc_tb"
 files = ["tb/ogc_tb_pkg.sv", "tb/arendal_ogc_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=last_point", "+test=sequence"]
+plusargs = ["+test=last_point", "+test=sequence", "+test=core_reset_pairs +fe_ratio=1", "+test=core_reset_pairs +fe_ratio=2"]
 
 # flag bits that no beat type uses
 [[allow]]
