@@ -105,17 +105,18 @@ report-paths: $(FLOW_DIR)/10_final.odb
 	done
 	grep "^worst paths" $(FLOW_DIR)/worst_paths_slow.log
 
-# scan_en into every scan enable pin of each clock's flops, setup and hold in shift at both corners
+# scan_en into every scan enable pin of each clock's flops, setup and hold at both corners, in sign-off's shift
+# mode and in the layout's constraints
 report-scan-enable: $(FLOW_DIR)/10_final.odb
-	for corner in slow fast; do \
-	  PATHS_CORNER=$$corner $(call lay_out,flow/report_scan_enable.tcl) > $(FLOW_DIR)/scan_enable_$$corner.log 2>&1 \
-	    || { tail -5 $(FLOW_DIR)/scan_enable_$$corner.log; exit 1; }; \
-	  grep "^scan enable" $(FLOW_DIR)/scan_enable_$$corner.log; \
-	done
+	for sdc in shift flow; do for corner in slow fast; do \
+	  SCAN_ENABLE_SDC=constraints/$$sdc.sdc PATHS_CORNER=$$corner $(call lay_out,flow/report_scan_enable.tcl) \
+	    > $(FLOW_DIR)/scan_enable_$${sdc}_$$corner.log 2>&1 || { tail -5 $(FLOW_DIR)/scan_enable_$${sdc}_$$corner.log; exit 1; }; \
+	  grep "^scan enable" $(FLOW_DIR)/scan_enable_$${sdc}_$$corner.log; \
+	done; done
 
 # scan_en held constant in shift leaves its pins untimed, which must fail
 report-scan-enable-fails: $(FLOW_DIR)/10_final.odb
-	SHIFT_SDC=tests/cases/shift_scan_en_constant.sdc $(call lay_out,flow/report_scan_enable.tcl) \
+	SCAN_ENABLE_SDC=tests/cases/shift_scan_en_constant.sdc $(call lay_out,flow/report_scan_enable.tcl) \
 	  > $(FLOW_DIR)/scan_enable_fails.log 2>&1 && { echo "the scan enable report passed a constant scan_en"; exit 1; }; \
 	grep -q "scan enable: 0 of 5750 clk_core scan enable pins timed" $(FLOW_DIR)/scan_enable_fails.log \
 	  || { tail -5 $(FLOW_DIR)/scan_enable_fails.log; echo "missed: no clk_core scan enable pin timed"; exit 1; }; \

@@ -1,10 +1,11 @@
 source flow/settings.tcl
 set stage [expr {[info exists ::env(PATHS_STAGE)] ? $::env(PATHS_STAGE) : "10_final"}]
 set corner [expr {[info exists ::env(PATHS_CORNER)] ? $::env(PATHS_CORNER) : "slow"}]
-set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "constraints/shift.sdc"}]
+set sdc [expr {[info exists ::env(SCAN_ENABLE_SDC)] ? $::env(SCAN_ENABLE_SDC) : "constraints/shift.sdc"}]
+set mode [file rootname [file tail $sdc]]
 set_thread_count $threads
 
-# shift mode at one corner a session, on the final parasitics
+# one mode at one corner a session, on the final parasitics
 set library_corners {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 lassign [dict get $library_corners $corner] cell_corner sram_corner
 define_corners $corner
@@ -26,7 +27,7 @@ read_spef $spef
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_ROLE) $corner
-read_sdc $shift_sdc
+read_sdc $sdc
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
@@ -45,13 +46,13 @@ foreach clock {clk_core clk_fe} {
       -group_path_count [llength $enable_pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
     set timed [llength [lsort -unique [lmap path_end $path_ends { get_full_name [$path_end pin] }]]]
     if {$timed != [llength $enable_pins]} {
-      error "scan enable: $timed of [llength $enable_pins] $clock scan enable pins timed for [dict get {max setup min hold} $side] in shift at $corner"
+      error "scan enable: $timed of [llength $enable_pins] $clock scan enable pins timed for [dict get {max setup min hold} $side] in $mode at $corner"
     }
     set worst [lindex [lsort -real -index 0 [lmap path_end $path_ends {
       list [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]
     }]] 0]
     lappend figures [format %.3f [lindex $worst 0]] [lindex $worst 1]
   }
-  puts [format "scan enable: %-8s %5d pins, setup %7s ns at %s, hold %7s ns at %s, in shift at %s" \
-    $clock [llength $enable_pins] {*}$figures $corner]
+  puts [format "scan enable: %-8s %5d pins, setup %7s ns at %s, hold %7s ns at %s, in %s at %s" \
+    $clock [llength $enable_pins] {*}$figures $mode $corner]
 }
