@@ -14,9 +14,9 @@ arendal_ogc,binning_cycles_per_point,1.99971
 arendal_ogc,cell_area_um2,759940
 arendal_ogc,core_area_um2,4.88569e+06
 arendal_ogc,die_area_um2,5.02401e+06
-arendal_ogc,excepted_endpoints,300
-arendal_ogc,exceptions,9
-arendal_ogc,hold_slack_ns,0.060459
+arendal_ogc,excepted_endpoints,7379
+arendal_ogc,exceptions,11
+arendal_ogc,hold_slack_ns,0.069105
 arendal_ogc,labeling_cycles,15610
 arendal_ogc,max_delays_ns,8.695
 arendal_ogc,period_ns,8.695
@@ -40,9 +40,9 @@ arendal_ogc_125,binning_cycles_per_point,1.99971
 arendal_ogc_125,cell_area_um2,759940
 arendal_ogc_125,core_area_um2,4.88569e+06
 arendal_ogc_125,die_area_um2,5.02401e+06
-arendal_ogc_125,excepted_endpoints,300
-arendal_ogc_125,exceptions,9
-arendal_ogc_125,hold_slack_ns,0.060459
+arendal_ogc_125,excepted_endpoints,7379
+arendal_ogc_125,exceptions,11
+arendal_ogc_125,hold_slack_ns,0.069105
 arendal_ogc_125,labeling_cycles,15610
 arendal_ogc_125,max_delays_ns,8
 arendal_ogc_125,period_ns,8
