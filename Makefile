@@ -266,7 +266,7 @@ clean-flow:
 # landing checks: model, cases, bench with mutants, the flow through stitching, own checks
 SIGNOFF_CI = $(BUILD)/signoff/ci
 .PHONY: ci ci-model ci-signoff
-ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails unit-boxer unit-boxer-fails unit-adder unit-adder-fails check-formal check-formal-fails \
+ci: ci-model ci-signoff ci-flow checks checks-fail check-scan check-scan-fails unit-boxer unit-boxer-fails unit-adder unit-adder-fails unit-ingress unit-ingress-fails check-formal check-formal-fails \
   bench-sequence-fails
 
 ci-model:

@@ -8,6 +8,7 @@ module ingress_tb;
   int core_period = 8695;
   int seed = 1;
   int scenarios = 40;
+  string late = "none";
 
   logic clk_fe = 1'b0;
   logic clk_core = 1'b0;
@@ -17,8 +18,9 @@ module ingress_tb;
     void'($value$plusargs("core_period=%d", core_period));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("scenarios=%d", scenarios));
+    void'($value$plusargs("late=%s", late));
     void'($urandom(seed));
-    $display("ingress_tb fe %0d ps core %0d ps seed %0d", fe_period, core_period, seed);
+    $display("ingress_tb fe %0d ps core %0d ps seed %0d late %s", fe_period, core_period, seed, late);
   end
 
   always begin
@@ -89,12 +91,51 @@ module ingress_tb;
     .trig_data(trig_data)
   );
 
+  // handshake synchronizers that resolve one edge late, from +late=request,acknowledge,core_reset,fe_reset or all
+  // the pointer bits stay on time, because one late bit can move a Gray pointer by two codes in a cycle,
+  // which the design's own crossing checks refuse
+  initial begin
+    string name;
+    int start;
+    start = 0;
+    for (int i = 0; i <= late.len(); i++) begin
+      if (i < late.len() && late[i] != ",") begin
+        continue;
+      end
+      name = late.substr(start, i - 1);
+      start = i + 1;
+      case (name)
+        "none": begin
+        end
+        "request": dut.u_sync_core_request.late = 1'b1;
+        "acknowledge": dut.u_sync_fe_ack.late = 1'b1;
+        "core_reset": dut.u_sync_core_run.late = 1'b1;
+        "fe_reset": dut.u_sync_fe_run.late = 1'b1;
+        "all": begin
+          dut.u_sync_core_request.late = 1'b1;
+          dut.u_sync_fe_ack.late = 1'b1;
+          dut.u_sync_core_run.late = 1'b1;
+          dut.u_sync_fe_run.late = 1'b1;
+        end
+        default: begin
+          $display("FAIL ingress, +late names no handshake synchronizer: '%s'", name);
+          $fatal(1, "unknown synchronizer");
+        end
+      endcase
+    end
+  end
+
   int errors = 0;
+  string first_error = "";
 
   task automatic fail(input string message);
     errors++;
     $display("%0t ERROR %s", $time, message);
+    if (errors == 1) begin
+      first_error = message;
+    end
     if (errors > 20) begin
+      $display("FAIL ingress fe %0d ps core %0d ps late %s, too many errors, the first: %s", fe_period, core_period, late, first_error);
       $fatal(1, "too many errors");
     end
   endtask
@@ -398,6 +439,106 @@ module ingress_tb;
     core_reset_fe_seen = dut.core_reset_fe;
   end
 
+  // handshake checks against the core side's own state
+  // a core reset that starts within four clk_fe cycles of a resume may not have reached the fe side yet,
+  // so it excuses that resume and the beats accepted or dropped after it
+  realtime core_reset_start = -1.0e9;
+  realtime resume_time = 0.0;
+  bit model_begun = 1'b0;
+  bit model_core_reset = 1'b0;
+  int resumes = 0;
+  int marks_checked = 0;
+  int marks_set = 0;
+
+  function automatic bit core_reset_near(input realtime moment);
+    return core_reset_start > moment - 4 * fe_period * 1ps;
+  endfunction
+
+  always @(negedge rst_n) begin
+    core_reset_start = $realtime;
+    model_core_reset = 1'b1;
+  end
+
+  // beats accepted and dropped, and the revolution they leave begun
+  always @(posedge clk_fe) begin
+    logic [3:0] kind;
+    if (s_pt_tvalid && s_pt_tready && dut.core_state != 2'd0 && !core_reset_near(resume_time)) begin
+      fail($sformatf("beat %h accepted while the core side is in state %0d", s_pt_tdata, dut.core_state));
+    end
+    if (dut.fe_rst_n && dut.in_valid && dut.in_keep && !dut.fe_write && !core_reset_near(resume_time)) begin
+      fail($sformatf("beat %h dropped without a core reset", dut.in_head[63:0]));
+    end
+    kind = s_pt_tdata[63:60];
+    if (!dut.fe_rst_n) begin
+      model_begun = 1'b0;
+      model_core_reset = 1'b0;
+    end else if (s_pt_tvalid && s_pt_tready) begin
+      if ((kind == 4'd0 && s_pt_tlast) || kind == 4'd2) begin
+        model_begun = 1'b0;
+      end else if (kind == 4'd0) begin
+        model_begun = 1'b1;
+      end
+    end
+  end
+
+  // each resume, with the revolution mark it carries
+  logic [1:0] resume_state_seen = 2'd1;
+
+  always @(negedge clk_fe) begin
+    bit expected_mark;
+    if (resume_state_seen != 2'd0 && dut.fe_state == 2'd0 && dut.fe_rst_n) begin
+      resumes++;
+      expected_mark = model_core_reset && model_begun;
+      if (core_reset_near($realtime)) begin
+        // the new core reset marks the revolution at the next resume
+      end else if (dut.core_state != 2'd0) begin
+        fail($sformatf("fe side resumed while the core side is in state %0d", dut.core_state));
+      end else begin
+        marks_checked++;
+        marks_set += expected_mark;
+        if (dut.discarding != expected_mark) begin
+          fail($sformatf("revolution mark %0b at the resume, expected %0b", dut.discarding, expected_mark));
+        end
+        model_core_reset = 1'b0;
+      end
+      resume_time = $realtime;
+    end
+    resume_state_seen = dut.fe_state;
+  end
+
+  // second core resets seen in the hold state, and by how many edges the request trails their release
+  int hold_resets = 0;
+  int request_gaps [3] = '{0, 0, 0};
+  bit hold_reset_open = 1'b0;
+  int fe_edges = 0;
+  int release_edge = 0;
+  logic core_reset_fe_before = 1'b0;
+  logic request_fe_before = 1'b0;
+
+  always @(negedge clk_fe) begin
+    fe_edges++;
+    if (dut.core_reset_fe && !core_reset_fe_before && dut.fe_state == 2'd3) begin
+      hold_resets++;
+      hold_reset_open = 1'b1;
+    end
+    if (!dut.core_reset_fe && core_reset_fe_before) begin
+      release_edge = fe_edges;
+    end
+    if (hold_reset_open && dut.core_request_fe && !request_fe_before) begin
+      if (dut.core_reset_fe) begin
+        request_gaps[0]++;
+      end else begin
+        request_gaps[(fe_edges - release_edge >= 2) ? 2 : fe_edges - release_edge]++;
+      end
+      hold_reset_open = 1'b0;
+    end
+    if (!dut.fe_rst_n) begin
+      hold_reset_open = 1'b0;
+    end
+    core_reset_fe_before = dut.core_reset_fe;
+    request_fe_before = dut.core_request_fe;
+  end
+
   // scenarios
   task automatic wait_fe(input int cycles);
     repeat (cycles) @(posedge clk_fe);
@@ -472,6 +613,26 @@ module ingress_tb;
     end
   endtask
 
+  // two core resets close together, the first after a begun revolution
+  task automatic core_reset_pair(input int first, input int gap, input int second);
+    int guard;
+    guard = 0;
+    while (!model_begun) begin
+      @(posedge clk_fe);
+      guard++;
+      if (guard > 1000) begin
+        fail("no revolution begun before a core reset pair");
+        return;
+      end
+    end
+    core_resets += 2;
+    pulse_core_reset(first);
+    wait_core(gap);
+    pulse_core_reset(second);
+    wait_running($sformatf("core resets %0d apart", gap));
+    wait_fe($urandom_range(20, 60));
+  endtask
+
   task automatic drain();
     int guard;
     source_on = 1'b0;
@@ -544,6 +705,14 @@ module ingress_tb;
       end
     end
 
+    // second core reset at each point of the first one's handshake
+    source_on = 1'b1;
+    valid_percent = 100;
+    ready_percent = 70;
+    for (int gap = 0; gap <= 44; gap++) begin
+      core_reset_pair(16 + gap % 3, gap, 16 + gap % 2);
+    end
+
     wait_fe(500);
     drain();
 
@@ -551,18 +720,24 @@ module ingress_tb;
     if (missing != 0) begin
       fail($sformatf("%0d beats of the last epoch never came out", missing));
     end
+    if (hold_resets == 0) begin
+      fail("no core reset reached the fe side in its hold state");
+    end
     $display("accepted %0d taken %0d filtered %0d revolution drops %0d epochs %0d core stops %0d abandons %0d fe resets %0d core resets %0d",
              accepted, taken, filtered, revolution_drops, epoch, core_stops, abandons, fe_resets, core_resets);
+    $display("resumes %0d marks checked %0d set %0d hold resets %0d requests trailing their release by 0 1 2+ edges %0d %0d %0d",
+             resumes, marks_checked, marks_set, hold_resets, request_gaps[0], request_gaps[1], request_gaps[2]);
     if (errors == 0) begin
-      $display("PASS ingress_tb");
-    end else begin
-      $display("FAIL ingress_tb %0d errors", errors);
+      $display("PASS ingress fe %0d ps core %0d ps late %s", fe_period, core_period, late);
+      $finish;
     end
-    $finish;
+    $display("FAIL ingress fe %0d ps core %0d ps late %s, %0d errors, the first: %s", fe_period, core_period, late, errors, first_error);
+    $fatal(1, "ingress bench failed");
   end
 
   initial begin
     #(200ms);
+    $display("FAIL ingress fe %0d ps core %0d ps late %s, time-out", fe_period, core_period, late);
     $fatal(1, "time-out");
   end
 
