@@ -6,9 +6,9 @@ ECO_FLOW_DIR = $(ECO_BUILD)/flow
 ECO_SETTINGS ?= flow/eco1_settings.tcl
 ECO_FLOW = $(ECO_SETTINGS) $(FLOW_COMMON)
 
-# release 2.1's final DEF, as make rebuilds it from the commit of its release run (d616b88) and later
-BASE_RELEASE = 2.1
-BASE_DEF_SHA256 = 288a9f41c58a55ecd504679c26b7989a39b5940dc8c1dc8494d624b3a3e53062
+# release 2.2's final DEF, as make rebuilds it from the commit of its release run (0be779e) and later
+BASE_RELEASE = 2.2
+BASE_DEF_SHA256 = 71e5e8e429c47a09a5bf98f3744372e88e79d25c1b1e59f3313ade82291ad787
 
 .PHONY: check-base check-base-fails late-change eco-report check-held-layers check-held-layers-fails
 
