@@ -75,10 +75,12 @@ proc line_up_port_chains {} {
   puts "stream ports: $moved buffers and delay cells on the line from their pin"
 }
 
-# The logic behind an input of port_cone_inputs goes where the wire from the pin to each register or gate
-# within reach is no more than their Manhattan distance. That place is the overlap of the boxes spanned by
-# the pin and each of them, and the cone takes the corner of it farthest from the packed edge. Registers
-# and gates out of reach belong to a branch that leaves the edge, such as the fe root gate's enable.
+# Each cell of the logic behind an input of port_cone_inputs goes where the wire from the pin to each
+# register or gate that it reaches is no more than their Manhattan distance. That place is the overlap of
+# the boxes spanned by the pin and each of them, and the cell takes its middle. One place for the whole
+# cone, at the corner farthest from the packed edge, piled its cells among the packed registers and
+# gates, and the legalizer then pushed them up to 40 um past every register. Registers and gates out of
+# reach belong to a branch that leaves the edge, such as the fe root gate's enable.
 proc gather_port_cones {} {
   global port_cone_inputs port_cone_reach
   set reach [dbu $port_cone_reach]
@@ -114,36 +116,53 @@ proc gather_port_cones {} {
       puts "stream ports: no register or gate within [microns $reach] um of $input, its logic stays"
       continue
     }
-    lassign [lindex [dict values $ends] 0] x y
-    lassign [lsort -integer [list $x $pin_x]] low_x high_x
-    lassign [lsort -integer [list $y $pin_y]] low_y high_y
-    foreach point [dict values $ends] {
-      lassign $point x y
-      set low_x [expr {max($low_x, min($x, $pin_x))}]
-      set high_x [expr {min($high_x, max($x, $pin_x))}]
-      set low_y [expr {max($low_y, min($y, $pin_y))}]
-      set high_y [expr {min($high_y, max($y, $pin_y))}]
-    }
-    set target_x [expr {abs($low_x - $pin_x) > abs($high_x - $pin_x) ? $low_x : $high_x}]
-    set target_y [expr {abs($low_y - $pin_y) > abs($high_y - $pin_y) ? $low_y : $high_y}]
 
     set moved 0
+    set places [dict create]
     foreach inst $cone {
-      set near 0
-      foreach load [net_loads [[net_driver_of_inst $inst] getNet]] {
-        lassign [[$load getInst] getLocation] x y
-        if {hypot($x - $pin_x, $y - $pin_y) <= $reach} {
-          set near 1
-        }
+      set points [cone_cell_ends $inst $ends]
+      if {![llength $points]} continue
+      lassign [lindex $points 0] x y
+      lassign [lsort -integer [list $x $pin_x]] low_x high_x
+      lassign [lsort -integer [list $y $pin_y]] low_y high_y
+      foreach point $points {
+        lassign $point x y
+        set low_x [expr {max($low_x, min($x, $pin_x))}]
+        set high_x [expr {min($high_x, max($x, $pin_x))}]
+        set low_y [expr {max($low_y, min($y, $pin_y))}]
+        set high_y [expr {min($high_y, max($y, $pin_y))}]
       }
-      if {!$near} continue
+      set target_x [expr {($low_x + $high_x) / 2}]
+      set target_y [expr {($low_y + $high_y) / 2}]
       $inst setLocation $target_x $target_y
+      dict set places "$target_x $target_y" 1
       incr moved
     }
-    puts [format "stream ports: %d of %d cells behind %s at (%.1f %.1f), %.1f um from the pin, for %d registers and gates" \
-      $moved [llength $cone] $input [microns $target_x] [microns $target_y] \
-      [microns [expr {hypot($target_x - $pin_x, $target_y - $pin_y)}]] [dict size $ends]]
+    puts [format "stream ports: %d of %d cells behind %s at %d places, for %d registers and gates" \
+      $moved [llength $cone] $input [dict size $places] [dict size $ends]]
   }
+}
+
+# the near registers and gates that a cell of a port's cone reaches through the cone
+proc cone_cell_ends {inst ends} {
+  set points {}
+  set seen [dict create]
+  set pending [list [[net_driver_of_inst $inst] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [net_loads $net] {
+      set load_inst [$load getInst]
+      set name [$load_inst getName]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      if {[dict exists $ends $name]} {
+        lappend points [dict get $ends $name]
+      } elseif {[cell_class [$load_inst getMaster]] ni {flop clock_gate macro tie}} {
+        lappend pending [[net_driver_of_inst $load_inst] getNet]
+      }
+    }
+  }
+  return $points
 }
 
 proc net_driver_of_inst {inst} {
