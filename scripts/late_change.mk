@@ -6,9 +6,9 @@ ECO_FLOW_DIR = $(ECO_BUILD)/flow
 ECO_SETTINGS ?= flow/eco1_settings.tcl
 ECO_FLOW = $(ECO_SETTINGS) $(FLOW_COMMON)
 
-# release 2.2's final DEF, as make rebuilds it from the commit of its release run (0be779e) and later
+# release 2.2's final DEF, as make rebuilds it from the commit of its release run (b03c267) and later
 BASE_RELEASE = 2.2
-BASE_DEF_SHA256 = 71e5e8e429c47a09a5bf98f3744372e88e79d25c1b1e59f3313ade82291ad787
+BASE_DEF_SHA256 = 0ce82f6e0a7141508fbd6a48e61117ec296540ddc015bae9692a621dbc25f85a
 
 .PHONY: check-base check-base-fails late-change eco-report check-held-layers check-held-layers-fails
 
