@@ -608,7 +608,7 @@ def gate_labels(layout):
     return labels
 
 
-def consumers(layout, results, pins, clocks, parts, count, shown):
+def consumers(layout, results, pins, clocks, periods, parts, count, shown):
     labels = gate_labels(layout)
     groups = defaultdict(lambda: {"members": [], "power": defaultdict(float)})
     for window, result in results.items():
@@ -620,7 +620,14 @@ def consumers(layout, results, pins, clocks, parts, count, shown):
                     group["members"].append(name)
     ranked = sorted(groups.items(), key=lambda item: -item[1]["power"][shown])[:count]
 
-    toggles = {clock: pins[("", clock)][5] for clock in clocks}
+    # The zero-delay activity holds no toggle on clk_fe's port and tree (the power check takes clock nets'
+    # activity from the clocks), so a clock without toggles counts two per period of the window instead.
+    toggles = {}
+    for clock in clocks:
+        states = pins[("", clock)]
+        toggles[clock] = states[5] or round(2 * sum(states[:4]) / (periods[clock] * 1000.0))
+        if not toggles[clock]:
+            raise CheckError(f"no window or no toggle of {clock} in the activity")
 
     def duty_of(gate):
         return pins[(gate, "GCLK")][5] / toggles[layout.domain[gate]]
@@ -932,6 +939,7 @@ def main():
             raise CheckError("the by-net slacks need the routed layout's extracted parasitics")
         os.makedirs(options.out, exist_ok=True)
         clocks = [clock["port"] for clock in read_design(options.source)["clocks"]]
+        periods = {clock["port"]: clock["period_ns"] for clock in read_design(options.source)["clocks"]}
         connectivity = os.path.join(options.out, "connectivity.txt")
 
         if not options.reuse:
@@ -1032,7 +1040,7 @@ def main():
               f"{tables[window][2]:>9.3f}" + " " * (10 * len(others)) + f"{sum(tables[window][1].values()):>9.3f}")
 
     print(f"\n  largest consumers in the {shown} window, mW ({', '.join(options.windows)})")
-    lines = consumers(layout, results, saifs[shown], clocks, parts_of[shown], options.top, shown)
+    lines = consumers(layout, results, saifs[shown], clocks, periods, parts_of[shown], options.top, shown)
     with open(os.path.join(options.out, "consumers.csv"), "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["group"] + [f"{window}_mw" for window in options.windows] + ["cause"])
