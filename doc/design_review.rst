@@ -496,3 +496,31 @@ built, by a reviewer who had not seen them.
               other order, a variable or a nested file gave
               no limit, and the check then read no slew.
 ==  ========  =============================================  ====================================  ==================================
+
+Faults of release 2.1
+---------------------
+
+Two faults of release 2.1, each shown by its failing case, are fixed in
+release 2.2.
+
+==  ========  =============================================  ====================================  ==================================
+#   severity  failing case                                   fix                                   covered by
+==  ========  =============================================  ====================================  ==================================
+67  high      2 to 6 points of a revolution, then two core   FE_HOLD goes to FE_STOP while the     ``core_reset_pairs`` with
+              resets of 16 cycles, the second 5 to 7         core reset is seen, so the fe side    ``+fe_ratio=1`` and ``2``, k 0 to
+              clk_core cycles after the first one's release  resumes only after a whole new        16, at both grades; it fails on
+              (8 to 11 with clk_fe at twice the clk_core     handshake, in either order of the     release 2.1's ingress
+              period). The fe side resumed for one cycle     synchronized reset and request.
+              between the fall of its synchronized reset
+              and the rise of the new request and forgot
+              the begun revolution, so its rest was binned
+              as a frame. The same early resume could take
+              a beat that the handshake then dropped.
+68  medium    ``scan_en`` was held by case analysis in       Shift mode leaves ``scan_en`` free    sign-off ``slack`` in shift at
+              every sign-off mode, and the layout cut setup  with 20 ns against each clock's       both levels; ``make
+              from it to the 1,254 clk_fe flip-flops, so no  registers; the tester's one shift     report-scan-enable`` (every scan
+              mode timed the scan enable before a shift or   clock makes the two clocks            enable pin) and
+              capture edge.                                  synchronous there. The layout times   ``report-scan-enable-fails``
+                                                             each branch against its own clock at
+                                                             half that clock's period.
+==  ========  =============================================  ====================================  ==================================

@@ -5,22 +5,24 @@ Arendal-OGC is one flat hard block, ``arendal_ogc``, in IHP SG13G2. It takes
 lidar points on a 64-bit AXI4-Stream from the front-end on the west side and
 sends oriented boxes on a second 64-bit AXI4-Stream to the fabric on the east
 side. The die is 2,746.08 x 1,829.52 um. The block contains 14 SRAM macros and
-37,612 standard cells, 1,512 of them spare cells in 84 clusters. It uses
+37,427 standard cells, 1,512 of them spare cells in 84 clusters. It uses
 Metal1 to TopMetal1, and TopMetal2 is left to the chip. One GDS serves two
 speed grades, with clk_core at 115 MHz or at 125 MHz. What the ports do is
 given in the interface document (Arendal-OGC interface), and the floorplan and
 clocking in the specification (Arendal-OGC specification).
 
-Release 2.1 is a new base layout of release 2.0's function, pins and
-abstract that draws about 10% less standard-cell power at full load at both
-grades. Its clock tree drives the registers from the clock gates without a
+Release 2.2 is a new base layout with release 2.1's pins and abstract. Its
+ingress resumes the front-end side after a core reset only
+once a whole reset handshake has followed the last release (Arendal-OGC
+interface, Resets), and its shift-mode constraints time ``scan_en`` (see
+Scan). Its clock tree drives the registers from the clock gates without a
 buffer of its own behind each gate (Arendal-OGC specification, Clocks,
 resets and modes). The status record's sequence number (status beat 1 bits
 63:60), which release 1.3 added as a metal-only change on release 1.2's
 layout, is part of the RTL and of the base function from release 2.0 on.
 
-Figures in this document come from the release run of release 2.1 (``make
-signoff`` at commit d616b88), unless they are marked as read from the
+Figures in this document come from the release run of release 2.2 (``make
+signoff`` at commit b03c267), unless they are marked as read from the
 hand-off views, which ``make handoff`` wrote from the same build and ``make
 check-handoff`` checked. That run gives SIGNOFF PASS for both sign-off levels,
 each with 30 checks, the record of the sign-off figures included, and every
@@ -48,9 +50,9 @@ in setup margin and in power.
 ===========================  ==============  ==============
 figure                       115 MHz         125 MHz
 ===========================  ==============  ==============
-setup slack, slow corner     1.054 ns        0.588 ns
-hold slack, fast corner      0.070 ns        0.070 ns
-power, typical corner        77.10 mW        83.78 mW
+setup slack, slow corner     0.800 ns        0.105 ns
+hold slack, fast corner      0.069 ns        0.069 ns
+power, typical corner        77.21 mW        83.90 mW
 ===========================  ==============  ==============
 
 The power is that of sign-off's power check at full load, with the moment
@@ -123,7 +125,7 @@ minimum delay on them.
 (``tests/cases/damaged_handoff.py``) and passes only if the check fails on each
 planted fault.
 
-Clock-to-output by interface, read from the timing models of release 2.1 at
+Clock-to-output by interface, read from the timing models of release 2.2 at
 the least load and input slew of their tables (``make handoff-timing``). The
 slowest figure is the late arc, the fastest the early one. The models are the
 same for both grades.
@@ -131,20 +133,20 @@ same for both grades.
 ============  ===============  ============  ===================  ============  ===================
 interface     corner           slowest (ns)  port                 fastest (ns)  port
 ============  ===============  ============  ===================  ============  ===================
-point stream  slow_1p08V_125C  4.019         ``s_pt_tready``      3.930         ``s_pt_tready``
-box stream    slow_1p08V_125C  3.921         ``m_box_tdata[45]``  3.545         ``m_box_tdata[62]``
-scan          slow_1p08V_125C  5.110         ``scan_out[7]``      3.405         ``scan_out[0]``
-point stream  typ_1p20V_25C    2.540         ``s_pt_tready``      2.466         ``s_pt_tready``
-box stream    typ_1p20V_25C    2.488         ``m_box_tdata[10]``  2.243         ``m_box_tdata[62]``
-scan          typ_1p20V_25C    3.228         ``scan_out[7]``      2.177         ``scan_out[0]``
-point stream  fast_1p32V_m40C  1.698         ``s_pt_tready``      1.651         ``s_pt_tready``
-box stream    fast_1p32V_m40C  1.650         ``m_box_tdata[10]``  1.488         ``m_box_tdata[62]``
-scan          fast_1p32V_m40C  2.122         ``scan_out[7]``      1.471         ``scan_out[0]``
+point stream  slow_1p08V_125C  3.836         ``s_pt_tready``      3.764         ``s_pt_tready``
+box stream    slow_1p08V_125C  4.056         ``m_box_tdata[12]``  3.686         ``m_box_tdata[5]``
+scan          slow_1p08V_125C  5.294         ``scan_out[7]``      3.753         ``scan_out[0]``
+point stream  typ_1p20V_25C    2.435         ``s_pt_tready``      2.370         ``s_pt_tready``
+box stream    typ_1p20V_25C    2.575         ``m_box_tdata[12]``  2.333         ``m_box_tdata[5]``
+scan          typ_1p20V_25C    3.358         ``scan_out[7]``      2.341         ``scan_out[0]``
+point stream  fast_1p32V_m40C  1.640         ``s_pt_tready``      1.594         ``s_pt_tready``
+box stream    fast_1p32V_m40C  1.706         ``m_box_tdata[12]``  1.543         ``m_box_tdata[5]``
+scan          fast_1p32V_m40C  2.217         ``scan_out[7]``      1.559         ``scan_out[0]``
 ============  ===============  ============  ===================  ============  ===================
 
 The scan outputs are the slowest because each chain ends on a register far
 from the south edge (chain 7 on a read register of grid bank 2). In shift
-mode they keep more than 14.8 ns of the 20 ns budget. In release 1.1 the slowest scan output was 4.928 ns at slow, because
+mode they keep more than 14.7 ns of the 20 ns budget. In release 1.1 the slowest scan output was 4.928 ns at slow, because
 its chain-end register had become a single-drive flip-flop with a weaker first
 repeater and a clock 0.18 ns later, which added 0.64 ns to that arc.
 
@@ -214,7 +216,7 @@ Floorplan).
 
 The static IR drop of the block is given with ideal supplies at its 20 taps.
 The sign-off run of each level charges the moment macros with full-load power
-(Arendal-OGC specification, Power), 77.10 mW at 115 MHz and 83.78 mW at
+(Arendal-OGC specification, Power), 77.21 mW at 115 MHz and 83.90 mW at
 125 MHz at the typical corner, and found the drops below. The macros'
 idle-cycle charge in full load is an estimate. The limit of 2% holds at 1.25
 times full load, which is 1.6% at full load. The figures at 1.25 times full
@@ -224,17 +226,17 @@ load itself.
 ======  =======  ======================  ========================
 rail    grade    drop at full load       at 1.25 times full load
 ======  =======  ======================  ========================
-VDD     125 MHz  0.400% (4.80 mV)        0.50%
-VSS     125 MHz  0.367% (4.41 mV)        0.46%
-VDD     115 MHz  0.368% (4.41 mV)        0.46%
-VSS     115 MHz  0.339% (4.06 mV)        0.42%
+VDD     125 MHz  0.392% (4.70 mV)        0.49%
+VSS     125 MHz  0.364% (4.37 mV)        0.46%
+VDD     115 MHz  0.360% (4.32 mV)        0.45%
+VSS     115 MHz  0.335% (4.02 mV)        0.42%
 ======  =======  ======================  ========================
 
 The chip's drop up to the taps adds to the block's drop, so the chip grid must
 keep its own share within 2% less the block's figure at 1.25 times full load.
 The share is taken from the 125 MHz figures, the higher ones, and holds for
 both grades. Where the chip feeds all ten pins of each rail, it is 2% less
-0.50%, or 1.50%, set by VDD, and 1.49% with the estimate of full load below.
+0.49%, or 1.51%, set by VDD, and 1.50% with the estimate of full load below.
 
 The requirement of five taps per rail can also be read as five in all, one at
 each position and not at both edges. ``make check-ir-taps`` judges that case
@@ -248,22 +250,22 @@ about the die's center line.
 rail    outer taps south for VDD,       outer taps north for VDD,
         north for VSS                   south for VSS
 ======  ==============================  ==============================
-VDD     0.710% (0.89% at 1.25 times)    0.676% (0.85% at 1.25 times)
-VSS     0.637% (0.80% at 1.25 times)    0.727% (0.91% at 1.25 times)
+VDD     0.694% (0.87% at 1.25 times)    0.674% (0.84% at 1.25 times)
+VSS     0.635% (0.79% at 1.25 times)    0.718% (0.90% at 1.25 times)
 ======  ==============================  ==============================
 
-At the 115 MHz grade's own full load the worst five-tap drop is 0.671% (0.84%
+At the 115 MHz grade's own full load the worst five-tap drop is 0.662% (0.83%
 at 1.25 times), on VSS with its outer taps south (``make check-ir-taps``).
 
 The testbench's full load keeps the moment unit idle in 9,944 of its 16,528
 cycles. With the unit's standard cells busy in every cycle, full load is
-estimated at 1.313 mW more at 125 MHz with delays at the slow corner
-(``make moment-cycles``; 1.208 mW at 115 MHz), or about 1.62 mW at the
+estimated at 1.289 mW more at 125 MHz with delays at the slow corner
+(``make moment-cycles``; 1.185 mW at 115 MHz), or about 1.59 mW at the
 typical corner's supply, 1.9% of the sign-off figure. That estimate is the
 chip's worst case. Scaled by it, the worst five-tap drop at 1.25 times full
-load is 0.93% at 125 MHz and 0.86% at 115 MHz, and with ten pins 0.51%. With
+load is 0.91% at 125 MHz and 0.84% at 115 MHz, and with ten pins 0.50%. With
 five taps per rail the chip grid's share at 1.25 times full load is therefore
-2% less 0.93%, or 1.07%, for both grades, where the chip feeds each rail at
+2% less 0.91%, or 1.09%, for both grades, where the chip feeds each rail at
 only five of the ten pins.
 
 Power
@@ -281,17 +283,17 @@ for the zero-delay and the timed activity.
 ==========  ========  ===============  ===============  ==================
 window      grade     zero-delay       with delays      share of full load
 ==========  ========  ===============  ===============  ==================
-full load   115 MHz   13.709 mW        14.382 mW
-idle        115 MHz   0.592 mW         0.600 mW         4.32% / 4.17%
-binning     115 MHz   4.031 mW         4.356 mW         29.40% / 30.29%
-full load   125 MHz   14.854 mW        15.586 mW
-idle        125 MHz   0.598 mW         0.607 mW         4.03% / 3.89%
-binning     125 MHz   4.308 mW         4.661 mW         29.00% / 29.91%
+full load   115 MHz   13.785 mW        14.475 mW
+idle        115 MHz   0.563 mW         0.578 mW         4.08% / 3.99%
+binning     115 MHz   3.989 mW         4.315 mW         28.94% / 29.81%
+full load   125 MHz   14.940 mW        15.690 mW
+idle        125 MHz   0.569 mW         0.586 mW         3.81% / 3.73%
+binning     125 MHz   4.265 mW         4.618 mW         28.55% / 29.43%
 ==========  ========  ===============  ===============  ==================
 
 A supply budget for partial load can take the figures with delays, which are
 the higher ones. With the moment unit's standard cells busy in every cycle,
-full load with delays is estimated at 15.590 mW at 115 MHz and 16.899 mW at
+full load with delays is estimated at 15.660 mW at 115 MHz and 16.979 mW at
 125 MHz (Arendal-OGC specification, Power), above the measured figures, and a
 supply budget for full load should take these. Full load for the IR check also adds each moment macro's
 idle-cycle access power (Arendal-OGC specification, Power), an estimate from
@@ -377,13 +379,17 @@ ports, which are half the clk_core period (4.35 ns at 115 MHz). At 115 MHz the
 block's share grows by 0.695 ns at the other clk_core ports and by 0.35 ns at
 the clk_core scan ports.
 
-In shift mode every port has 20 ns against the 40 ns period. The constraints
+In shift mode every port has 20 ns against the 40 ns period, ``scan_en``
+included, counted from the mean register arrival of each clock. The tester
+must drive both clock ports from one shift clock, and any skew between the two
+ports comes out of those budgets. Shift mode therefore times the two clocks as
+synchronous, with no hold relation between them. The constraints
 assume an ``sg13g2_buf_4`` driving each other input, 10 fF on ``s_pt_tready``
 and the scan outputs, and 30 fF on the box stream outputs.
 
 The only timing exceptions are those of the crossings between the two clocks
-inside the block, which are bounded to one clk_core period and have no hold
-relation.
+inside the block, which in func and capture mode are bounded to one clk_core
+period, and which have no hold relation in any mode.
 
 Resets
 ------
@@ -433,8 +439,13 @@ shift       1               1             40 ns on both
 ==========  ==============  ============  =================================
 
 ``scan_mode`` opens every clock gate and holds every SRAM off. Both scan
-controls must be held at 0 in functional operation, and the constraints hold
-them static by case analysis in every mode.
+controls must be held at 0 in functional operation. The constraints hold
+``scan_mode`` by case analysis in every mode and ``scan_en`` at 0 in func and
+capture. In shift mode ``scan_en`` is timed against its 20 ns budget into the
+scan enable pin of every flip-flop, so a change at most 20 ns after a shift
+clock edge is settled at every flip-flop by the next edge, 40 ns later. The
+test program must leave at least that between a change of ``scan_en`` and the
+next shift or capture edge.
 
 Spare cells
 -----------
@@ -487,7 +498,7 @@ By unit, the areas hold 10 clusters of the ingress, 37 of the binner and its
 slices, 16 of the labeler, 11 of the moment accumulator and 10 of the box
 extractor, so each unit has at least ten flip-flops and 120 gates within
 about 200 um of its logic. The cells are FIRM in the final database and
-dont_touch apart from the flip-flops. Every cluster of release 2.1 is unused,
+dont_touch apart from the flip-flops. Every cluster of release 2.2 is unused,
 since the sequence number that release 1.3 built from spare cells is now in
 the RTL.
 
@@ -506,5 +517,5 @@ The chip must provide the following:
 - Front-end and fabric timing that meets the port budgets, with their
   registers clocked no later than the neighbor arrival of each corner.
 - Resets of at least the minimum length, synchronous to their clocks.
-- ``scan_mode`` and ``scan_en`` held at 0 outside test, and a 40 ns shift
+- ``scan_mode`` and ``scan_en`` held at 0 outside test, and one 40 ns shift
   clock on both clock ports in test.

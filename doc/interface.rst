@@ -290,8 +290,10 @@ The FIFO between the clocks is emptied by a handshake whenever either reset is
 asserted. The side in reset stops and keeps its pointer. The other side sees
 the reset through a two-stage synchronizer, stops, and answers. Only then are
 both pointers set to zero, and each side resumes when it sees the other's
-pointer at zero and its reset released. Neither Gray pointer therefore changes
-while the other side samples it.
+pointer at zero and its reset released. A reset asserted again during the
+handshake starts it anew, so the front-end side resumes only after a whole
+handshake that follows the last release of ``rst_core_n``. Neither Gray
+pointer therefore changes while the other side samples it.
 
 ``rst_fe_n`` alone:
 

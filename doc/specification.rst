@@ -346,11 +346,13 @@ are cut into seven strips of equal count from west to east, one a chain, so
 chains 1 to 7 differ by one flip-flop at most, and the floorplan check holds
 every chain to that. No chain ends on a synchronizer's first stage, and no
 lockup latch is needed because no chain mixes the clocks. ``scan_en`` has its
-own buffer tree. In shift and capture mode ``scan_mode`` opens every clock
+own buffer tree. The layout builds and repairs it against the registers of
+each clock at half that clock's period, and shift mode times it against its
+20 ns budget at every scan enable pin (``make report-scan-enable``). In shift and capture mode ``scan_mode`` opens every clock
 gate and switches every SRAM off. Unused spare flip-flops are on no chain (see
 Spare cells). The stitching stage's log is the chain record that the scan
-shift check holds the shifted lengths to. In the release run of release 2.1
-(``make signoff`` at commit d616b88):
+shift check holds the shifted lengths to. In the release run of release 2.2
+(``make signoff`` at commit b03c267):
 
 ==========  ===========  =========
 chain       clock        flops
@@ -408,10 +410,10 @@ Every stream input goes to a register within 100 um of its pin, and every
 stream output comes from one. The routed wire from a stream pin to each
 register or gate that it reaches is at most 200 um. It is measured along each
 net of the path, from the net's driver to the load on the path, through
-buffers, delay cells and logic. In the release run of release 2.1 (``make
-signoff`` at commit d616b88) the farthest stream register stands 84.6 um from
-its pin (``s_pt_tdata[50]``), and the longest wire is 163.0 um
-(``s_pt_tdata[49]``).
+buffers, delay cells and logic. In the release run of release 2.2 (``make
+signoff`` at commit b03c267) the farthest stream register or gate stands 86.0
+um from its pin (``m_box_tready``), and the longest wire is 175.8 um
+(``m_box_tdata[31]``).
 
 The point stream's pins are spread over about 460 um of the west edge, so that
 each pin has rows of its own beside it, and before the timing-driven global
@@ -439,9 +441,9 @@ the tree on, so that only the gates' own clock nets grow.
 The input buffer of ``s_pt_tvalid`` and of ``m_box_tready`` and the logic
 between it and its registers and gates are placed before global placement and
 again after each repair, where the wire from the pin to each register or gate
-is no longer than their Manhattan distance. That place is the overlap of the
-boxes spanned by the pin and each register or gate, and the logic takes the
-corner of it farthest from the packed edge. Buffers and delay cells on a
+is no longer than their Manhattan distance. Each cell of that logic takes the
+middle of the overlap of the boxes spanned by the pin and each register or
+gate that it reaches. Buffers and delay cells on a
 stream port's path go onto the straight line between the pin and its
 register.
 
@@ -452,12 +454,12 @@ then reaches all 67 box stream registers through six to seven levels of logic.
 
 One long path remains. ``s_pt_tvalid`` also enables the clk_fe root gate
 ``u_ingress.u_fe_gate``, which stands on the centre line with the other unit
-root gates, 1,378 um from the pin, with 1,439 um of routed wire. The gate must
+root gates, 1,376 um from the pin, with 1,450 um of routed wire. The gate must
 open in the cycle in which a beat arrives, because a ready stream without a
 beat keeps it closed, so the enable can't come from a register. The path has
-3.13 ns of setup slack at the slow corner and 0.81 ns of hold slack at the
-fast corner (``make check-ports`` in the release run of release 2.1, ``make
-signoff`` at commit d616b88).
+2.55 ns of setup slack at the slow corner and 0.96 ns of hold slack at the
+fast corner (``make check-ports`` in the release run of release 2.2, ``make
+signoff`` at commit b03c267).
 
 The power grid has TopMetal1 straps north to south over the whole block,
 Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The

@@ -59,6 +59,10 @@ power_recovery, record 1  eedbb3c, AZ_COLS 96       10_final  +0.521  0.00    +0
 release_2_1, recording    eedbb3c, AZ_COLS 96       10_final  +0.588  0.00    +0.070  \-        0           760,680
 release_2_1, 115 MHz      eedbb3c, AZ_COLS 96       10_final  +1.054  0.00    +0.070  \-        0           760,680
 release_2_1, 125 MHz      eedbb3c, AZ_COLS 96       10_final  +0.588  0.00    +0.070  \-        0           760,680
+release_2_2, 0be779e      06e5111, AZ_COLS 96       10_final  +0.337  0.00    +0.069  \-        0           759,940
+release_2_2, far corner   06e5111, AZ_COLS 96       10_final  +0.496  0.00    +0.064  \-        not run     759,980
+release_2_2, 115 MHz      06e5111, AZ_COLS 96       10_final  +0.800  0.00    +0.069  \-        0           759,983
+release_2_2, 125 MHz      06e5111, AZ_COLS 96       10_final  +0.105  0.00    +0.069  \-        0           759,983
 ========================  ========================  ========  ======  ======  ======  ========  ==========  ========
 
 The ``timing_8ns``, ``base_layer_2_0``, ``moment_loop`` and ``box_ready_fanout``
@@ -77,5 +81,12 @@ flow. ``power_recovery, first`` is the first layout with the clock slew limit
 and dropped after a review, and ``release_2_1, recording`` the layout recorded
 at 8921c35, whose final DEF the release run at d616b88 rebuilt byte for byte
 (``runs/power_recovery_2_1.rst``, ``runs/release_2_1.rst``).
+
+Release 2.2 mends the ingress (06e5111) and times ``scan_en`` in shift.
+``release_2_2, 0be779e`` is the first layout (sign-off's slack at 125 MHz),
+which failed the port check on ``m_box_tready``; ``far corner`` is the flow's
+own slack of a trial with each cone cell at the far corner of its box, which
+failed it too; the 115 and 125 MHz rows are the release run at b03c267
+(``runs/release_2_2.rst``).
 
 The record of a run that decided something is ``runs/NAME.rst``.

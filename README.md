@@ -12,24 +12,29 @@ clk_core on the same GDS: 115 MHz and 125 MHz.
 
 ![routed layout](runs/routed.png)
 
-*The routed layout of release 2.1 (`make picture` on the recording build,
-whose final DEF the release run at d616b88 rebuilt byte for byte); the placed
+*The routed layout of release 2.2 (`make picture` on the recording build,
+whose final DEF the release run at b03c267 rebuilt byte for byte); the placed
 layout is `runs/placed.png`.*
 
-The design is **release 2.1**, signed off: a new base layout of release 2.0's
-function that draws about 10% less standard-cell power at full load at both
-grades. `make signoff` on a fresh clone of commit d616b88 gives SIGNOFF PASS
-for both levels, `arendal_ogc` (clk_core 8.695 ns) and `arendal_ogc_125`
-(clk_core 8.0 ns), each with 30 checks, the lock and its record of
-`runs/signoff.csv` included, and every own check passes; nothing stands in
-`signoff/pending`. The run is recorded in `runs/release_2_1.rst`, and the
-power recovery that led to it in `runs/power_recovery_2_1.rst`; the commits
-after d616b88 change documents, records and the base-digest check only.
+The design is **release 2.2**: release 2.1's design with the ingress reset
+handshake mended, so that a second core reset during the first one's
+handshake no longer lets part of a revolution through as a frame, and with
+`scan_en` timed against its 20 ns budget in shift mode, on a new base layout.
+`make signoff` on a fresh clone of commit b03c267 gives SIGNOFF PASS for both
+levels, `arendal_ogc` (clk_core 8.695 ns) and `arendal_ogc_125` (clk_core
+8.0 ns), each with 30 checks, the lock and its record of `runs/signoff.csv`
+included; nothing stands in `signoff/pending`. Every own check of that run
+passed but the power split, which stopped on a fault of its own script (a
+division by zero for a clock without toggles in the zero-delay activity). The
+script is mended at 96c38a0, and `make power-split` and `make power-views`
+at 96c38a0 pass on the release build; a whole `make signoff` at the mended
+commit has not been run yet. The run is recorded in `runs/release_2_2.rst`.
 
 Earlier releases are rebuilt at their commits, each with its run record:
 
 | release | commit | command | record |
 |---|---|---|---|
+| 2.1 | d616b88 | `git checkout d616b88 && make signoff` | `runs/release_2_1.rst` |
 | 2.0 | eedbb3c | `git checkout eedbb3c && make signoff` | `runs/release_2_0.rst` |
 | 1.3 (release run) | 5ea15ad | `git checkout 5ea15ad && make signoff` | `runs/release_1_3.rst` |
 | 1.3, testbench read point | 00fc1e9 | `git checkout 00fc1e9 && make signoff` | `runs/bench_read_point.rst` |
@@ -40,30 +45,32 @@ Earlier releases are rebuilt at their commits, each with its run record:
 ## Targets
 
 Every figure comes from the release run, `make signoff` with `THREADS=8` on a
-fresh clone of commit d616b88, and `make handoff` and `make check-handoff` on
-its layout (`runs/release_2_1.rst`). Sign-off figures are the worst of every
+fresh clone of commit b03c267, and `make handoff` and `make check-handoff` on
+its layout (`runs/release_2_2.rst`); the power split's come from `make
+power-views` at 96c38a0 on that build. Sign-off figures are the worst of every
 mode and corner.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | sign-off, every mode and corner, at 115 and at 125 MHz | SIGNOFF PASS | SIGNOFF PASS for `arendal_ogc` and `arendal_ogc_125` (30 checks each, the record of `runs/signoff.csv` and the kit's extra DRC rules included) | `signoff run` |
-| setup slack, 115 / 125 MHz | met | +1.054 / +0.588 ns | sign-off |
-| hold slack | met | +0.070 ns (both grades) | sign-off |
+| setup slack, 115 / 125 MHz | met | +0.800 / +0.105 ns | sign-off |
+| hold slack | met | +0.069 ns (both grades) | sign-off |
+| scan_en into every scan enable pin in shift, setup / hold | met | +16.651 ns (slow) / +0.112 ns (fast), 7,004 pins; in the layout's constraints +0.651 / +0.112 ns, clk_fe branches +1.946 / +0.272 ns | `make report-scan-enable` |
 | die area, frozen at RTL freeze | 5,024,010 um2 at most | 5,024,008 um2 (2,746.08 x 1,829.52 um) | sign-off goal |
-| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.754 / 2.641 ns (slow) | `make check-clocks` |
-| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.380 / 0.078 ns (slow) | `make check-clocks` |
-| clock slew at every pin of the clock network | 0.3 ns (constraints) | 0.243 ns at slow; 135.4 ps at the registers' clock pins at typical, against sign-off's 150 ps | `make check-clocks`, sign-off clocks |
-| no macro clocked after its read registers | margin 0 or more | +0.031 ns at slow, +0.021 ns at fast; every read register within 23.4 um of its pin | `make check-clocks` |
-| idle standard-cell power, zero-delay / with delays | 15% of full load, and release 2.0's mW | 0.592 / 0.600 mW (4.32% / 4.17%) at 115 MHz, 0.598 / 0.607 mW (4.03% / 3.89%) at 125 MHz; 2.0: 0.704 / 0.720 and 0.710 / 0.728 mW | `make check-power`, `make power-at-period` |
-| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1, and release 2.0's mW | 4.031 / 4.356 mW (29.40% / 30.29%) at 115 MHz, 4.308 / 4.661 mW (29.00% / 29.91%) at 125 MHz; 2.0: 4.256 / 4.583 and 4.544 / 4.899 mW | the same |
-| full-load standard-cell power, zero-delay / with delays | 16.22 mW at 115 MHz, 17.63 mW at 125 MHz; release goal 15.20 / 16.46 mW with delays | 13.709 / 14.382 mW, and 14.854 / 15.586 mW (-10.1% with delays at both grades; 2.0: 15.290 / 15.995 and 16.563 / 17.331 mW) | the same |
-| full load with the moment unit's standard cells busy in every cycle, with delays (estimate) | 16.22 / 17.63 mW | 15.590 / 16.899 mW (2.0: 17.335 / 18.789 mW) | `make moment-cycles` |
+| clock insertion delay, clk_core / clk_fe | 3.0 ns at most | 2.834 / 2.636 ns (slow) | `make check-clocks` |
+| clock skew, clk_core / clk_fe | 0.6 ns at most | 0.366 / 0.101 ns (slow) | `make check-clocks` |
+| clock slew at every pin of the clock network | 0.3 ns (constraints) | 0.267 ns at slow; 136.1 ps at the registers' clock pins at typical, against sign-off's 150 ps | `make check-clocks`, sign-off clocks |
+| no macro clocked after its read registers | margin 0 or more | +0.057 ns at slow, +0.030 ns at fast; every read register within 22.7 um of its pin | `make check-clocks` |
+| idle standard-cell power, zero-delay / with delays | 15% of full load | 0.563 / 0.578 mW (4.08% / 3.99%) at 115 MHz, 0.569 / 0.586 mW (3.81% / 3.73%) at 125 MHz; 2.1: 0.592 / 0.600 and 0.598 / 0.607 mW | `make check-power`, `make power-at-period` |
+| binning-only standard-cell power, zero-delay / with delays | 35%, and 31.5% since release 1.1 | 3.989 / 4.315 mW (28.94% / 29.81%) at 115 MHz, 4.265 / 4.618 mW (28.55% / 29.43%) at 125 MHz; 2.1: 4.031 / 4.356 and 4.308 / 4.661 mW | the same |
+| full-load standard-cell power, zero-delay / with delays | 16.22 mW at 115 MHz, 17.63 mW at 125 MHz | 13.785 / 14.475 mW, and 14.940 / 15.690 mW (2.1: 13.709 / 14.382 and 14.854 / 15.586 mW) | the same |
+| full load with the moment unit's standard cells busy in every cycle, with delays (estimate) | 16.22 / 17.63 mW | 15.660 / 16.979 mW (2.1: 15.590 / 16.899 mW) | `make moment-cycles` |
 | flip-flops behind clock gates | 90% at least | 99.46% (6,966 of 7,004; the 84 unused spare flip-flops have no clock) | `make check-gated-flops`, routed netlist |
 | SRAM enabled without an access, or with scan_mode high | never | never, 14 macros in 13 runs, on the RTL and at the macro pins of the routed netlist | `make check-sram-enables`, `make check-sram-enables-routed` |
-| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.50% worst at 125 MHz (0.400% at full load, limit 1.6%; 0.368% at 115 MHz) | sign-off ir, ten pins per rail |
-| the same with five taps per rail in all | 2% per rail | 0.91% worst at 125 MHz (0.727% at full load), 0.84% at 115 MHz (0.671%); 0.93% scaled to the busy-cycle estimate | `make check-ir-taps`, both phases |
-| stream registers within 100 um of their pins | every stream port | farthest 84.6 um (`s_pt_tdata[50]`); the fe root gate's enable, 1,378 um away with 1,439 um of wire, is the stated exception | `make check-ports` |
-| routed wire from each stream pin to its registers or gates | 200 um | longest 163.0 um (`s_pt_tdata[49]`); `m_box_tready` 154.2 um to its 11 gates and 2 registers | `make check-ports` |
+| static IR drop at 1.25 times full load, taps at both edges | 2% per rail | 0.49% worst at 125 MHz (0.392% at full load, limit 1.6%; 0.360% at 115 MHz) | sign-off ir, ten pins per rail |
+| the same with five taps per rail in all | 2% per rail | 0.90% worst at 125 MHz (0.718% at full load), 0.83% at 115 MHz (0.662%); 0.91% scaled to the busy-cycle estimate | `make check-ir-taps`, both phases |
+| stream registers within 100 um of their pins | every stream port | farthest 86.0 um (`m_box_tready`); the fe root gate's enable, 1,376 um away with 1,450 um of wire, is the stated exception | `make check-ports` |
+| routed wire from each stream pin to its registers or gates | 200 um | longest 175.8 um (`m_box_tdata[31]`); `m_box_tready` 163.9 um to its 11 gates and 2 registers (219.1 um on the layout of 0be779e, before the cone cells were spread) | `make check-ports` |
 | scan chains | every flip-flop on a chain, chains 1 to 7 within one | 7,004 flip-flops shifted through 8 chains: chain 0 holds the 1,254 clk_fe flip-flops, chains 1 to 7 hold 821 or 822 | `make check-scan` |
 | the kit's DRC deck with its extra rules | no marker | none | sign-off drc |
 | stricter reading of the kit's antenna deck, whole GDS | no marker | none (31 rules) | `make check-antenna-strict` |
@@ -71,8 +78,9 @@ mode and corner.
 | sequence, core-reset and both-reset runs on the routed netlist | pass | pass at 8.695 and at 8.0 ns; fail with the sequence number's lowest flip-flop loading 0 | `make netlist-sequence`, `make netlist-sequence-fails` |
 | labeling cycles less 6 per merge | 16,400 at most | 15,610 (16,528 cycles, 153 merges) | bench `+test=workload` |
 | binning cycles per point | 2.0 at most | 1.9997 | bench `+test=workload` |
-| cells | about 31,000, ceiling 62,000 | 37,612 in the final layout with clock tree, hold buffers and 1,512 spare cells (2.0: 37,829) | flow, final stage |
-| coverage, lines / branches | 90% / 90% | 99.5% / 99.1% | sign-off |
+| cells | about 31,000, ceiling 62,000 | 37,427 in the final layout with clock tree, hold buffers and 1,512 spare cells (2.1: 37,612) | flow, final stage |
+| coverage, lines / branches | 90% / 90% | 99.3% / 98.8% by the design's runs alone | sign-off |
+| two core resets 0 to 16 cycles apart after a begun revolution | its rest discarded | `core_reset_pairs` passes at both grades with clk_fe at the clk_core period and at twice it, and fails on release 2.1's ingress; `make unit-ingress` passes with late handshake synchronizers and `unit-ingress-fails` fails release 2.1's hold state | extra bench runs, `make unit-ingress` |
 | mutants caught | 85%, 70% in control | 93.3% (28 of 30), 90.0% in control | sign-off |
 
 Power ratios are standard-cell power at the slow corner on the routed netlist
@@ -91,14 +99,18 @@ Closed:
   of both plan reviews, of the reviews of release 1.1's gating, release 1.2's
   base layers, the late-change procedure, the release 1.3 change, the 125 MHz
   grade's plan, its moment loop change and its box stream ready change, and
-  release 2.1's power recovery plan and its clock tree and ECO changes.
+  release 2.1's power recovery plan and its clock tree and ECO changes, and
+  the two faults of release 2.1 that release 2.2 mends.
 - Release 1.3's metal-only change, signed off at its commits, is folded into
   the sources: the sequence number is base function in the RTL, the model, the
   testbench and the cases. The late-change procedure stays for the next change
-  on release 2.1 (`scripts/late_change.mk`, `flow/eco1_*.tcl`: netlist edit
+  on release 2.2 (`scripts/late_change.mk`, `flow/eco1_*.tcl`: netlist edit
   on spares by query, routing of the touched nets with every other net held,
   splice, held-layer and base-digest checks). The digest check holds release
-  2.1's final DEF and fails on a damaged DEF.
+  2.2's final DEF and fails on a damaged DEF. The scripts of release 1.3's
+  change (`flow/eco1_*.tcl`, `scripts/eco_splice.py`) ran on its base at
+  5ea15ad and serve the procedure here; no late change is built on release
+  2.2.
 - Two speed grades on one layout: both grades' constraints come from the same
   mode files through `CORE_PERIOD_NS`, the 125 MHz level names its own design
   description (`design_125.json`, held to `design.json` but for the clk_core
@@ -119,19 +131,26 @@ Closed:
   and the hand-off check requires the neighbor clocks.
 - Bit-exact reference model and its generated cases.
 - RTL of all five units at full size, frozen with the outline
-  (`runs/rtl_freeze.rst`), with the later changes of releases 1.0 to 2.0;
-  release 2.1 changes no RTL.
-- Top-level testbench with twelve runs and the extra runs `last_point` and
-  `sequence`, coverage and mutants at their bars; unit benches of the box
-  extractor (`make unit-boxer`) and the lookahead adder (`make unit-adder`),
-  and a proof that the labeler's cell-queue count stays below 4 (`make
-  check-formal`).
-- Constraints by mode, synthesis, floorplan, power grid, scan, placement with
+  (`runs/rtl_freeze.rst`), with the later changes of releases 1.0 to 2.0 and
+  release 2.2's mend of the ingress reset handshake: after a core reset the
+  front-end side resumes only after a whole new handshake, so a second core
+  reset during the first one's handshake no longer lets the rest of a begun
+  revolution through as a frame of its own (`runs/release_2_2.rst`).
+- Top-level testbench with twelve runs and the extra runs `last_point`,
+  `sequence` and `core_reset_pairs` (two core resets 0 to 16 cycles apart
+  after a begun revolution, with clk_fe at the clk_core period and at twice
+  it), coverage and mutants at their bars; unit benches of the box extractor
+  (`make unit-boxer`), the lookahead adder (`make unit-adder`) and the
+  ingress crossing with synchronizers that resolve one edge late (`make
+  unit-ingress`), and a proof that the labeler's cell-queue count stays below
+  4 (`make check-formal`).
+- Constraints by mode, with `scan_en` timed against its 20 ns budget in shift
+  mode at every scan enable pin (`make report-scan-enable`), synthesis, floorplan, power grid, scan, placement with
   the stream registers packed at their pins and 84 spare-cell clusters, clock
   trees with the unit gates held on the centre line and the port registers
   near the neighbors' 3.0 ns, routing, ECO, GDS, and whole sign-off runs of
   both grades that pass, the kit's extra DRC rules included.
-- Hand-off views of release 2.1 (`make handoff`: GDS, LEF, Liberty and SPEF
+- Hand-off views of release 2.2 (`make handoff`: GDS, LEF, Liberty and SPEF
   per corner, netlist, SDC per mode for each grade, power and IR reports of
   the 125 MHz run), their check (`make check-handoff`), and integration notes
   (`doc/integration.rst`).
@@ -141,8 +160,9 @@ Closed:
   zero-delay and timed activity at both grades, power by unit and kind, the
   stream ports' distance, routed wire, slack and clock arrival, the SRAM
   models' hold misses against the layout's Liberty slack, the stricter antenna
-  reading, and the worst paths by unit (`make report-paths`); each check is
-  shown failing on a damaged input.
+  reading, the worst paths by unit (`make report-paths`) and scan_en's
+  setup and hold at every scan enable pin (`make report-scan-enable`); each
+  check is shown failing on a damaged input.
 - IR with five taps per rail in all, judged by sign-off's ir check on two
   variants of the 125 MHz level's configuration (`signoff/taps/`).
 - Power recovery of release 2.1: the power split on both activities at both
@@ -156,30 +176,45 @@ Closed:
   (`runs/power_recovery_2_1.rst`).
 
 Open and known weaknesses:
-- The port check's margins (longest stream wire 163.0 um of 200, farthest
-  stream register 84.6 um of 100) come from placement rules read from this
-  floorplan and pin order (`runs/box_ready_fanout.rst`) and from the ECO
-  leaving the stream chains alone; a change of either must be judged again
-  by `make check-ports`.
-- The margins that release 2.1 spent: every macro is clocked ahead of its
-  read registers by +0.031 ns at slow and +0.021 ns at fast (2.0: +0.113 and
-  +0.054 ns), the registers' clock slew at the typical corner is 135.4 ps of
-  sign-off's 150 ps, and hold is +0.070 ns against the release's 0.05 ns.
+- A whole `make signoff` at 96c38a0, with the mended power split, is still
+  to be run; the release run at b03c267 exited 2 on the power split alone
+  (`runs/release_2_2.rst`).
+- The zero-delay activity of the power check holds no toggle on clk_fe's port
+  and clock tree since the testbench change of b2a98af (a run at b3c153b
+  still had them); the cause in the simulation was not found. The power
+  check's figures did not move with it (zero-delay idle at 115 MHz is
+  0.5628 mW both on the layout of 0be779e with the testbench of b3c153b and
+  on release 2.2's layout with that of b03c267), and the power split counts
+  two toggles per period for such a clock.
+- The port check's margins (longest stream wire 175.8 um of 200, farthest
+  stream register 86.0 um of 100) come from placement rules read from this
+  floorplan and pin order (`runs/box_ready_fanout.rst`, `runs/release_2_2.rst`)
+  and from the ECO leaving the stream chains alone; a change of either must
+  be judged again by `make check-ports`, as the layout of 0be779e showed
+  (219.1 um).
+- Narrow margins since release 2.1's clock tree: every macro is clocked ahead
+  of its read registers by +0.057 ns at slow and +0.030 ns at fast (2.0:
+  +0.113 and +0.054 ns), the registers' clock slew at the typical corner is
+  136.1 ps of sign-off's 150 ps, and hold is +0.069 ns.
+- Setup at 125 MHz is +0.105 ns (release 2.1: +0.588 ns), on the path from
+  `u_binner.update[4]` to grid bank 2's write data registers, through a
+  string of `sg13g2_inv_1` repair cells that drive 100 to 143 fF each at
+  0.65 to 0.73 ns of slew (`runs/release_2_2.rst`).
 - The line buffer of the labeler, shifted as a whole every other cycle, is
   the largest consumer left (about 2 mW of clock pins and data at full load).
-  Its remedy is an RTL change, which release 2.1 does not make. A second
+  Its remedy is an RTL change, which releases 2.1 and 2.2 do not make. A second
   attempt, up to 64 bits behind one inferred gate, saved 1.5% more at 115 MHz
   but raised idle and binning power and was not taken; it was measured at
   115 MHz only (`runs/power_recovery_2_1.rst`).
-- Hold cells on the scan path (66 delay cells and 418 buffers) switch with
+- Hold cells on the scan path (40 delay cells and 225 buffers) switch with
   their registers in every functional cycle for a need of scan shift alone,
-  0.033 mW at full load (release 2.0: 0.011 mW); chain order by clock leaf
-  would remove them (`runs/release_2_1.rst`).
+  0.016 mW at full load in the zero-delay split (release 2.1's record: 66
+  and 418, 0.033 mW); chain order by clock leaf would remove them.
 - The ECO stage holds the nets of the stream ports' chains of buffers and
   delay cells from its hold repair, but may resize their cells, and paths
   through the ports' logic are not held. Its hold floor of 0.05 ns is the
-  bar itself, and sign-off reads hold 0.007 ns lower than the ECO's own
-  timing (+0.070 against +0.077 ns).
+  bar itself; in this layout it repaired nothing, since the ECO read hold at
+  +0.063 ns, and sign-off reads +0.069 ns.
 - The mutant that drops the carried part of a group generate in the lookahead
   adder survives the design's locked bench, which never carries from Sx bit 16
   through bits 17 to 19; the adder's unit bench catches it. The labeler's
@@ -193,11 +228,12 @@ Open and known weaknesses:
 - The lookahead adder keeps its structure through synthesis only because its
   group and span signals carry `keep` attributes.
 - Equivalence in CI takes RTL x values as any value
-  (`runs/ci_equivalence.rst`); sign-off's rtl check rests 49 of 24,744
-  compare points on random cycles in the release run of 2.1, all middle
+  (`runs/ci_equivalence.rst`); sign-off's rtl check rests 44 of 24,744
+  compare points on random cycles in the release run of 2.2, all middle
   product bits of multiplier-fed registers in the moment accumulator. The
-  count varies between runs of one netlist (40 in the recording run of the
-  same layout; 47 and 43 in two runs of release 2.0), for a reason not known.
+  count varies between runs of one netlist (48 on the layout of 0be779e; 49
+  and 40 in two runs of release 2.1, 47 and 43 in two of release 2.0), for a
+  reason not known.
 - The timed power activity holds the cell models' notifiers at rest and
   starts the flops from random values through a run-time copy of the kit's
   flop primitive with added rows. The SRAM models' flat 1 ns hold limits are
@@ -207,7 +243,7 @@ Open and known weaknesses:
 - Full load takes the moment unit's standard cells at the workload window's
   activity, in which the moment slices are idle in 9,944 of 16,528 cycles.
   With those cells at their busy-cycle power in every cycle, the estimate is
-  14.77 / 15.59 mW at 115 MHz and 16.00 / 16.90 mW at 125 MHz (zero-delay /
+  14.83 / 15.66 mW at 115 MHz and 16.08 / 16.98 mW at 125 MHz (zero-delay /
   with delays), below the full-load targets; release 2.0's lay above them
   (`make moment-cycles`, `runs/moment_cycles_2_0.rst`). It is an estimate,
   since the testbench has no frame that keeps the unit busy.
@@ -215,9 +251,18 @@ Open and known weaknesses:
   the output delay, 0.5 ns later than the constraints' output budgets, which
   count from the block's own mean arrival; sign-off's setup check holds those
   budgets. The read-point case covers the box stream only.
-- The flow times the scan enable tree against clk_core only; its branches to
-  the clk_fe flops are left out of the flow's crossing bound, and sign-off
-  times scan_en in shift alone.
+- Shift mode takes the tester's two clock ports as one clock without skew;
+  skew between them comes out of the scan ports' 20 ns budgets, which the
+  integration notes state, and is not timed.
+- The RTL's assertions that a Gray pointer moves by at most one code in a
+  cycle of the other clock assume synchronizers that resolve on time. With
+  the pointer synchronizers one edge late and clk_fe near the clk_core period
+  or twice it they can fire, although the value is a valid Gray code; the
+  ingress unit bench therefore makes only the handshake synchronizers late.
+- `core_reset_pairs` catches release 2.1's fault at some gaps only (k 5 to 7
+  with clk_fe at the clk_core period, k 9 and 11 at twice it) and runs at one
+  clk_fe phase; the unit bench's late synchronizers cover one case each
+  (late on every change of one synchronizer) and one phase per clock pair.
 - The port check's slacks come from the kit's Liberty and read 0.03 to 0.2 ns
   below sign-off's, which reads the platform's copy.
 - The kit's density rules were not run, because the block has no metal fill;
@@ -229,20 +274,21 @@ Open and known weaknesses:
 
 ## Building and testing
 
-Test command (run by `.ci/run`, about 10 minutes):
+Test command (run by `.ci/run`, about 18 minutes):
 
     make ci
 
 It runs the model's self-checks, checks that `tests/cases/` is what
 `model/gen_cases.py` writes, runs `signoff run signoff/arendal_ogc.toml --only
 lock,design,bench,coverage,mutants` and `signoff run
-signoff/arendal_ogc_125.toml --only lock,design,bench`, holds
+signoff/arendal_ogc_125.toml --only lock,design,bench,coverage` (coverage
+runs the extra runs, `core_reset_pairs` among them, at 8.0 ns), holds
 `design_125.json` to `design.json` but for the clk_core period, synthesizes
 and lays the design out through scan stitching with its floorplan and design
 checks, proves the stitched netlist equal to the RTL, runs `signoff --early`
 of both levels on the placed DEF, and runs the own checks, the scan shift
-check, the box extractor's and the lookahead adder's unit benches, the labeler
-queue proof and the sequence run on two damaged box extractors, each also on
+check, the box extractor's, the lookahead adder's and the ingress crossing's
+unit benches, the labeler queue proof and the sequence run on two damaged box extractors, each also on
 its damaged input.
 
 `make signoff` rebuilds the design from synthesis to GDS at 8.0 ns, runs the
@@ -250,8 +296,8 @@ its damaged input.
 check on the final layout, among them power at both grades and the sequence,
 core-reset and both-reset runs on the routed netlist at both periods, and the
 failing cases of the late-change procedure's base-digest and held-layer
-checks, and every power split (`make power-views`); 4,058 s in all on 8
-threads at d616b88. Other targets:
+checks, and every power split (`make power-views`); 6,581 s in all on 8
+threads at b03c267, with a CI run beside it for 18 minutes. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `power-split-timed`, `power-split-nets`, `power-glitch`, `power-split-stage`,
@@ -259,7 +305,7 @@ threads at d616b88. Other targets:
 `check-sram-enables-routed`, `check-sram-hold`, `check-ports`,
 `check-antenna-strict`, `check-ir-taps`, `handoff-timing`, `power-at-period`,
 `check-read-point-fails`, `check-macro-clocks-fails`, `report-paths`,
-`unit-boxer`, `unit-adder`, `check-grade-design`, `check-formal`, `moment-loop`,
+`report-scan-enable`, `unit-boxer`, `unit-adder`, `unit-ingress`, `check-grade-design`, `check-formal`, `moment-loop`,
 `netlist-sequence`, and for a late change on the
 released base `check-base`, `late-change`, `check-held-layers` and
 `eco-report` (Arendal-OGC specification, Late changes).
