@@ -508,11 +508,11 @@ release 2.2.
 ==  ========  =============================================  ====================================  ==================================
 67  high      2 to 6 points of a revolution, then two core   FE_HOLD goes to FE_STOP while the     ``core_reset_pairs`` with
               resets of 16 cycles, the second 5 to 7         core reset is seen, so the fe side    ``+fe_ratio=1`` and ``2``, k 0 to
-              clk_core cycles after the first one's release  resumes only after a whole new        16, at both grades; it fails on
-              (8 to 11 with clk_fe at twice the clk_core     handshake, in either order of the     release 2.1's ingress
-              period). The fe side resumed for one cycle     synchronized reset and request.
-              between the fall of its synchronized reset
-              and the rise of the new request and forgot
+              clk_core cycles after the first one's release  resumes only after a whole new        16, at both grades, which fails on
+              (8 to 11 with clk_fe at twice the clk_core     handshake, in either order of the     release 2.1's ingress; ``make
+              period). The fe side resumed for one cycle     synchronized reset and request.       unit-ingress`` (late handshake
+              between the fall of its synchronized reset                                           synchronizers) and
+              and the rise of the new request and forgot                                           ``unit-ingress-fails``
               the begun revolution, so its rest was binned
               as a frame. The same early resume could take
               a beat that the handshake then dropped.
