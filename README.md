@@ -274,7 +274,7 @@ Open and known weaknesses:
 
 ## Building and testing
 
-Test command (run by `.ci/run`, about 18 minutes):
+Test command (run by `.ci/run`, about 9 minutes):
 
     make ci
 
