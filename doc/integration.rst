@@ -22,7 +22,7 @@ resets and modes). The status record's sequence number (status beat 1 bits
 layout, is part of the RTL and of the base function from release 2.0 on.
 
 Figures in this document come from the release run of release 2.2 (``make
-signoff`` at commit b03c267), unless they are marked as read from the
+signoff`` at commit 14e3a7a), unless they are marked as read from the
 hand-off views, which ``make handoff`` wrote from the same build and ``make
 check-handoff`` checked. That run gives SIGNOFF PASS for both sign-off levels,
 each with 30 checks, the record of the sign-off figures included, and every

@@ -352,7 +352,7 @@ each clock at half that clock's period, and shift mode times it against its
 gate and switches every SRAM off. Unused spare flip-flops are on no chain (see
 Spare cells). The stitching stage's log is the chain record that the scan
 shift check holds the shifted lengths to. In the release run of release 2.2
-(``make signoff`` at commit b03c267):
+(``make signoff`` at commit 14e3a7a):
 
 ==========  ===========  =========
 chain       clock        flops
@@ -411,7 +411,7 @@ stream output comes from one. The routed wire from a stream pin to each
 register or gate that it reaches is at most 200 um. It is measured along each
 net of the path, from the net's driver to the load on the path, through
 buffers, delay cells and logic. In the release run of release 2.2 (``make
-signoff`` at commit b03c267) the farthest stream register or gate stands 86.0
+signoff`` at commit 14e3a7a) the farthest stream register or gate stands 86.0
 um from its pin (``m_box_tready``), and the longest wire is 175.8 um
 (``m_box_tdata[31]``).
 
@@ -459,7 +459,7 @@ open in the cycle in which a beat arrives, because a ready stream without a
 beat keeps it closed, so the enable can't come from a register. The path has
 2.55 ns of setup slack at the slow corner and 0.96 ns of hold slack at the
 fast corner (``make check-ports`` in the release run of release 2.2, ``make
-signoff`` at commit b03c267).
+signoff`` at commit 14e3a7a).
 
 The power grid has TopMetal1 straps north to south over the whole block,
 Metal5 stripes across the macros' Metal4 supply pins, and Metal1 rails. The

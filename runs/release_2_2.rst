@@ -108,43 +108,64 @@ layout, fast                hold +0.112 ns      hold +0.272 ns
 The release run
 ---------------
 
-On a fresh clone of commit b03c267 with an empty build folder and an empty
+On a fresh clone of commit 14e3a7a with an empty build folder and an empty
 HOME, at THREADS=8:
 
 ============================  ========  =======
 step                          result    time
 ============================  ========  =======
-``make signoff``              exit 2    6,581 s
+``make signoff``              exit 0    6,769 s
 ``make handoff``              exit 0    11 s
 ``make check-handoff``        PASS      1 s
-``make check-handoff-fails``  PASS      0 s
+``make check-handoff-fails``  PASS      1 s
 ============================  ========  =======
 
 Both levels end in SIGNOFF PASS with 30 checks each, the lock and the record
 of ``runs/signoff.csv`` included (``arendal_ogc``, clk_core 8.695 ns, and
-``arendal_ogc_125``, 8.0 ns). Every own check of ``make signoff`` passed and
-every failing case failed as it should, except ``make power-split``, which
-stopped with a division by zero, and ``make power-views``, which then missed
-the zero-delay split's record::
+``arendal_ogc_125``, 8.0 ns). Every own check of ``make signoff`` passed, the
+power split and the power views among them, and every failing case failed as
+it should. A CI run on a clean clone of the same commit ran beside it for its
+first 16 minutes (945 s, green).
+
+The final DEF has sha256
+0ce82f6e0a7141508fbd6a48e61117ec296540ddc015bae9692a621dbc25f85a, the same as
+the recording build's, and ``make check-base`` holds it from commit 7ae8e53
+on. The commits after 14e3a7a change documents and a testbench comment only.
+
+An earlier release run at b03c267 built the same final DEF and gave the same
+sign-off verdicts and figures, but ``make signoff`` exited 2 (6,581 s):
+``make power-split`` stopped with a division by zero, and ``make power-views``
+then missed the zero-delay split's record::
 
     File "/work/rel22/scripts/power_split.py", line 626, in duty_of
       return pins[(gate, "GCLK")][5] / toggles[layout.domain[gate]]
     ZeroDivisionError: division by zero
 
-The zero-delay activity holds no toggle on clk_fe's port and tree, because
-the power check takes the clock nets' activity from the clocks, and in this
-layout a clk_fe gate entered the binning window's list of largest consumers,
-whose enable duty divides by the clock's toggles. The split of the timed
-activity, which has them, passed. Commit 96c38a0 counts two toggles per
-period of the window for a clock without toggles. ``make power-split`` and
-``make power-views`` at 96c38a0 on the release build then passed (42 s and 953 s).
-A whole ``make signoff`` at 96c38a0 was not run. The run took 6,581 s,
-with a CI run beside it for its first 18 minutes.
+The zero-delay activity of that run held no toggle on clk_fe's port and
+tree. A clk_fe gate was among the binning window's largest consumers, and a
+gate's enable duty divides by its clock's toggles. Two things were mended:
 
-The final DEF has sha256
-0ce82f6e0a7141508fbd6a48e61117ec296540ddc015bae9692a621dbc25f85a, the same as
-the recording build's, and ``make check-base`` holds it from commit 7ae8e53
-on.
+- ``scripts/power_split.py`` (96c38a0) counts two toggles per period of the
+  window for a clock without toggles.
+- The testbench (14e3a7a) makes clk_fe's edges in a process that writes
+  nothing else. Since ``core_reset_pairs`` had the process that makes the
+  edges also set the clk_fe period from ``+fe_ratio``, the zero-delay
+  netlist simulation traced clk_fe with that process's other variables,
+  which it marks as changed only when the process ends; a forever loop never
+  ends, so the activity dump kept clk_fe at its start value. The edges
+  themselves were simulated (``s_pt_tready`` toggled). Read in the
+  simulator's generated code of a build of the RTL with the testbench.
+
+With the mended testbench the workload window has 28,742 clk_fe toggles in
+143.7 us, two per 10 ns. The RTL runs of workload, random, reset_both,
+reset_random and ``core_reset_pairs`` at both clk_fe settings print the same
+lines before and after the change. The power check's figures are the same to
+the last digit, so the power report takes the clock network's activity from
+the clocks and not from the dump, and the power split's tables of this run are the same as
+those of ``make power-split`` at 96c38a0 on the b03c267 build. Only the
+power check's diagnostic ratio of timed to zero-delay toggles moved, for
+example 1.523 to 1.054 in the idle window at 115 MHz, since the zero-delay
+count now holds clk_fe's toggles.
 
 Before and after
 ----------------

@@ -86,7 +86,8 @@ Release 2.2 mends the ingress (06e5111) and times ``scan_en`` in shift.
 ``release_2_2, 0be779e`` is the first layout (sign-off's slack at 125 MHz),
 which failed the port check on ``m_box_tready``; ``far corner`` is the flow's
 own slack of a trial with each cone cell at the far corner of its box, which
-failed it too; the 115 and 125 MHz rows are the release run at b03c267
-(``runs/release_2_2.rst``).
+failed it too; the 115 and 125 MHz rows are the release run at 14e3a7a,
+whose final DEF and sign-off figures are those of the earlier release run at
+b03c267 (``runs/release_2_2.rst``).
 
 The record of a run that decided something is ``runs/NAME.rst``.

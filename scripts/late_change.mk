@@ -6,7 +6,7 @@ ECO_FLOW_DIR = $(ECO_BUILD)/flow
 ECO_SETTINGS ?= flow/eco1_settings.tcl
 ECO_FLOW = $(ECO_SETTINGS) $(FLOW_COMMON)
 
-# release 2.2's final DEF, as make rebuilds it from the commit of its release run (b03c267) and later
+# release 2.2's final DEF, as make rebuilds it from the commit of its release run (14e3a7a) and later
 BASE_RELEASE = 2.2
 BASE_DEF_SHA256 = 0ce82f6e0a7141508fbd6a48e61117ec296540ddc015bae9692a621dbc25f85a
 

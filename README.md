@@ -13,22 +13,20 @@ clk_core on the same GDS: 115 MHz and 125 MHz.
 ![routed layout](runs/routed.png)
 
 *The routed layout of release 2.2 (`make picture` on the recording build,
-whose final DEF the release run at b03c267 rebuilt byte for byte); the placed
+whose final DEF the release run at 14e3a7a rebuilt byte for byte); the placed
 layout is `runs/placed.png`.*
 
 The design is **release 2.2**: release 2.1's design with the ingress reset
 handshake mended, so that a second core reset during the first one's
 handshake no longer lets part of a revolution through as a frame, and with
 `scan_en` timed against its 20 ns budget in shift mode, on a new base layout.
-`make signoff` on a fresh clone of commit b03c267 gives SIGNOFF PASS for both
+`make signoff` on a fresh clone of commit 14e3a7a gives SIGNOFF PASS for both
 levels, `arendal_ogc` (clk_core 8.695 ns) and `arendal_ogc_125` (clk_core
 8.0 ns), each with 30 checks, the lock and its record of `runs/signoff.csv`
 included; nothing stands in `signoff/pending`. Every own check of that run
-passed but the power split, which stopped on a fault of its own script (a
-division by zero for a clock without toggles in the zero-delay activity). The
-script is mended at 96c38a0, and `make power-split` and `make power-views`
-at 96c38a0 pass on the release build; a whole `make signoff` at the mended
-commit has not been run yet. The run is recorded in `runs/release_2_2.rst`.
+passed, and `make handoff` and `make check-handoff` on its layout passed. The
+commits after it change documents and a testbench comment only. The run is
+recorded in `runs/release_2_2.rst`.
 
 Earlier releases are rebuilt at their commits, each with its run record:
 
@@ -45,9 +43,8 @@ Earlier releases are rebuilt at their commits, each with its run record:
 ## Targets
 
 Every figure comes from the release run, `make signoff` with `THREADS=8` on a
-fresh clone of commit b03c267, and `make handoff` and `make check-handoff` on
-its layout (`runs/release_2_2.rst`); the power split's come from `make
-power-views` at 96c38a0 on that build. Sign-off figures are the worst of every
+fresh clone of commit 14e3a7a, and `make handoff` and `make check-handoff` on
+its layout (`runs/release_2_2.rst`). Sign-off figures are the worst of every
 mode and corner.
 
 | target | limit | measured | source |
@@ -176,16 +173,6 @@ Closed:
   (`runs/power_recovery_2_1.rst`).
 
 Open and known weaknesses:
-- A whole `make signoff` at 96c38a0, with the mended power split, is still
-  to be run; the release run at b03c267 exited 2 on the power split alone
-  (`runs/release_2_2.rst`).
-- The zero-delay activity of the power check holds no toggle on clk_fe's port
-  and clock tree since the testbench change of b2a98af (a run at b3c153b
-  still had them); the cause in the simulation was not found. The power
-  check's figures did not move with it (zero-delay idle at 115 MHz is
-  0.5628 mW both on the layout of 0be779e with the testbench of b3c153b and
-  on release 2.2's layout with that of b03c267), and the power split counts
-  two toggles per period for such a clock.
 - The port check's margins (longest stream wire 175.8 um of 200, farthest
   stream register 86.0 um of 100) come from placement rules read from this
   floorplan and pin order (`runs/box_ready_fanout.rst`, `runs/release_2_2.rst`)
@@ -296,8 +283,8 @@ its damaged input.
 check on the final layout, among them power at both grades and the sequence,
 core-reset and both-reset runs on the routed netlist at both periods, and the
 failing cases of the late-change procedure's base-digest and held-layer
-checks, and every power split (`make power-views`); 6,581 s in all on 8
-threads at b03c267, with a CI run beside it for 18 minutes. Other targets:
+checks, and every power split (`make power-views`); 6,769 s in all on 8
+threads at 14e3a7a, with a CI run beside it for 16 minutes. Other targets:
 `make synth`, `place`, `cts`, `route`, `final`, `handoff`, `check-handoff`,
 `picture`, `checks`, `check-clocks`, `check-power`, `power-split`,
 `power-split-timed`, `power-split-nets`, `power-glitch`, `power-split-stage`,
